@@ -1,0 +1,377 @@
+sagaing_pre interface
+=====================
+
+This note gives what can be seen at the ports of ``sagaing_pre``: the signals, the
+two streams, the register port, the register map and the calibration table, and the
+outcome wherever two requests meet on one address or resource. It is written to be
+verified from. The internal design is in the specification.
+
+Ports
+-----
+
+All ports are scalars or packed vectors. Stream ports are timed on ``clk_core``,
+register-port signals on ``clk_fabric``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Engine clock, 140 MHz (7.1428 ns)
+   * - ``rst_core_n``
+     - in
+     - async
+     - Engine reset, active low. Asserts asynchronously, released inside on a
+       ``clk_core`` edge through a two-flop synchronizer
+   * - ``clk_fabric``
+     - in
+     -
+     - Register-port clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``rst_fabric_n``
+     - in
+     - ``clk_fabric``
+     - AHB-Lite HRESETn, active low. Asserts asynchronously and must be released
+       on a ``clk_fabric`` edge (it is used without a release synchronizer)
+   * - ``s_axis_tvalid``
+     - in
+     - ``clk_core``
+     - Sample stream valid
+   * - ``s_axis_tready``
+     - out
+     - ``clk_core``
+     - Sample stream ready, driven from a register
+   * - ``s_axis_tdata[255:0]``
+     - in
+     - ``clk_core``
+     - 32 photon counts of one scan position, element e in ``[8e+7:8e]``
+   * - ``s_axis_tuser[1:0]``
+     - in
+     - ``clk_core``
+     - Marks: bit 0 is the first position of a frame, bit 1 the first position of a line
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk_core``
+     - Pixel stream valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk_core``
+     - Pixel stream ready
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk_core``
+     - Two pixels: column 2k in ``[31:0]``, column 2k+1 in ``[63:32]``, unsigned 24.8
+   * - ``m_axis_tlast``
+     - out
+     - ``clk_core``
+     - Last beat of an image row
+   * - ``m_axis_tuser[0:0]``
+     - out
+     - ``clk_core``
+     - First beat of a frame
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``clk_fabric``
+     - AHB-Lite subordinate inputs. ``hburst``, ``hprot`` and ``hmastlock`` are
+       accepted and not used
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - ``clk_fabric``
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     -
+     - Test mode: bypasses the core reset synchronizer; 0 in functional mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     -
+     - Scan chains. Chains 0 to 6 are clocked by ``clk_core``, chain 7 by
+       ``clk_fabric``. The RTL drives ``scan_out`` low; the chains are stitched
+       after placement
+
+Sample stream
+-------------
+
+A beat is accepted on a rising edge of ``clk_core`` with ``s_axis_tvalid`` and
+``s_axis_tready`` both high. Each accepted beat is one scan position. Element e of
+the detector array is the unsigned count ``s_axis_tdata[8e+7:8e]``, e = 0 to 31.
+Positions of a frame arrive line by line, W positions a line, H lines a frame, where
+W and H are the frame width and height taken at the start of the frame.
+
+``s_axis_tuser[0]`` marks the first position of a frame. ``s_axis_tuser[1]`` marks
+the first position of a line other than the first of a frame. Bit 1 is not read on a
+beat that has bit 0 set.
+
+The engine tracks the column x and line y of the next position from W and H. The
+marks are compared with these counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - No frame open, ``tuser[0]`` = 1
+     - A frame opens with this beat as position (0, 0). W and H are copied from
+       the registers in the cycle the beat is accepted
+   * - No frame open, ``tuser[0]`` = 0
+     - The beat is accepted and dropped. ``DROPPED`` counts it and
+       ``ERRORS.dropped`` is set
+   * - Frame open, x = 0 and y > 0, ``tuser[1]`` = 1, ``tuser[0]`` = 0
+     - Normal line start
+   * - Frame open, x = 0 and y > 0, ``tuser[1]`` = 0, ``tuser[0]`` = 0
+     - Missing line mark: ``ERRORS.line_missing`` is set and the beat is taken as
+       position (0, y)
+   * - Frame open, x > 0, ``tuser[1]`` = 1, ``tuser[0]`` = 0
+     - Early line mark: ``ERRORS.line_early`` is set. Columns x to W-1 of line y are
+       padded with zero counts, and the beat is taken as position (0, y+1). On the
+       last line of the frame the padding ends the frame, and the beat is then
+       handled as a beat with no frame open (dropped and counted)
+   * - Frame open, not at (0, 0), ``tuser[0]`` = 1
+     - Early frame mark: ``ERRORS.frame_early`` is set. The rest of the frame is
+       padded with zero counts, the frame is drained, and the beat opens the next
+       frame as its position (0, 0)
+
+Padded positions take the same 32/LANES cycles as real ones, and
+``s_axis_tready`` stays low while they are made. The pixel stream therefore always
+carries whole frames of H rows of W pixels.
+
+After the last position of a frame, (W-1, H-1), the engine drains the window and
+the line buffers to the pixel stream. ``s_axis_tready`` is low from the acceptance
+of the last position until the drain has ended. With the sink always ready the gap
+is about 3W/2 + 40 cycles; the bench prints it as ``FIGURE frame_gap_cycles``.
+
+``s_axis_tready`` is low while the engine is in reset, for one cycle in each
+position in which a table access takes a lane slot, and whenever the output stage
+has no room for the pixels that a new position will evict.
+
+Pixel stream
+------------
+
+A beat is taken by the sink on a rising edge of ``clk_core`` with ``m_axis_tvalid``
+and ``m_axis_tready`` high. Once raised, ``m_axis_tvalid`` and the data stay until the
+beat is taken. Every output comes straight from a register.
+
+Each frame leaves as H rows in order, each row as W/2 beats from column 0 up. A beat
+carries columns 2k and 2k+1. Each pixel is an unsigned 24.8 sum, in units of 1/256
+of a count. ``m_axis_tlast`` is high on the last beat of each row and
+``m_axis_tuser[0]`` on the first beat of each frame.
+
+Pixel values
+~~~~~~~~~~~~
+
+For each accepted or padded position (x, y) and element e with count c and
+calibration offsets dx, dy (from the table word of the position's zone):
+
+* ix = dx >>> 4 (floor), fx = dx & 15, and likewise iy and fy from dy.
+* The four weights are w00 = (16-fx)(16-fy), w10 = fx(16-fy), w01 = (16-fx)fy and
+  w11 = fx fy, each in 1/256 and summing to 256.
+* c x w00 is added to pixel (x+ix, y+iy), c x w10 to (x+ix+1, y+iy), c x w01 to
+  (x+ix, y+iy+1) and c x w11 to (x+ix+1, y+iy+1).
+* A product whose pixel lies outside the frame (column < 0 or >= W, row < 0 or
+  >= H) is dropped.
+
+A pixel of the output is the exact sum of all products that land on it in its
+frame, starting from 0. No sum rounds, saturates or wraps: a pixel receives at most
+49 x 32 x 255 x 256 = 102,359,040 units, under 2^32.
+
+Zones
+~~~~~
+
+The field is divided into a 4 x 4 grid of zones. The position (x, y) of a frame of W
+columns and H lines lies in zone
+
+    zone = 4 * floor(4y / H) + floor(4x / W)
+
+so zones are numbered along rows from the top left (zone 0) to the bottom right
+(zone 15), and a boundary that falls inside a pixel belongs to the zone on its right
+or below. For W = 18 the zone columns are x = 0..4, 5..8, 9..13 and 14..17. For
+W = H = 512 the position at column 200 of line 100 is in zone 1. Padded positions
+use the zone of their own column and line.
+
+Register port
+-------------
+
+The register port is an AHB-Lite subordinate on ``clk_fabric``. It accepts 32-bit
+transfers only. A transfer starts in an address phase with ``hsel``,
+``htrans[1]`` and ``hready`` high. Every register and the table live on
+``clk_core``, so each transfer is carried across by a four-phase request and
+acknowledge and takes wait states (``hreadyout`` low) in its data phase: about four
+``clk_fabric`` cycles for a register and one more for a table word. An error ends
+with the AHB-Lite two-cycle ERROR response (``hresp`` high with ``hreadyout`` low,
+then both high). Read data of an ERROR response is 0.
+
+A transfer ends with ERROR when:
+
+* ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not 0;
+* the address is not in the register map;
+* it writes a read-only register, a setting with a value outside its range, or a
+  table word with an offset outside -48..+48;
+* the engine is in reset (the register port sees ``rst_core_n`` through its own
+  synchronizer), unless the acknowledge had already reached the register port.
+
+A refused write changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5052_0102
+     - [31:16] 0x5052, [15:8] version 1, [7:0] LANES
+   * - 0x004
+     - ``WIDTH``
+     - RW
+     - 512
+     - [9:0] frame width W, even, 16 to 512; other bits read 0
+   * - 0x008
+     - ``HEIGHT``
+     - RW
+     - 512
+     - [12:0] frame height H, 8 to 4096; other bits read 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] frame open, [1] drain in progress, [2] output has beats waiting
+   * - 0x010
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - Sticky: [0] ``line_missing``, [1] ``line_early``, [2] ``frame_early``,
+       [3] ``dropped``. Writing 1 clears a bit
+   * - 0x014
+     - ``DROPPED``
+     - RW
+     - 0
+     - Beats dropped with no frame open, wrapping at 2^32. Any write clears it
+   * - 0x400 to 0x7FC
+     - ``TABLE[n]``
+     - RW
+     - not reset
+     - Calibration word n = (offset - 0x400) / 4, n = 0 to 255
+
+``WIDTH`` and ``HEIGHT`` are read by the engine only when a frame opens, so a write
+during a frame takes effect at the next frame. A write that lands in the same
+``clk_core`` cycle as a frame start applies to the following frame.
+
+Calibration table
+~~~~~~~~~~~~~~~~~
+
+Word n = zone x 16 + p holds the offsets of elements 2p and 2p+1 in zone ``zone``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - dx of element 2p
+   * - [15:8]
+     - dy of element 2p
+   * - [23:16]
+     - dx of element 2p+1
+   * - [31:24]
+     - dy of element 2p+1
+
+Each field is a two's-complement count of sixteenths of a pixel in -48..+48. The
+table is held in SRAM and is not cleared by either reset. Its contents after power-up
+are undefined, so it must be written before the first frame.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Lane read and table access on the calibration SRAM
+     - The table access is given a lane slot of its own one cycle ahead. The lanes
+       skip that cycle, so the position in progress takes one more cycle and
+       ``s_axis_tready`` drops for one cycle. Lane reads issued before the slot see the
+       old word and reads after it the new one. Which pair of the position in
+       progress falls on either side is free; a word of a zone in use should be
+       written between frames if every position must see one value
+   * - Two table accesses
+     - The register port carries one transfer at a time, so they never meet
+   * - Settings write and frame start
+     - The frame copies the register value of the cycle before its start; a write in
+       the start cycle applies to the following frame
+   * - Accumulate and column swap on a window slot
+     - They never meet: a column is evicted only after the last write of the
+       position before, and loaded before the first read of the position after
+   * - Two lanes on one pixel in one cycle
+     - The crossbar adds the two products and the bank makes one update
+   * - ``ERRORS`` write-1-to-clear and a new error in the same cycle
+     - The new error wins and the bit stays set
+   * - ``DROPPED`` write and a dropped beat in the same cycle
+     - The write wins and the counter reads 0
+   * - ``rst_core_n`` and a transfer in progress
+     - If the acknowledge has reached the register port's synchronizer output by
+       the cycle in which the port sees the reset, the transfer ends OKAY with the
+       data held before the reset; otherwise it ends with ERROR. A write whose
+       request reached the engine before the reset may or may not have taken
+       effect; a register or table word afterwards holds its old or its new value
+   * - ``rst_fabric_n`` and a transfer in progress
+     - The register port drops its request. The engine completes its half with the
+       held address and data, so a write whose request had reached the engine takes
+       effect. A read is discarded
+   * - ``rst_core_n`` and the streams
+     - Both streams stop at once: ``s_axis_tready`` and ``m_axis_tvalid`` fall, the
+       frame in progress and the window are lost, and the next frame starts with a
+       frame mark after the reset
+   * - ``rst_fabric_n`` and the streams
+     - No effect
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_fabric`` cycles and 16 ``clk_core`` cycles, both clocks running
+     - The engine's control state, the settings (to their reset values),
+       ``ERRORS``, ``DROPPED`` and the acknowledge. Not the table, the line
+       buffers, the window sums or the held crossing words
+   * - ``rst_fabric_n``
+     - 16 ``clk_fabric`` cycles and 48 ``clk_core`` cycles, both clocks running
+     - The register port and its request. Not the held crossing words
+
+A transfer may start in the first ``clk_fabric`` cycle after ``rst_fabric_n`` is
+released. A sample beat may be offered in the first ``clk_core`` cycle after
+``rst_core_n`` is released; ``s_axis_tready`` rises three cycles later at the
+earliest.
+
+The minimum of ``rst_fabric_n`` lets a transfer that the reset interrupts finish on
+the engine side, and its acknowledge return to low at the register port, before the
+port can raise a new request. A shorter reset could let the old acknowledge complete
+a new transfer with the old data. The minimum of ``rst_core_n`` lets the register
+port see the reset and drop its request before the engine leaves reset, so that the
+engine cannot serve a request that the port has already ended with ERROR.
