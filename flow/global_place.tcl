@@ -1,0 +1,173 @@
+set design $::env(DESIGN_NAME)
+source flow/checks.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db build/flow/pdn/$design.odb
+# Scan enable and test mode stay free, so that shift paths are timed too.
+set ::test_controls_free 1
+set faults [read_constraints $::env(FUNC_SDC)]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
+
+set block [ord::get_db_block]
+
+# SRAM INTERFACE REGISTERS
+# Each SRAM's registers are put in the rows along its pin edge, in the order
+# of their pins, and held there while the rest is placed. A register is
+# joined to a pin directly or through one gate (read half-select, write-data
+# copies, mask decode).
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc interface_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 80} {
+      continue
+    }
+    set input [$iterm isInputSignal]
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set neighbours [expr {$input ? [list [net_driver $net]] : [net_loads $net]}]
+    foreach inst $neighbours {
+      if {$inst eq "NULL" || $inst eq $sram} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend registers [list $inst $pin_x]
+        continue
+      }
+      foreach far [$inst getITerms] {
+        set far_net [$far getNet]
+        if {$far_net eq "NULL" || $far_net eq $net || [$far_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {$input && [$far isInputSignal]} {
+          set candidates [list [net_driver $far_net]]
+        } elseif {!$input && [$far isOutputSignal]} {
+          set candidates [net_loads $far_net]
+        } else {
+          continue
+        }
+        foreach candidate $candidates {
+          if {$candidate ne "NULL" && [is_register $candidate]} {
+            lappend registers [list $candidate $pin_x]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set core [$block getCoreArea]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set held {}
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set box [$sram getBBox]
+  # R0 has its pins on the bottom edge, MX on the top edge.
+  if {[$sram getOrient] eq "R0"} {
+    set first_row [expr {[$core yMin] + $row_height * (([$box yMin] - $halo - [$core yMin]) / $row_height - 1)}]
+    set step [expr {-$row_height}]
+  } else {
+    set first_row [expr {[$core yMin] + $row_height * int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row_height))}]
+    set step $row_height
+  }
+
+  set registers {}
+  foreach entry [lsort -integer -index 1 [interface_registers $sram]] {
+    lassign $entry inst pin_x
+    if {![dict exists $held $inst]} {
+      dict set held $inst 1
+      lappend registers $entry
+    }
+  }
+  set length 0
+  foreach entry $registers {
+    incr length [[[lindex $entry 0] getMaster] getWidth]
+  }
+  set rows [expr {max(1, int(ceil(1.25 * $length / ([$box xMax] - [$box xMin]))))}]
+
+  # Rows are filled in turn, each from left to right, so every register
+  # stays close to the x of its pin.
+  set next_x {}
+  for {set row 0} {$row < $rows} {incr row} {
+    lappend next_x [$box xMin]
+  }
+  set index 0
+  foreach entry $registers {
+    lassign $entry inst pin_x
+    set row [expr {$index % $rows}]
+    set width [[$inst getMaster] getWidth]
+    set site_x [expr {[$core xMin] + $site_width * (($pin_x - $width / 2 - [$core xMin]) / $site_width)}]
+    set x [expr {max([lindex $next_x $row], $site_x)}]
+    set x [expr {min($x, [$box xMax] - $width)}]
+    set y [expr {$first_row + $row * $step}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lset next_x $row [expr {$x + $width}]
+    incr index
+  }
+  puts "[$sram getName]: [llength $registers] registers in $rows rows"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY)
+
+dict for {inst flag} $held {
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# CHECKS
+incr faults [check_constraints]
+incr faults [check_macros]
+incr faults [check_supplies 0]
+stop_on_faults "global placement" $faults
+
+write_db build/flow/place/${design}_global.odb
