@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPTS := tools/synth.tcl
+SYNTH_ARGS = top $(DESIGN_NAME) lanes $(LANES) threads $(SYNTH_THREADS) sdc $(FUNC_SDC) \
+  lef $(SYNTH_TECH_LEF) libs "$(SYNTH_LIBS)" files "$(RTL_FILES)"
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl build netlist out $(SYNTH_DIR) $(SYNTH_ARGS) \
+  > $(SYNTH_DIR)/synth.log 2>&1
+SYNTH_UNITS_RUN = $(SYNTH_EXE) tools/synth.tcl build units out $(SYNTH_DIR)/units $(SYNTH_ARGS) \
+  > $(SYNTH_DIR)/units.log 2>&1
+
+# LAYOUT
+# The router takes OpenROAD's command line and scripts.
+PNR := laypnr
+
+# SIMULATOR
+SIM_EXE := poppy
+
+# EQUIVALENCE
+EQUIV_DIR := build/flow/eqcheck
+EQUIV_SCRIPTS := tools/eqcheck/equiv.py
+EQUIV_RUN = python3 tools/eqcheck/equiv.py --top $(DESIGN_NAME) --lanes $(LANES) \
+  --threads $(SYNTH_THREADS) --libs "$(SYNTH_LIBS)" --files "$(RTL_FILES)"
+EQUIV_SYNTH_RUN = $(EQUIV_RUN) --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/stages \
+  --out $(EQUIV_DIR)/synth
+EQUIV_PLACE_RUN = $(EQUIV_RUN) --golden $(SYNTH_NETLIST) --netlist $(PLACE_NETLIST) --scan \
+  --out $(EQUIV_DIR)/place
