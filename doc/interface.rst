@@ -206,8 +206,8 @@ The register port is an AHB-Lite subordinate on ``clk_fabric``. It accepts 32-bi
 transfers only. A transfer starts in an address phase with ``hsel``,
 ``htrans[1]`` and ``hready`` high. Every register and the table live on
 ``clk_core``, so each transfer is carried across by a four-phase request and
-acknowledge and takes wait states (``hreadyout`` low) in its data phase: about four
-``clk_fabric`` cycles for a register and one more for a table word. An error ends
+acknowledge and takes wait states (``hreadyout`` low) in its data phase: five to seven
+``clk_fabric`` cycles for a register and seven or eight for a table word. An error ends
 with the AHB-Lite two-cycle ERROR response (``hresp`` high with ``hreadyout`` low,
 then both high). Read data of an ERROR response is 0.
 

@@ -1,0 +1,71 @@
+DESIGN_NAME := sagaing_pre
+LANES ?= 2
+
+# SOURCES
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
+
+# KIT
+export PDK_ROOT ?= /opt/pdk
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_TECH_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS OUTPUT
+SYNTH_DIR ?= build/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+LANES_STAMP := $(SYNTH_DIR)/lanes.txt
+EARLY_SYNTH_DIR := build/flow/early_synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+SIGNOFF ?= signoff
+PLACE_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
+
+.PHONY: synth equiv equiv-place early-synth ci
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/units/units.txt
+
+# The stamp changes only with LANES, so a new value rebuilds the netlist.
+$(LANES_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(LANES_STAMP) design.json
+	@rm -f $@
+	$(SYNTH_RUN)
+	$(SYNTH_UNITS_RUN)
+
+# EQUIVALENCE
+equiv: $(SYNTH_NETLIST) $(EQUIV_SCRIPTS)
+	$(EQUIV_SYNTH_RUN)
+
+# The placed netlist is proved against the synthesized one, which the target
+# above proves against the RTL.
+equiv-place: equiv $(PLACE_NETLIST)
+	$(EQUIV_PLACE_RUN)
+
+# The layout flow writes the placed netlist beside the placed DEF.
+ifdef PLACED_DEF
+$(PLACE_NETLIST): $(PLACED_DEF)
+endif
+
+# EARLY SIGN-OFF
+early-synth: $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(SYNTH_NETLIST) --out $(EARLY_SYNTH_DIR)
+
+# CONTINUOUS INTEGRATION
+CI_TARGETS := early-synth equiv-place
+ifdef PLACED_DEF
+CI_TARGETS += ci-place
+endif
+ci: $(CI_TARGETS)
+
+.PHONY: FORCE
+FORCE:
