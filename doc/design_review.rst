@@ -1,0 +1,171 @@
+sagaing_pre design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the area, timing and power
+budgets. Each finding below gives its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. The second table holds the
+cases of a later review of the plan, taken in the same way.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back frames of 18 x 9: W x H = 162 = 2 mod 8, so the last line's
+       turnaround preloads slots 2 to 5 while the next frame restarts the running
+       column at 0 and accumulates into slots still holding line 8. With
+       W x H = 0 mod 8 the next frame's first positions evict drained slots again
+       and send two extra beats.
+     - serious
+     - Each window column carries a tag (line and column, or empty). The drain
+       empties every column, evicting an empty column sends nothing, and a frame
+       start preloads zero columns 0 to 3 of line 0.
+     - Bench run ``frames`` (18x9, 20x9, 22x9, 16x8 back to back, bit-exact, each
+       pixel once, W x H / 2 beats a frame); RTL tag assertions.
+   * - R2
+     - A swap counted from the lanes evicts column x-4 while position x-1 still
+       writes it at S7. With every offset at (-48,-48) the last five pairs of
+       x-1 land after the eviction and pixel (x-4, y-3) comes out short.
+     - moderate
+     - The swap is timed at the bank stages: evictions after the last S7 write of
+       position x-1, loads before the first S6 read of position x+1.
+     - Bench run ``collision`` at (-48,-48) and (+48,+48); RTL tag assertions.
+   * - R3
+     - The drain between frames takes about 3W/2 + 40 cycles and cannot overlap the
+       next frame's first line, which overwrites rows it still reads. Back-to-back
+       16 x 8 frames average about 16.3 cycles a position.
+     - moderate
+     - The gap falls in the scanner's frame flyback. The specification states it and
+       the throughput figure stays per frame.
+     - Bench run ``workload`` prints ``cycles_per_position`` and
+       ``frame_gap_cycles``.
+   * - R4
+     - A release synchronizer on ``rst_fabric_n`` keeps the port in reset for two or
+       three edges after the master may start, so the first transfer is answered
+       OKAY and lost.
+     - serious
+     - ``rst_fabric_n`` is HRESETn, released on a ``clk_fabric`` edge, and is used
+       without a release synchronizer. Its recovery and removal are timed from its
+       input delay.
+     - Bench run ``reset_fabric``: write in the first cycle after release, read it
+       back; no OKAY for an address phase the port did not register.
+   * - R5
+     - A reset clears held crossing words while the far side uses them: a core reset
+       just after the acknowledge returns 0 with OKAY, and a fabric reset after the
+       core caught the request writes a cleared address and data.
+     - serious
+     - Held address, data, direction and read data, and the SRAM address, data and
+       mask registers, take no reset. Resets clear only the levels and the SRAM
+       enables.
+     - Bench runs ``reset_core`` and ``reset_fabric``, each reset in every cycle of a
+       transfer: every OKAY read returns the stored word, every word holds its old
+       or new value.
+   * - R6
+     - A table access granted in the last-pair cycle lets the next position load
+       while pair 15 is unissued, so elements 30 and 31 are lost.
+     - serious
+     - The table slot is granted one cycle ahead, and the sample register never
+       loads while a pair of its position is unissued.
+     - Bench run ``table`` (accesses at each of the 16 phases of a position, bit
+       exact); RTL assertion on the sample register load.
+   * - R7
+     - One table access in a 16 x 8 frame gives (127 x 16 + 1) / 127 = 16.008 cycles
+       a position, over the locked goal of 16.
+     - moderate
+     - Only the sustained workload and the collision-heavy run print the figure,
+       over frames without table access, reset or mark error. The table run asserts
+       that each access adds exactly one cycle.
+     - Bench runs ``workload``, ``collision`` and ``table``; sign-off goal
+       ``bench_max_cycles_per_position``.
+   * - R8
+     - An early line mark that ends the whole frame: at 512 x 512, one sample short
+       on line 1 pads 261,121 positions and drops the rest of the source's frame.
+     - moderate
+     - An early line mark pads only its line and takes the marked sample as
+       position 0 of the next line.
+     - Bench run ``marks`` (one line one sample short, bit-exact); model tests.
+   * - R9
+     - Coarse gates at the root put the west sample registers and the east pixel
+       registers under separate gates 1,800 um apart, and the tree builder balances
+       gated branches to only 270 to 330 ps, against sign-off's 300 ps.
+     - moderate
+     - Coarse gates hang from the taps of one balanced, ungated trunk at equal
+       depth.
+     - Clock tree run, then sign-off timing (clocks, port skew at slow and fast).
+   * - R10
+     - Nothing bounds the crossing paths tightly: an SDC bound of 20 ns would pass
+       while the far side uses the held words 14.3 ns after launch.
+     - moderate
+     - Every crossing path gets ``set_max_delay`` 7.0 ns both ways, derived in the
+       specification.
+     - SDC read by sign-off's sdc, constrained and crossings checks.
+   * - R11
+     - Seven line buffers with 90 um channels need 1,251 um against a core about
+       1,220 um high.
+     - moderate
+     - Three pairs in the east column, the seventh on the south edge with its pins
+       facing north. Half selection, replication and mask decode sit in the
+       channels.
+     - Floorplan run and the floorplan check; global-route overflow at the channel
+       mouths.
+   * - R12
+     - SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the
+       fast one, about one delay cell a pin.
+     - moderate
+     - SRAM clock pins are tapped early from the trunk; the rest is padded in the
+       channels.
+     - Hold at slow and fast in sign-off timing; cell count after hold repair.
+   * - R13
+     - The locked cell ceiling of 62,000 is twice the planned 31,000, so a netlist up
+       to 93,000 cells passes the size check.
+     - moderate
+     - No change: the ceiling allows for the spread of synthesis settings. Area is
+       held by the utilization check at 54% and the die area frozen with the RTL.
+     - First synthesis cell count; utilization check in CI.
+   * - R14
+     - The throughput goal is locked at 16 before LANES is settled; one lane gives 32.
+     - moderate
+     - No change now. If trial synthesis sets LANES = 1, the goal moves to 32.
+     - Trial synthesis record in the run records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A short fabric reset during a table read: the engine completes the old read
+       and its acknowledge is still high when a new read, accepted in the first
+       cycle after release, raises its request. The new read ends OKAY with the old
+       read's data, and its own acknowledge can end a third transfer wrongly.
+     - serious
+     - ``rst_fabric_n`` has a minimum length (16 ``clk_fabric`` and 48
+       ``clk_core`` cycles) that covers the engine finishing the interrupted
+       access and its acknowledge returning to low. The specification derives it.
+     - Bench run ``reset_fabric``: the reset at its minimum length, starting in
+       each cycle of a transfer, followed by a read in the first cycle.
+   * - S2
+     - The mapping from scan position to zone was not defined, so the calibration
+       software, the model and the RTL could each number zones differently (rows,
+       columns or strips) and round differently where W or H is not a multiple of 4.
+     - serious
+     - The zone is ``4 * floor(4y/H) + floor(4x/W)``, numbered along rows from the
+       top left, with worked examples in the interface note.
+     - Model tests (W = 18 boundaries, 512 x 512 example, a wrong numbering fails);
+       bench runs with random calibration over all zones.

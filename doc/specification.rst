@@ -1,0 +1,373 @@
+sagaing_pre specification
+=========================
+
+``sagaing_pre`` is the pixel reassignment engine of the 32-element detector-array
+confocal controller. For every scan position it takes 32 photon counts, moves each
+count to its element's calibrated place on the pixel grid with bilinear weights, and
+sums the results into an image that leaves the block as finished rows. It is one flat
+hard macro on IHP SG13G2, closed at 140 MHz on ``clk_core``, with a 50 MHz AHB-Lite
+register port on ``clk_fabric``.
+
+What is seen at the ports (signals, register map, table layout, marks, errors,
+resets, and the outcome where requests meet) is given in the interface note,
+*sagaing_pre interface*. This document describes how the block does it and derives
+its main sizes and margins.
+
+Data flow
+---------
+
+A position enters on the sample stream at the west edge and is held in the sample
+register. Two element lanes take two elements per cycle, so a position occupies the
+lanes for 16 cycles. For each pair of elements one calibration word is read. Each
+lane splits its element's offset into an integer pixel step and a fraction, forms
+the four weights and the four products, and passes them with their target window
+slots to the crossbar. The crossbar sends each product to the bank that owns its
+pixel and adds the two lanes' products when they hit the same pixel. The four window
+banks accumulate. Once a window column can receive nothing more from the current
+line it is swapped: rows that later lines still reach go to the line buffers, the one
+finished row goes to the pixel stream at the east edge, and the column is reloaded
+for the position four columns ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``sample_input``
+     - 256-bit sample register, column, line and zone counters, mark checks,
+       padding, ``s_axis_tready``
+   * - ``cal_table``
+     - 256x32 calibration SRAM, lane reads and register-port accesses
+   * - ``element_lane`` (x LANES)
+     - Offset decode, four weights, four 8x9 products, target slots, frame
+       clipping, zero-weight suppression
+   * - ``product_crossbar``
+     - Bank select by slot parity, same-pixel merge of the two lanes
+   * - ``window_bank`` (x 4)
+     - 16 accumulators of 32 bits, LANES accumulate ports, one load and evict port,
+       forwarding
+   * - ``window_sequencer``
+     - Column swap schedule, column tags, line and frame turnaround, frame drain,
+       admission credits
+   * - ``line_buffer``
+     - Seven 256x64 SRAMs, row rotation, masked writes, read capture
+   * - ``pixel_output``
+     - 8-beat output FIFO, pixel pairing, TLAST and TUSER
+   * - ``ahb_port``
+     - AHB-Lite subordinate on ``clk_fabric``, request side of the crossing
+   * - ``core_registers``
+     - Settings, status and error registers, acknowledge side of the crossing
+   * - Wrappers
+     - ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync`` keep kit cells and macros behind project names
+
+LANES is the sizing parameter, 1 or 2. Throughput is one position per 32/LANES
+cycles. The block is built with LANES = 2.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Count
+     - unsigned 8 bits
+     - 0 to 255
+   * - Offset dx, dy
+     - two's complement sixteenths of a pixel, 8 bits
+     - -48 to +48
+   * - Step ix, iy and fraction fx, fy
+     - ix = dx >>> 4, fx = dx & 15
+     - -3 to +3, 0 to 15
+   * - Weight
+     - unsigned 1.8, 9 bits
+     - 0 to 256
+   * - Product
+     - unsigned 16 bits (255 x 256 = 65,280)
+     - 0 to 65,280
+   * - Merged pair of products
+     - unsigned 17 bits
+     - 0 to 130,560
+   * - Accumulator and output pixel
+     - unsigned 24.8, 32 bits
+     - 0 to 102,359,040
+
+A pixel is reached by the products of at most 7 x 7 positions of 32 elements. Its
+sum is therefore at most 49 x 32 x 255 x 256 = 102,359,040, which is under 2^32, so
+no sum saturates, wraps or rounds. Because every product is exact and the four
+weights of an element sum to 256, the image total equals 256 times the sum of all
+counts whose products stay inside the frame.
+
+Nonzero products of position (x, y) reach columns x-3 to x+3 and rows y-3 to y+3:
+w00 lands at (x+ix, y+iy) with ix >= -3, and w11 at (x+ix+1, y+iy+1) is nonzero only
+when fx and fy are nonzero, which needs ix <= 2 and iy <= 2. A product whose weight
+is zero is not written.
+
+Zones
+-----
+
+The zone of a position is ``4 * floor(4y/H) + floor(4x/W)`` (interface note,
+*Zones*). The sample input computes both quotients with counters and no divider:
+a column accumulator adds 4 for each position and subtracts W, advancing the zone
+column, whenever it reaches W. Because W >= 16 > 4, one subtraction per step is
+enough, and the accumulator always equals 4x - W * floor(4x/W). The line quotient
+works the same way with H >= 8 > 4. The table address of the pair p of a position
+is zone x 16 + p.
+
+Window
+------
+
+The window is 8 x 8 slots of 32-bit accumulators. A pixel's slot is (running
+column mod 8, row mod 8), where the running column counts positions from the start
+of the frame and does not restart at a line start. The bank of a slot is (slot
+column bit 0, slot row bit 0) and its entry is the other four bits. The four products
+of one element have the four combinations of column and row parity, so they always
+fall in four different banks, and each bank receives at most one product per lane
+per cycle.
+
+Eight columns are needed: a position reaches seven (x-3 to x+3), and the eighth is
+the one being swapped. During position x the slot of running column x+4 takes no
+product. The sequencer evicts the pixel of column x-4 from it and loads column x+4.
+Each column holds eight rows (y-3 to y+4 at line y), and each row of the window maps
+to one of the two banks of the column's parity, four entries each. One swap therefore
+uses the load and evict port of two banks for four cycles out of the 16 of a
+position.
+
+The swap is timed at the bank stages, not at the lanes. Its evictions read after the
+last accumulate of position x-1 has been written (stage S7), and its loads are
+written before the first operand read of position x+1 (stage S6). Products of
+position x-1 can still reach column x-4 in its last pair, so a swap counted from the
+lanes would evict too early (design review, R2).
+
+Every window column carries a tag: the line and column it holds, or empty. Every
+accumulate hits a column whose tag matches its pixel, and evicting an empty column
+sends nothing. Both are assertions in the RTL. The frame drain leaves every column
+empty, and a frame start preloads zero columns 0 to 3 of line 0 before its first
+position is taken, so the slot mapping needs no alignment with the previous frame
+(design review, R1).
+
+Line buffers
+------------
+
+Row r of the image lives in line buffer (r mod 7), at word column/2, with the pixel
+in the half given by column bit 0. Writes use the SRAM bit masks, so one half is
+written without disturbing the other. At line y the window holds rows y-3 to y+4.
+A column load takes rows y-3 to y+3 from the seven line buffers and row y+4 as zero.
+A column eviction sends row y-3, which is final, to the pixel stream and writes rows
+y-2 to y+4 back to their line buffers. Row y+4 shares a line buffer with row y-3, but
+its write to a column always follows the read of row y-3 at that column, which
+happened when the column was loaded. Every line buffer therefore sees one read and
+one write per position.
+
+On the first line of a frame every load is zero, because no row of the frame has
+been written yet. Rows outside the frame are loaded and written like others and
+hold zeros, because products outside the frame are dropped at the lanes.
+
+Seven 256-word buffers of two pixels serve widths up to 512, and seven rows are the
+rows y-3 to y+3 that a later line still reaches.
+
+Line and frame turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Past the line end the column that a swap loads is the next line's column x+4-W, with
+the next line's rows, so the next line starts without a bubble. On the last line of
+a frame these loads mark their columns empty instead.
+
+After the last position of a frame the sequencer evicts the last four columns and
+then reads rows H-3 to H-1 out of the line buffers to the pixel stream, one word per
+beat. The next frame's first sample waits until the drain has finished. With the sink
+always ready this gap is about 3W/2 + 40 cycles. The line buffers cannot serve the
+drain and the next frame's first line together, because that line overwrites rows
+the drain still reads, so the gap is placed in the scanner's frame flyback (design
+review, R3).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work at LANES = 2
+   * - S0
+     - Sample register holds the position. The next position is taken in the cycle
+       that issues the last element pair
+   * - S1
+     - Calibration address {zone, pair}, SRAM access
+   * - S2
+     - SRAM read data registered at the macro pins, no logic in front
+   * - S3
+     - Offset decode, weights, target slots, clipping, zero-weight suppression
+   * - S4
+     - Four products per lane
+   * - S5
+     - Crossbar: bank select, same-pixel merge
+   * - S6
+     - Bank operand read, forwarded from S7 when either port writes that entry
+   * - S7
+     - 32-bit add and write back
+
+The loop from the S7 adder through the forwarding multiplexer to the S6 operand is
+one cycle by design. Its path is a 32-bit adder and a two-way multiplexer, well
+inside the 7.14 ns period.
+
+The SRAM read path binds the S2 register. The macros give read data 5.2 to 5.4 ns
+after the clock at the slow corner, which leaves about 1.2 ns of the 7.14 ns period
+after 0.21 ns of uncertainty and the setup time. Every SRAM output is therefore
+captured by a register at its pins, and half selection follows in the next stage.
+
+Admission and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A position evicts exactly one finished pixel. A position enters only when the
+sequencer holds a credit for the output space that it and the positions already
+in flight will fill, so output backpressure stalls the sample stream and never the
+pipeline in flight.
+
+A register-port access to the table takes one lane cycle, which adds one cycle to
+the position in progress. Its slot is granted one cycle ahead, because
+``s_axis_tready`` comes from a register: the sample register never loads while a
+pair of its position is still unissued (design review, R6; assertion in the RTL).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (hold, setup)
+     - Reaches
+   * - ``clk_core``
+     - 7.1428 ns (140 MHz)
+     - 0.05, 0.21 ns
+     - Everything but the register port
+   * - ``clk_fabric``
+     - 20 ns (50 MHz), asynchronous to ``clk_core``
+     - 0.05, 0.6 ns
+     - ``ahb_port`` and its half of the synchronizers
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns
+(25 MHz) from the same ports with ``scan_en`` and ``test_mode`` high. In ``func``
+both are held low by case analysis.
+
+Crossing
+~~~~~~~~
+
+The register port raises a request level, with the address, data and direction held
+beside it. The core answers with an acknowledge level and held read data and error
+flag. Each level passes a two-flop ``sync_cell``. Apart from these, only the core
+reset crosses, into a ``sync_cell`` of the register port.
+
+The far side samples a held word two of its own edges after the level reached its
+synchronizer's first stage. On the core side that is at least 7.14 ns, and on the
+fabric side 20 ns. Every crossing path is therefore bounded by ``set_max_delay``
+7.0 ns, one ``clk_core`` period, in both directions, with its hold check removed.
+
+Resets
+------
+
+``rst_core_n`` asserts asynchronously and is released through a ``reset_sync`` on
+``clk_core``, which is bypassed in ``test_mode``. ``rst_fabric_n`` is the AHB-Lite
+HRESETn, which the system releases on a ``clk_fabric`` edge, so the register port
+takes it without a release synchronizer (design review, R4). Its recovery and
+removal are timed from its input delay on ``clk_fabric``.
+
+A reset clears only control state. The held words of the crossing and the SRAM
+address, data and mask registers take no reset, while the request and acknowledge
+levels and the SRAM enables do (design review, R5).
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum of ``rst_fabric_n`` covers a transfer that the reset interrupts after
+its request reached the engine. The engine finishes it with the held words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_core`` cycles, at most
+   * - Request through the synchronizer
+     - 3
+   * - Wait for a table slot, SRAM access and capture
+     - 4
+   * - Acknowledge raised
+     - 1
+   * - Fallen request through the synchronizer, acknowledge cleared
+     - 4
+   * - Total
+     - 12
+
+Twelve ``clk_core`` cycles are 86 ns, about 4.3 ``clk_fabric`` cycles. The
+acknowledge must then be low at the register port's synchronizer input before the
+release. We specify 16 ``clk_fabric`` cycles and 48 ``clk_core`` cycles, which
+leaves a factor of almost four at the specified frequencies. Without this minimum an
+acknowledge of the interrupted transfer could complete a new transfer with the old
+data.
+
+The minimum of ``rst_core_n`` lets the register port see the reset through its
+synchronizer (3 ``clk_fabric`` cycles), end the transfer and drop its request (1),
+before the engine leaves reset and could serve that request. We specify 8
+``clk_fabric`` cycles and 16 ``clk_core`` cycles.
+
+Clock gating and idle power
+---------------------------
+
+Gating has two levels. Coarse gates, one per unit, hang from the taps of one
+balanced ``clk_core`` trunk at equal depth, and open only while the unit has work.
+Fine gates sit below them, one per accumulator entry and per pipeline register
+group, enabled by a write or a valid. The trunk itself stays ungated, so the sample
+registers at the west pins and the pixel registers at the east pins are clocked
+within the port skew that sign-off allows (design review, R9). With no samples only
+the trunk down to the coarse gates and the few ungated registers (synchronizers and
+sequencer state) toggle. At least 95% of the flops sit behind a gate.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), swapped in after the floorplan
+and stitched by placement into eight chains. Chains 0 to 6 are on ``clk_core`` and
+chain 7 on ``clk_fabric``, balanced within each clock. No chain ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with their test
+enable on ``scan_en``.
+
+Floorplan
+---------
+
+The core size follows from 54% starting utilization (standard cells after the scan
+swap, plus macros, over the core) and a 1.5:1 outline. The first estimate is
+500,000 um2 of cells and 702,000 um2 of macros (seven 784.48 x 118.78 um line
+buffers and one 416.64 x 118.78 um table), which gives a core of
+(500,000 + 702,000) / 0.54 = 2.23 mm2, about 1830 x 1220 um.
+
+* Six line buffers stand in a column along the east side, about 80 um in from the
+  edge to leave room for the output FIFO and the pixel-stream pins. They form three
+  facing pairs: in each pair the upper SRAM is R0 and the lower MX, so both pin rows
+  face a shared channel of about 90 um that holds only their interface registers.
+  Pair backs are about 20 um apart. The column is 3 x (2 x 118.78 + 90) + 2 x 20 =
+  1023 um high.
+* The seventh line buffer lies on the south edge under the bank block, MX, with its
+  pins facing north (design review, R11).
+* The calibration SRAM lies at the north-west, R0, with its pins facing the lanes,
+  and the register port logic beside it under the north-edge pins.
+* The sample register lies along the west edge at its pins, the lanes west of the
+  centre, and the crossbar and the four banks as a 2 x 2 block just west of the
+  channel mouths.
+
+SRAM pins are on Metal2 along one long edge, so no SRAM is rotated.
+
+Power grid and layers
+---------------------
+
+One supply, VDD and VSS. Metal1 rails, Metal5 horizontal straps, and TopMetal1
+vertical straps, which are also the block's supply pins. The SRAMs get a Metal5
+macro grid across their Metal4 supply pins. Nothing is drawn on TopMetal2, which
+belongs to the chip. Signals use Metal1 to Metal5, with pins on Metal3 at west and
+east and on Metal2 at north and south.
