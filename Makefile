@@ -60,8 +60,19 @@ endif
 early-synth: $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(SYNTH_NETLIST) --out $(EARLY_SYNTH_DIR)
 
+# MODEL AND BENCH
+# The bench runs through sign-off, in a folder of its own.
+BENCH_CHECKS ?= lock,design,bench,mutants
+.PHONY: model bench
+model:
+	python3 model/make_cases.py --check
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only $(BENCH_CHECKS) --out build/signoff_bench
+
 # CONTINUOUS INTEGRATION
-CI_TARGETS := early-synth equiv-place
+CI_TARGETS := model bench early-synth equiv-place
 ifdef PLACED_DEF
 CI_TARGETS += ci-place
 endif

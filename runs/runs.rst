@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.21 ns setup uncertainty on ``clk_core``.
+Placement runs use ideal clocks. Area is standard-cell area without the SRAMs
+unless the column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - f2c598b
+     - synthesis, LANES = 2 and 1
+     - -0.82 (ideal, unbuffered)
+     - -23.8
+     - not run
+     - not run
+     - not run
+     - 500,195 (LANES = 2), 407,014 (LANES = 1)
+     - `R01 <r01_trial_synthesis.rst>`_
+   * - R02
+     - f2c598b
+     - detailed placement
+     - +1.025
+     - 0.000
+     - not run
+     - 1 track at global route
+     - not run
+     - 584,181 after scan swap
+     - `R02 <r02_first_placement.rst>`_
