@@ -99,8 +99,8 @@ module pixel_output (
     end
   end
 
-  // Drain beats never meet a pixel pair: the drain reads start after the
-  // last eviction of the frame.
+  // Drain beats never meet a pixel pair, because the drain reads start
+  // after the last eviction of the frame.
   assign push = (input_valid & input_odd) | beat_valid;
 
   always_comb begin

@@ -49,12 +49,20 @@ module product_crossbar #(
     // so the parities of product 0 pick the product for this bank.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [1:0] pick;
+      logic [3:0] picked;
       logic [5:0] slot;
 
       assign pick[0] = BANK[1] ^ product_slot[lane][0][3];
       assign pick[1] = BANK[0] ^ product_slot[lane][0][0];
       assign slot = product_slot[lane][pick];
-      assign pick_valid[lane] = product_valid[lane][pick];
+
+      // Slots take no reset, so the valid is an and-or that reads 0 while
+      // no product is valid
+      for (genvar k = 0; k < 4; k++) begin : g_pick
+        assign picked[k] = product_valid[lane][k] & (pick == 2'(k));
+      end
+
+      assign pick_valid[lane] = |picked;
       assign pick_entry[lane] = {slot[5:4], slot[2:1]};
       assign pick_value[lane] = {1'b0, product_value[lane][pick]};
     end

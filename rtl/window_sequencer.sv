@@ -291,7 +291,7 @@ module window_sequencer (
   assign pixel_last = (evict_column == frame_width - 10'd1);
 
   // LINE BUFFER READS
-  // A position reads the seven rows of its loaded column at setup; the
+  // A position reads the seven rows of its loaded column at setup. The
   // words are captured two cycles later and held until the swap.
   assign read_word_last = ({1'b0, read_word} == frame_width[9:1] - 9'd1);
   assign read_issue = read_active & (credits >= 5'd2);
