@@ -149,11 +149,19 @@ carries whole frames of H rows of W pixels.
 After the last position of a frame, (W-1, H-1), the engine drains the window and
 the line buffers to the pixel stream. ``s_axis_tready`` is low from the acceptance
 of the last position until the drain has ended. With the sink always ready the gap
-is about 3W/2 + 40 cycles; the bench prints it as ``FIGURE frame_gap_cycles``.
+between the last beat of one frame and the first of the next is
+32/LANES + 3W/2 + 34 cycles (3W/2 + 50 at LANES = 2); the bench prints it as
+``FIGURE frame_gap_cycles``. A frame opened by an early frame mark takes the W and H
+of the cycle in which the marked beat was accepted.
 
-``s_axis_tready`` is low while the engine is in reset, for one cycle in each
-position in which a table access takes a lane slot, and whenever the output stage
-has no room for the pixels that a new position will evict.
+``s_axis_tready`` is high only in a cycle at whose end the sample register will be
+free. Under sustained traffic that is the cycle that issues the last element pair of
+the position in progress, so one beat is taken every 32/LANES cycles. It is low
+while the engine is in reset, during padding, for one extra cycle in each position
+in which a table access takes a lane slot, and whenever the output stage has no
+room for the pixel that a new position will evict. A dropped beat is followed by
+one cycle with ``s_axis_tready`` low, so dropped beats are taken at most every
+other cycle. Entering padding costs one cycle before the first padded position.
 
 Pixel stream
 ------------
@@ -366,8 +374,9 @@ Resets
 
 A transfer may start in the first ``clk_fabric`` cycle after ``rst_fabric_n`` is
 released. A sample beat may be offered in the first ``clk_core`` cycle after
-``rst_core_n`` is released; ``s_axis_tready`` rises three cycles later at the
-earliest.
+``rst_core_n`` is released; ``s_axis_tready`` rises about 20 cycles later, once
+the window has been preloaded. A core reset loses the beats still held in the
+output FIFO.
 
 The minimum of ``rst_fabric_n`` lets a transfer that the reset interrupts finish on
 the engine side, and its acknowledge return to low at the register port, before the
