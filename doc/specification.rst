@@ -137,7 +137,13 @@ to one of the two banks of the column's parity, four entries each. One swap ther
 uses the load and evict port of two banks for four cycles out of the 16 of a
 position.
 
-The swap is timed at the bank stages, not at the lanes. Its evictions read after the
+The swap is timed at the bank stages, not at the lanes. Let t0 be the cycle in
+which pair 0 of position x issues. The swap is set up at t0+1 from the tag of slot
+(x+4) mod 8, and the seven line-buffer rows of column x+4 are read and captured by
+t0+3. The swap runs in cycles t0+7 to t0+10: cycle j reads and rewrites entry j of
+the column in the two banks of its parity. The last add of position x-1 is written
+at t0+6 and the first operand read of position x+1 comes at t0+22 or later, so
+the swap has no margin at its early end and 11 cycles at its late end. Its evictions read after the
 last accumulate of position x-1 has been written (stage S7), and its loads are
 written before the first operand read of position x+1 (stage S6). Products of
 position x-1 can still reach column x-4 in its last pair, so a swap counted from the
@@ -179,11 +185,18 @@ a frame these loads mark their columns empty instead.
 
 After the last position of a frame the sequencer evicts the last four columns and
 then reads rows H-3 to H-1 out of the line buffers to the pixel stream, one word per
-beat. The next frame's first sample waits until the drain has finished. With the sink
-always ready this gap is about 3W/2 + 40 cycles. The line buffers cannot serve the
+beat. The next frame's first sample waits until the drain has finished. The line
+buffers cannot serve the
 drain and the next frame's first line together, because that line overwrites rows
 the drain still reads, so the gap is placed in the scanner's frame flyback (design
 review, R3).
+
+The drain starts with a flush of six cycles after the last pair of the frame, so
+that its adds are written. Four evict-only swaps follow, then rows H-3 to H-1 are
+read from the line buffers at one word, one beat, per cycle. With the sink always
+ready the gap from the last beat of a frame to the first of the next is
+32/LANES + 3W/2 + 34 cycles. The zero columns 0 to 3 of line 0 are preloaded while
+the drain reads, so the window is ready when the next frame opens.
 
 Pipeline
 --------
