@@ -15,6 +15,7 @@ PNR := laypnr
 
 # SIMULATOR
 SIM_EXE := poppy
+include tools/sim.mk
 
 # EQUIVALENCE
 EQUIV_DIR := build/flow/eqcheck
