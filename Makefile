@@ -22,6 +22,7 @@ EARLY_SYNTH_DIR := build/flow/early_synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 PLACE_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
@@ -74,7 +75,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_TARGETS := model bench early-synth equiv-place
 ifdef PLACED_DEF
-CI_TARGETS += ci-place
+CI_TARGETS += ci-place checks
 endif
 ci: $(CI_TARGETS)
 

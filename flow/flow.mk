@@ -67,7 +67,7 @@ $(FLOORPLAN_DB): flow/floorplan.tcl $(SYNTH_NETLIST) $(FUNC_SDC)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(SWAP_DB): flow/scan_swap.tcl $(FLOORPLAN_DB)
+$(SWAP_DB) build/flow/scan/$(DESIGN_NAME)_swap.def &: flow/scan_swap.tcl $(FLOORPLAN_DB)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/scan_swap.log flow/scan_swap.tcl
 

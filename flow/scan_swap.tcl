@@ -68,3 +68,4 @@ if {$plain > 0} {
 }
 
 write_db build/flow/scan/${design}_swap.odb
+write_def build/flow/scan/${design}_swap.def
