@@ -56,7 +56,7 @@ First review
      - ``rst_fabric_n`` is HRESETn, released on a ``clk_fabric`` edge, and is used
        without a release synchronizer. Its recovery and removal are timed from its
        input delay.
-     - Bench run ``reset_fabric``: write in the first cycle after release, read it
+     - Bench run ``fabric_reset``: write in the first cycle after release, read it
        back; no OKAY for an address phase the port did not register.
    * - R5
      - A reset clears held crossing words while the far side uses them: a core reset
@@ -66,7 +66,7 @@ First review
      - Held address, data, direction and read data, and the SRAM address, data and
        mask registers, take no reset. Resets clear only the levels and the SRAM
        enables.
-     - Bench runs ``reset_core`` and ``reset_fabric``, each reset in every cycle of a
+     - Bench runs ``core_reset`` and ``fabric_reset``, each reset in every cycle of a
        transfer: every OKAY read returns the stored word, every word holds its old
        or new value.
    * - R6
@@ -75,7 +75,7 @@ First review
      - serious
      - The table slot is granted one cycle ahead, and the sample register never
        loads while a pair of its position is unissued.
-     - Bench run ``table`` (accesses at each of the 16 phases of a position, bit
+     - Bench run ``table_phases`` (accesses at each of the 16 phases of a position, bit
        exact); RTL assertion on the sample register load.
    * - R7
      - One table access in a 16 x 8 frame gives (127 x 16 + 1) / 127 = 16.008 cycles
@@ -84,7 +84,7 @@ First review
      - Only the sustained workload and the collision-heavy run print the figure,
        over frames without table access, reset or mark error. The table run asserts
        that each access adds exactly one cycle.
-     - Bench runs ``workload``, ``collision`` and ``table``; sign-off goal
+     - Bench runs ``workload``, ``collision`` and ``table_phases``; sign-off goal
        ``bench_max_cycles_per_position``.
    * - R8
      - An early line mark that ends the whole frame: at 512 x 512, one sample short
@@ -158,7 +158,7 @@ Second review
      - ``rst_fabric_n`` has a minimum length (16 ``clk_fabric`` and 48
        ``clk_core`` cycles) that covers the engine finishing the interrupted
        access and its acknowledge returning to low. The specification derives it.
-     - Bench run ``reset_fabric``: the reset at its minimum length, starting in
+     - Bench run ``fabric_reset``: the reset at its minimum length, starting in
        each cycle of a transfer, followed by a read in the first cycle.
    * - S2
      - The mapping from scan position to zone was not defined, so the calibration
