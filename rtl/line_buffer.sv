@@ -15,14 +15,23 @@ module line_buffer (
   output logic [6:0][63:0]  read_data
 );
 
-  logic        unit_enable;
-  logic        unit_clk;
-  logic [6:0]  memory_enable;
-  logic [6:0]  read_access;
-  logic [6:0]  read_return;
+  logic              unit_enable;
+  logic              unit_clk;
+  logic              stage_clk;
+  logic [6:0]        memory_enable;
+  logic [6:0]        read_access;
+  logic [6:0]        read_return;
+
+  logic [6:0]        staged_read;
+  logic [7:0]        staged_read_word;
+  logic [6:0]        staged_write;
+  logic [6:0]        staged_parity;
+  logic [7:0]        staged_write_word;
+  logic              staged_half;
+  logic [1:0][31:0]  staged_data;
 
   // UNIT CLOCK GATE
-  assign unit_enable = (|read_request) | (|write_request) | (|memory_enable) | (|read_access) | (|read_return) | ~rst_n;
+  assign unit_enable = (|read_request) | (|write_request) | (|staged_read) | (|staged_write) | (|memory_enable) | (|read_access) | (|read_return) | ~rst_n;
 
   clock_gate u_unit_gate (
     .clk(clk),
@@ -30,6 +39,35 @@ module line_buffer (
     .test_enable(scan_en),
     .gated_clk(unit_clk)
   );
+
+  // REQUEST STAGE
+  // The sequencer's requests are registered before they travel to the
+  // channels, so the decode and the wire to the pin registers take a cycle
+  // each. Every access moves one cycle later, reads and writes alike.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_read <= 7'd0;
+      staged_write <= 7'd0;
+    end else begin
+      staged_read <= read_request;
+      staged_write <= write_request;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk(unit_clk),
+    .enable((|read_request) | (|write_request)),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_read_word <= read_word;
+    staged_parity <= write_parity;
+    staged_write_word <= write_word;
+    staged_half <= write_half;
+    staged_data <= write_data;
+  end
 
   for (genvar buffer = 0; buffer < 7; buffer++) begin : g_buffer
     logic        request;
@@ -47,7 +85,7 @@ module line_buffer (
     logic        access_register;
     logic        return_register;
 
-    assign request = read_request[buffer] | write_request[buffer];
+    assign request = staged_read[buffer] | staged_write[buffer];
 
     // PIN CONTROL
     always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -58,8 +96,8 @@ module line_buffer (
         return_register <= 1'b0;
       end else begin
         enable_register <= request;
-        memory_write <= write_request[buffer];
-        access_register <= read_request[buffer] & ~write_request[buffer];
+        memory_write <= staged_write[buffer];
+        access_register <= staged_read[buffer] & ~staged_write[buffer];
         return_register <= access_register;
       end
     end
@@ -77,7 +115,7 @@ module line_buffer (
     );
 
     always_ff @(posedge address_clk) begin
-      address <= write_request[buffer] ? write_word : read_word;
+      address <= staged_write[buffer] ? staged_write_word : staged_read_word;
     end
 
     // PIN DATA AND MASK
@@ -85,15 +123,15 @@ module line_buffer (
     // data is replicated at the pins and the mask picks the half.
     clock_gate u_data_gate (
       .clk(unit_clk),
-      .enable(write_request[buffer]),
+      .enable(staged_write[buffer]),
       .test_enable(scan_en),
       .gated_clk(data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      data <= write_data[write_parity[buffer]];
-      mask_high <= write_half;
-      mask_low <= ~write_half;
+      data <= staged_data[staged_parity[buffer]];
+      mask_high <= staged_half;
+      mask_low <= ~staged_half;
     end
 
     sram_256x64 u_memory (
@@ -123,7 +161,7 @@ module line_buffer (
     // CHECKS
     always_ff @(posedge clk) begin
       if (rst_n)
-        single_access_check : assert (~(read_request[buffer] & write_request[buffer]));
+        single_access_check : assert (~(staged_read[buffer] & staged_write[buffer]));
     end
   end
 

@@ -121,9 +121,9 @@ module window_sequencer (
   logic [7:0]         read_word;
   logic [2:0]         read_buffer;
   logic               read_word_last;
-  logic [2:0]         return_valid;
-  logic [2:0][2:0]    return_buffer;
-  logic [2:0]         return_last;
+  logic [3:0]         return_valid;
+  logic [3:0][2:0]    return_buffer;
+  logic [3:0]         return_last;
 
   // Sum of two residues mod 7
   function automatic logic [2:0] add_mod7(input logic [2:0] first, input logic [2:0] second);
@@ -292,7 +292,7 @@ module window_sequencer (
 
   // LINE BUFFER READS
   // A position reads the seven rows of its loaded column at setup. The
-  // words are captured two cycles later and held until the swap.
+  // words are captured three cycles later and held until the swap.
   assign read_word_last = ({1'b0, read_word} == frame_width[9:1] - 9'd1);
   assign read_issue = read_active & (credits >= 5'd2);
 
@@ -456,26 +456,26 @@ module window_sequencer (
   // DRAIN READ RETURN
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n)
-      return_valid <= 3'd0;
+      return_valid <= 4'd0;
     else
-      return_valid <= {return_valid[1:0], read_issue};
+      return_valid <= {return_valid[2:0], read_issue};
   end
 
   clock_gate u_return_gate (
     .clk(unit_clk),
-    .enable(read_issue | (|return_valid[1:0])),
+    .enable(read_issue | (|return_valid[2:0])),
     .test_enable(scan_en),
     .gated_clk(return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_buffer <= {return_buffer[1:0], read_buffer};
-    return_last <= {return_last[1:0], read_word_last};
+    return_buffer <= {return_buffer[2:0], read_buffer};
+    return_last <= {return_last[2:0], read_word_last};
   end
 
-  assign beat_valid = return_valid[2];
-  assign beat_data = read_words[return_buffer[2]];
-  assign beat_last = return_last[2];
+  assign beat_valid = return_valid[3];
+  assign beat_data = read_words[return_buffer[3]];
+  assign beat_last = return_last[3];
 
   // CHECKS
   always_ff @(posedge clk) begin
