@@ -150,7 +150,7 @@ After the last position of a frame, (W-1, H-1), the engine drains the window and
 the line buffers to the pixel stream. ``s_axis_tready`` is low from the acceptance
 of the last position until the drain has ended. With the sink always ready the gap
 between the last beat of one frame and the first of the next is
-32/LANES + 3W/2 + 34 cycles (3W/2 + 50 at LANES = 2); the bench prints it as
+32/LANES + 3W/2 + 35 cycles (3W/2 + 51 at LANES = 2); the bench prints it as
 ``FIGURE frame_gap_cycles``. A frame opened by an early frame mark takes the W and H
 of the cycle in which the marked beat was accepted.
 

@@ -140,7 +140,9 @@ position.
 The swap is timed at the bank stages, not at the lanes. Let t0 be the cycle in
 which pair 0 of position x issues. The swap is set up at t0+1 from the tag of slot
 (x+4) mod 8, and the seven line-buffer rows of column x+4 are read and captured by
-t0+3. The swap runs in cycles t0+7 to t0+10: cycle j reads and rewrites entry j of
+t0+4. Line-buffer requests pass a register stage beside the sequencer before they
+reach the pin registers in the channels, so that the row decode and the wire to
+the east column each have a cycle. The swap runs in cycles t0+7 to t0+10: cycle j reads and rewrites entry j of
 the column in the two banks of its parity. The last add of position x-1 is written
 at t0+6 and the first operand read of position x+1 comes at t0+22 or later, so
 the swap has no margin at its early end and 11 cycles at its late end. Its evictions read after the
@@ -195,7 +197,7 @@ The drain starts with a flush of six cycles after the last pair of the frame, so
 that its adds are written. Four evict-only swaps follow, then rows H-3 to H-1 are
 read from the line buffers at one word, one beat, per cycle. With the sink always
 ready the gap from the last beat of a frame to the first of the next is
-32/LANES + 3W/2 + 34 cycles. The zero columns 0 to 3 of line 0 are preloaded while
+32/LANES + 3W/2 + 35 cycles. The zero columns 0 to 3 of line 0 are preloaded while
 the drain reads, so the window is ready when the next frame opens.
 
 Pipeline
