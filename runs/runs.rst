@@ -39,3 +39,13 @@ unless the column says otherwise.
      - not run
      - 584,181 after scan swap
      - `R02 <r02_first_placement.rst>`_
+   * - R03
+     - 74a5161, 886e990
+     - detailed placement
+     - -0.677, then +0.932
+     - -0.695, then 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - `R03 <r03_line_buffer_request_stage.rst>`_
