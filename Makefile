@@ -63,7 +63,7 @@ early-synth: $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
 
 # MODEL AND BENCH
 # The bench runs through sign-off, in a folder of its own.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: model bench
 model:
 	python3 model/make_cases.py --check
