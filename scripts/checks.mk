@@ -1,6 +1,6 @@
 # NETLIST AND FLOORPLAN CHECKS
-# The netlist checks read the placed netlist. Once the flow routes, CHECK_NETLIST
-# names the routed one.
+# The netlist checks read the placed netlist in CI; signoff-own points them at
+# the routed one.
 PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
@@ -85,3 +85,92 @@ start-util-fails: build/flow/scan/$(DESIGN_NAME)_swap.odb
 	awk '/^DIEAREA/ { limit = 0.95 * $$8 } /^ROW / && $$5 > limit { next } { print }' $(START_DEF) > $(SHRUNK_DEF)
 	! $(START_UTIL) --def $(SHRUNK_DEF) > $(SHRUNK_DEF).log
 	@grep "FAIL starting utilization" $(SHRUNK_DEF).log
+
+# ROUTED DESIGN
+# These checks read the views of the final stage. Power and clock arrivals
+# come from OpenROAD on the routed DEF, with parasitics that its extractor
+# takes from the flow platform's RC rules.
+OPENROAD ?= openroad
+OWN_DIR := build/own
+OWN_DEF ?= build/flow/final/$(DESIGN_NAME).def
+OWN_GDS ?= build/flow/final/$(DESIGN_NAME).gds
+OWN_NETLIST ?= build/flow/final/$(DESIGN_NAME).v
+OWN_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+OWN_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+OWN_CHECKS := idle-power idle-power-fails clock-skew clock-skew-fails topmetal2 topmetal2-fails
+
+.PHONY: signoff-own $(OWN_CHECKS)
+
+# The checks run one after another, each on at most four threads.
+signoff-own:
+	$(MAKE) -j1 --no-print-directory CHECK_NETLIST=$(OWN_NETLIST) checks $(OWN_CHECKS)
+
+# IDLE POWER
+# Typical corner, standard cells only, from the busy and the idle window of
+# the workload run on the routed netlist.
+POWER_DIR := $(OWN_DIR)/power
+POWER_LIBS = $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+  $(foreach m,$(FLOW_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench tb/$(DESIGN_NAME)_tb.sv \
+  --run '$(SIM_BENCH_RUN)' --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) \
+  --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc $(FUNC_SDC) \
+  --rc-rules $(OWN_RC_RULES) --timer '$(OPENROAD) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15
+
+idle-power: $(OWN_NETLIST) $(OWN_DEF)
+	$(IDLE_POWER) --netlist $(OWN_NETLIST) --out $(POWER_DIR)/routed
+
+# With every unit's coarse gate bypassed, the idle ratio must break the target.
+idle-power-fails: $(OWN_NETLIST) $(OWN_DEF)
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/netlist_faults.py --netlist $(OWN_NETLIST) --out $(POWER_DIR)/bypassed.v \
+	  bypass-gates --unit "" --gate u_unit_gate
+	! $(IDLE_POWER) --netlist $(POWER_DIR)/bypassed.v --out $(POWER_DIR)/bypassed > $(POWER_DIR)/bypassed.log
+	@grep "_power_" $(POWER_DIR)/bypassed.log
+	@grep "FAIL idle power ratio" $(POWER_DIR)/bypassed.log
+	@test $$(grep -c FAIL $(POWER_DIR)/bypassed.log) -eq 1
+
+# CLOCK SKEW AND INSERTION DELAY
+# The bound is the tree's own skew target, 0.3 ns on both clocks, which is
+# also the port-register rule of sign-off. The platform has one set of RC
+# rules, which serves both corners.
+CLOCK_DIR := $(OWN_DIR)/clock
+CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --lef $(OWN_LEFS) --sdc $(FUNC_SDC) --rc-rules $(OWN_RC_RULES) \
+  --corner slow $(SLOW_LIB_FILES) --corner fast $(FAST_LIB_FILES) --max-skew clk_core=0.3 clk_fabric=0.3 \
+  --timer '$(OPENROAD) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl'
+
+clock-skew: $(OWN_DEF)
+	$(CLOCK_SKEW) --def $(OWN_DEF) --out $(CLOCK_DIR)/routed
+
+# One clk_core flop is moved to the net of the clock port. The fast corner,
+# which passes by a wide margin, must then fail.
+REWIRED_DEF := $(CLOCK_DIR)/rewired.def
+clock-skew-fails: $(OWN_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(SLOW_LIB_FILES)" CLOCK_DEF=$(OWN_DEF) CLOCK_SDC=$(FUNC_SDC) \
+	  CLOCK_NAME=clk_core CLOCK_FAULT_DEF=$(REWIRED_DEF) \
+	  $(OPENROAD) -exit -no_splash -threads 2 -log $(CLOCK_DIR)/rewire.log scripts/clock_fault.tcl > /dev/null
+	@grep "moved from" $(CLOCK_DIR)/rewire.log
+	! $(CLOCK_SKEW) --def $(REWIRED_DEF) --out $(CLOCK_DIR)/rewired > $(REWIRED_DEF).log
+	@grep "clock_skew_ns_clk_core" $(REWIRED_DEF).log
+	@grep "FAIL clock skew of clk_core at fast" $(REWIRED_DEF).log
+
+# TOPMETAL2
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+TOPMETAL2 = $(PYTHON) scripts/topmetal2.py --lyp $(KIT_KLAYOUT)/sg13g2.lyp \
+  --rules $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
+
+topmetal2: $(OWN_GDS)
+	$(TOPMETAL2) --gds $(OWN_GDS)
+
+# Two wide strips 3 um apart must break TM2.bR. The same strips 6 um apart
+# show that the spacing count is not just a count of shapes.
+TOPMETAL2_DIR := $(OWN_DIR)/topmetal2
+topmetal2-fails: $(OWN_GDS)
+	@mkdir -p $(TOPMETAL2_DIR)
+	$(PYTHON) scripts/gds_faults.py --gds $(OWN_GDS) --out $(TOPMETAL2_DIR)/close.gds topmetal2-strips --space 3
+	! $(TOPMETAL2) --gds $(TOPMETAL2_DIR)/close.gds > $(TOPMETAL2_DIR)/close.log
+	@grep "topmetal2_" $(TOPMETAL2_DIR)/close.log
+	@grep "FAIL TopMetal2 spacing" $(TOPMETAL2_DIR)/close.log
+	$(PYTHON) scripts/gds_faults.py --gds $(OWN_GDS) --out $(TOPMETAL2_DIR)/apart.gds topmetal2-strips --space 6
+	! $(TOPMETAL2) --gds $(TOPMETAL2_DIR)/apart.gds > $(TOPMETAL2_DIR)/apart.log
+	@grep "topmetal2_spacing_violations 0" $(TOPMETAL2_DIR)/apart.log

@@ -49,17 +49,20 @@ def drop_reset(statements, instances, args):
 
 
 def bypass_gates(statements, instances, args):
-    # Every gate in the named unit becomes a buffer from its clock input.
+    # Every gate in the named unit, or every one whose name holds --gate,
+    # becomes a buffer from its clock input.
     count = 0
     for instance in instances:
-        if instance["master"] == "sg13g2_slgcp_1" and instance["name"].startswith(args.unit):
+        if instance["master"] == "sg13g2_slgcp_1" and instance["name"].startswith(args.unit) \
+                and args.gate in instance["name"]:
             clock, gated_clock = instance["pins"]["CLK"], instance["pins"]["GCLK"]
             statements[instance["statement"]] = (f"\n sg13g2_buf_1 \\{instance['name']}_bypass "
                                                  f"(.A({clock} ),\n    .X({gated_clock} ))")
             count += 1
+    label = " ".join(word for word in (args.unit, args.gate) if word)
     if count == 0:
-        raise SystemExit(f"no clock gate in {args.unit}")
-    print(f"{args.unit}: {count} clock gates bypassed")
+        raise SystemExit(f"{label}: no clock gate")
+    print(f"{label}: {count} clock gates bypassed")
 
 
 def main():
@@ -77,6 +80,7 @@ def main():
     reset.add_argument("--port", default="s_axis_tready")
     gates = faults.add_parser("bypass-gates")
     gates.add_argument("--unit", default="u_line_buffer")
+    gates.add_argument("--gate", default="")
     args = parser.parse_args()
 
     statements, instances = read_netlist(args.netlist)

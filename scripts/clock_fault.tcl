@@ -1,0 +1,24 @@
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+read_sdc $::env(CLOCK_SDC)
+
+# The first flop of the clock moves from its leaf of the tree to the net of
+# the clock port. Its old wires stay in place, unconnected.
+set clock $::env(CLOCK_NAME)
+set root [[[ord::get_db_block] findBTerm $clock] getNet]
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    break
+  }
+}
+set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+puts "[get_full_name $pin]: moved from [[$iterm getNet] getName] to [$root getName]"
+$iterm disconnect
+$iterm connect $root
+write_def $::env(CLOCK_FAULT_DEF)
