@@ -22,14 +22,38 @@ proc check_constraints {} {
   utl::teeStringBegin
   set clean [check_setup -verbose]
   set log [utl::teeStringEnd]
-  set faults [regexp -all -nocase -line {^warning} $log]
-  if {!$clean && $faults == 0} {
+  set sections [lrange [split [regsub -all -nocase -line {^warning} $log "\x01"] "\x01"] 1 end]
+  set faults 0
+  foreach section $sections {
+    if {![unloaded_inputs_only $section]} {
+      incr faults
+    }
+  }
+  if {!$clean && [llength $sections] == 0} {
     set faults 1
   }
   if {$faults > 0} {
     puts "CHECK timing setup: $faults kinds of gaps"
   }
   return $faults
+}
+
+proc unloaded_inputs_only {section} {
+  # Once the port delays refer to a register's clock pin, the timer lists
+  # the inputs that drive nothing (AHB-Lite signals the port ignores) as
+  # unconstrained endpoints. Such a list is no gap.
+  set lines [split [string trim $section] "\n"]
+  if {![string match -nocase "*unconstrained endpoints*" [lindex $lines 0]]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  foreach name [lrange $lines 1 end] {
+    set bterm [$block findBTerm [string trim $name]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [[$bterm getNet] getITerms]] > 0} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc check_macros {} {

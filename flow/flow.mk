@@ -125,3 +125,125 @@ signoff-early: $(PLACED_DEF)
 
 ci-place: $(PLACED_TIMING) check-floorplan check-floorplan-fails signoff-early
 	@cat $(PLACED_TIMING)
+
+# LAYOUT FLOW FROM THE CLOCK TREE
+# The stages from here on time the slow and the fast corner together. The
+# SRAM views come from the PDK, because the platform's copy of the 256x64
+# view quotes the output capacitance limit as a string.
+KIT_SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib
+export SLOW_LIB_FILES := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+  $(foreach m,$(FLOW_SRAMS),$(KIT_SRAM_LIB)/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES := $(call kit_view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+  $(foreach m,$(FLOW_SRAMS),$(KIT_SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
+
+# CLOCK TREE
+# Clusters of 8 keep the leaves within the library's fanout limit. The
+# trunk's buffers stand at most CTS_BUF_DISTANCE apart. The SRAM branches
+# may take longer steps, so that they reach the SRAMs in fewer stages and
+# well ahead of the registers. Pads of CTS_PAD_CELL even out the subtrees
+# below the taps.
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_BUF_DISTANCE ?= 200
+export CTS_SRAM_BUF_DISTANCE ?= 600
+export CTS_PAD_CELL ?= sg13g2_buf_2
+export CTS_PAD_STEP ?= 0.1
+export HOLD_SLACK_MARGIN ?= 0.03
+export SRAM_HOLD_MARGIN ?= 0.1
+
+# The router's own options for the tree builder and the repairs come from
+# tools/tools.mk; with none, the stages run on OpenROAD's options alone.
+export CTS_FIRST_TREE_OPTIONS ?=
+export CTS_TREE_OPTIONS ?=
+export REPAIR_TOOL_OPTIONS ?=
+
+CTS_DB := build/flow/cts/$(DESIGN_NAME).odb
+
+.PHONY: cts
+
+$(CTS_DB): flow/cts.tcl flow/figures.tcl flow/checks.tcl $(PLACED_DB)
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(@D)/cts.log flow/cts.tcl
+
+cts: $(CTS_DB)
+
+# ROUTING
+# The router runs on ROUTE_THREADS threads, a fixed count, so that its runs
+# repeat exactly. The layer reserves keep room for pin access on Metal2 and
+# Metal3 during global routing.
+ROUTE_THREADS ?= 8
+export GRT_ADJUST_METAL2 ?= 0.65
+export GRT_ADJUST_METAL3 ?= 0.5
+export GRT_ADJUST_UPPER ?= 0.15
+export ANTENNA_RATIO_MARGIN ?= 10
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+GLOBAL_ROUTE_DB := build/flow/route/$(DESIGN_NAME)_global.odb
+ROUTED_DB := build/flow/route/$(DESIGN_NAME).odb
+ROUTED_DEF := build/flow/route/$(DESIGN_NAME).def
+
+.PHONY: global-route route
+
+$(GLOBAL_ROUTE_DB): flow/global_route.tcl flow/figures.tcl flow/checks.tcl $(CTS_DB)
+	@mkdir -p $(@D)
+	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(@D)/global_route.log flow/global_route.tcl
+
+$(ROUTED_DB) $(ROUTED_DEF) &: flow/detail_route.tcl flow/figures.tcl flow/checks.tcl $(GLOBAL_ROUTE_DB)
+	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log build/flow/route/detail_route.log flow/detail_route.tcl
+
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTED_DEF)
+
+# FINAL VIEWS
+# KLayout streams the routed DEF with the kit's LEF and merges the cells'
+# GDS. Its technology and layer map are the flow platform's.
+KLAYOUT ?= klayout
+FINAL_DIR := build/flow/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_LEF := $(FINAL_DIR)/$(DESIGN_NAME).lef
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
+ROUTED_IMAGE := doc/images/routed.png
+GDS_FILES := $(call kit_view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+  $(foreach m,$(FLOW_SRAMS),$(call kit_view,gds,$(m).gds,sg13g2_sram))
+# The SRAMs' GDS holds empty placeholders for parts of their bit cell array.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
+
+.PHONY: final routed-picture
+
+$(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) &: flow/final.tcl $(ROUTED_DB)
+	@mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) -log $(FINAL_DIR)/final.log flow/final.tcl
+
+$(FINAL_GDS): flow/gds_merge.py $(FINAL_DEF)
+	$(KLAYOUT) -zz -rd def_file=$(FINAL_DEF) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd gds_files="$(GDS_FILES)" -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd top=$(DESIGN_NAME) -rd out_file=$@ \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds_merge.py > $(FINAL_DIR)/gds_merge.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds_merge.log; rm -f $@; exit 1; }
+	@tail -2 $(FINAL_DIR)/gds_merge.log
+
+# The picture is committed, and drawn again from a newer layout.
+routed-picture: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(dir $(ROUTED_IMAGE))
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PLACED_IMAGE=$(ROUTED_IMAGE) \
+	  $(PICTURE) -exit -no_splash -threads $(FLOW_THREADS) -log $(FINAL_DIR)/picture.log flow/picture.tcl
+
+final: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
+
+# SIGN-OFF
+# The whole sign-off of the routed block, about twenty minutes.
+.PHONY: signoff signoff-route
+signoff: final
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out build/signoff_full
+
+# Timing and the tree alone, between layouts
+signoff-route: final
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks --out build/signoff_route
+
+# Prints the [power] table of signoff/$(DESIGN_NAME).toml from the routed
+# DEF, for a new grid or outline.
+.PHONY: power-sources
+power-sources: $(FINAL_DEF)
+	@$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 100 --first 50
