@@ -31,12 +31,14 @@ export SYNTH_NETLIST FUNC_SDC
 
 # FLOORPLAN
 # The core follows from the cell area after scan swap plus the SRAMs, at 54%
-# and 1.5:1. CORE_AREA and DIE_AREA ({lx ly ux uy} in um) freeze the outline.
+# and 1.5:1. The outline was derived so from the netlist of the RTL freeze
+# (588,212 um2 of cells and 701,752 um2 of SRAMs) and is fixed here; clear
+# CORE_AREA and DIE_AREA ({lx ly ux uy} in um) to derive it again.
 export CORE_UTILIZATION ?= 54
 export CORE_WIDTH_RATIO ?= 1.5
 export CORE_MARGIN ?= 10
-export CORE_AREA ?=
-export DIE_AREA ?=
+export CORE_AREA ?= 10.08 11.34 1903.20 1273.86
+export DIE_AREA ?= 0 0 1913.28 1285.20
 export MACRO_HALO ?= 10
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
