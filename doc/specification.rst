@@ -378,6 +378,30 @@ buffers and one 416.64 x 118.78 um table), which gives a core of
 
 SRAM pins are on Metal2 along one long edge, so no SRAM is rotated.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL and the outline are frozen at commit d742509. The netlist of the frozen
+RTL (LANES = 2) has 588,212 um2 of standard cells after the scan swap, against
+the first estimate of 500,000, and 701,752 um2 of SRAMs. At 54% starting
+utilization this gives a core of (588,212 + 701,752) / 0.54 = 2.389 mm2, and
+with 1.5:1 and whole sites and rows a core of 1893.12 x 1262.52 um. With a
+margin of about 10 um the die is 1913.28 x 1285.20 um (2.459 mm2). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Clock trees
+~~~~~~~~~~~
+
+Every coarse gate is a tap of the ``clk_core`` trunk. The few ungated registers
+on ``clk_core`` get a tap buffer of their own, so that their branch is balanced
+like a gated one. The subtrees below the taps are built first over the whole
+clock, the trunk is then rebuilt over the taps alone, and each subtree is padded
+below its tap until its mean latency matches the latest one. The SRAM clock pins
+leave their gate's tree before it is built and come back as branches of their
+own, about a tree's depth earlier than the registers around them (1.65 to
+1.74 ns against a register mean of 2.14 ns at the slow corner), which covers
+most of the SRAM input hold.
+
 Power grid and layers
 ---------------------
 

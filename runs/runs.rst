@@ -49,3 +49,13 @@ unless the column says otherwise.
      - not run
      - not measured
      - `R03 <r03_line_buffer_request_stage.rst>`_
+   * - R04
+     - 886e990
+     - routing, whole sign-off
+     - +0.410 (signed off, slow)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 670,931 (38,124 cells)
+     - `R04 <r04_first_full_pass.rst>`_
