@@ -59,3 +59,13 @@ unless the column says otherwise.
      - 0
      - 670,931 (38,124 cells)
      - `R04 <r04_first_full_pass.rst>`_
+   * - R05
+     - d742509
+     - whole sign-off, SIGNOFF PASS
+     - +0.518 (slow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 665,050 (37,245 cells)
+     - `R05 <r05_signoff_pass.rst>`_
