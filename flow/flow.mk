@@ -235,10 +235,12 @@ $(ROUTED_IMAGE): $(FINAL_DEF) flow/picture.tcl
 final: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 
 # SIGN-OFF
-# The whole sign-off of the routed block, about twenty minutes.
+# The whole sign-off of the routed block, about twenty minutes, then the
+# project's own checks of the targets that the command does not measure.
 .PHONY: signoff signoff-route
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out build/signoff_full
+	$(MAKE) --no-print-directory signoff-own
 
 # Timing and the tree alone, between layouts
 signoff-route: final
