@@ -8,7 +8,11 @@ flow after its last rebuild, run with ``--record``. Verdict::
 
 The configuration changes after R04 (unread AHB-Lite inputs listed, the reset
 crossing of the release synchronizer listed) made structure and crossings pass.
-runs/signoff.csv holds the recorded figures.
+runs/signoff.csv holds the recorded figures. A fresh clone of commit 3e9f14f
+then rebuilt the layout from the RTL with ``make final`` (72 s of wall time on
+four threads), and a second whole sign-off of that layout gave SIGNOFF PASS with
+the same recorded figures, so the signed-off layout is rebuilt from committed
+files.
 
 .. list-table::
    :header-rows: 1
