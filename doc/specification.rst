@@ -63,7 +63,9 @@ for the position four columns ahead.
        ``reset_sync`` keep kit cells and macros behind project names
 
 LANES is the sizing parameter, 1 or 2. Throughput is one position per 32/LANES
-cycles. The block is built with LANES = 2.
+cycles. The block is built with LANES = 2. Its first synthesis gave 28,844
+cells, against 21,925 at LANES = 1, so two lanes come nearest the planned
+31,000 cells and keep one position per 16 cycles (run record R01).
 
 Number formats
 --------------
