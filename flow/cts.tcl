@@ -128,10 +128,6 @@ proc subtree_cells {net} {
   return $cells
 }
 
-proc tap_pin {tap} {
-  return [$tap findITerm [expr {[is_clock_cell $tap] ? "A" : "CLK"}]]
-}
-
 unset_dont_touch [get_cells [$free_tap getName]]
 set above [cells_above $root $taps]
 foreach inst $above {
@@ -155,68 +151,10 @@ clock_tree_synthesis -clk_nets [list [$root getName]] -no_insertion_delay \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$tree_options
 estimate_parasitics -placement
 
-# PADDING
-# The taps now see the same edge. Each subtree is padded right below its tap
-# until its registers' mean latency at the slow corner comes nearest the
-# latest subtree's. The pads are gated with their unit. The last pad is then
-# sized for the closest match.
-proc subtree_latency {tap} {
-  return [mean [arrivals [register_pins_below [output_net $tap]] slow]]
-}
-
-set latencies {}
-foreach tap $taps {
-  dict set latencies $tap [subtree_latency $tap]
-}
-set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set pads 0
-foreach tap $taps {
-  set latency [dict get $latencies $tap]
-  set start $latency
-  set step $::env(CTS_PAD_STEP)
-  set pad ""
-  while {$latest - $latency > $step / 2} {
-    set pad [insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -net [get_nets [[output_net $tap] getName]] \
-      -buffer_name clock_pad -net_name clock_pad]
-    incr pads
-    estimate_parasitics -placement
-    set previous $latency
-    set latency [subtree_latency $tap]
-    set step [expr {$latency - $previous}]
-    if {$step <= 0.0} {
-      break
-    }
-  }
-  if {$pad ne ""} {
-    set best [get_property $pad ref_name]
-    set best_gap [expr {abs($latest - $latency)}]
-    foreach size $pad_sizes {
-      replace_cell $pad $size
-      estimate_parasitics -placement
-      set gap [expr {abs($latest - [subtree_latency $tap])}]
-      if {$gap < $best_gap} {
-        set best $size
-        set best_gap $gap
-      }
-    }
-    replace_cell $pad $best
-    estimate_parasitics -placement
-    set latency [subtree_latency $tap]
-  }
-  puts [format "tap %-46s subtree latency %.3f ns, padded to %.3f ns" [$tap getName] $start $latency]
-}
-puts [format "padding: %d buffers, target %.3f ns" $pads $latest]
-foreach tap $taps {
-  lappend held {*}[subtree_cells [output_net $tap]]
-}
-set_dont_touch [get_cells [lsort -unique $held]]
-
 # SRAM BRANCHES
 set buffer_master [$db findMaster sg13g2_buf_8]
 set branch_nets {}
 set index 0
-# The branch starts right at the gate's output, ahead of any pads.
 dict for {name pins} $sram_branches {
   set gate [$block findInst $name]
   set gate_net [output_net $gate]
@@ -235,7 +173,15 @@ dict for {name pins} $sram_branches {
   incr index
 }
 clock_tree_synthesis -clk_nets $branch_nets -distance_between_buffers $::env(CTS_SRAM_BUF_DISTANCE) {*}$tree_options
-unset_dont_touch [get_cells [lsort -unique $held]]
+unset_dont_touch [get_cells $held]
+estimate_parasitics -placement
+
+# PADDING
+# The taps now see the same edge. The shallow subtrees are padded right below
+# their taps, where the pads are gated with their unit, and the SRAM branches
+# stay ahead of the pads.
+set pads [pad_subtrees $taps -placement]
+puts "padding: $pads buffers"
 
 # The tree builder may hang gates right on a clock port; a buffer then takes
 # the port's net over.
@@ -267,7 +213,7 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock
 set clock_cells [fix_clock_cells]
 set cells_before [llength [$block getInsts]]
 set hold_before [hold_cells]
-repair_design
+repair_design -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 puts [format "repair: %+d cells, %d hold cells added (%d in all)" \

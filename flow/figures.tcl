@@ -243,3 +243,75 @@ proc place_new_cells {old} {
   detailed_placement
   release_cells $held
 }
+
+proc tap_pin {tap} {
+  return [$tap findITerm [expr {[is_clock_cell $tap] ? "A" : "CLK"}]]
+}
+
+proc subtree_latency {tap} {
+  return [mean [arrivals [register_pins_below [output_net $tap]] slow]]
+}
+
+proc pad_subtrees {taps parasitics} {
+  # Pads each subtree below its tap until its registers' mean latency at the
+  # slow corner comes nearest that of the latest subtree, then sizes the last
+  # pad for the closest match; returns the count of pads. A pad takes every
+  # load of the tap but its SRAM branch, which stays ahead of the pads;
+  # later pads follow it. Parasitics come from estimate_parasitics with the
+  # option given.
+  set latencies {}
+  foreach tap $taps {
+    dict set latencies $tap [subtree_latency $tap]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set pads 0
+  foreach tap $taps {
+    set latency [dict get $latencies $tap]
+    set start $latency
+    set step $::env(CTS_PAD_STEP)
+    set pad ""
+    while {$latest - $latency > $step / 2} {
+      if {$pad eq ""} {
+        set loads {}
+        foreach iterm [[output_net $tap] getITerms] {
+          if {![$iterm isOutputSignal] && ![string match clock_sram_tap* [[$iterm getInst] getName]]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+        set pad [insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -load_pins [get_pins $loads] \
+          -buffer_name clock_pad -net_name clock_pad]
+      } else {
+        set pad [insert_buffer -buffer_cell $::env(CTS_PAD_CELL) \
+          -net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]] \
+          -buffer_name clock_pad -net_name clock_pad]
+      }
+      incr pads
+      estimate_parasitics $parasitics
+      set previous $latency
+      set latency [subtree_latency $tap]
+      set step [expr {$latency - $previous}]
+      if {$step <= 0.0} {
+        break
+      }
+    }
+    if {$pad ne ""} {
+      set best [get_property $pad ref_name]
+      set best_gap [expr {abs($latest - $latency)}]
+      foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        replace_cell $pad $size
+        estimate_parasitics $parasitics
+        set gap [expr {abs($latest - [subtree_latency $tap])}]
+        if {$gap < $best_gap} {
+          set best $size
+          set best_gap $gap
+        }
+      }
+      replace_cell $pad $best
+      estimate_parasitics $parasitics
+      set latency [subtree_latency $tap]
+    }
+    puts [format "tap %-46s subtree latency %.3f ns, padded to %.3f ns" [$tap getName] $start $latency]
+  }
+  puts [format "padding target %.3f ns" $latest]
+  return $pads
+}

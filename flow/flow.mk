@@ -151,6 +151,9 @@ export CTS_PAD_CELL ?= sg13g2_buf_2
 export CTS_PAD_STEP ?= 0.1
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
+# Sign-off extracts the slow corner with the largest wire capacitance, some
+# 10% above the flow's estimate: the repairs keep 15% of each load limit.
+export REPAIR_CAP_MARGIN ?= 15
 
 # The router's own options for the tree builder and the repairs come from
 # tools/tools.mk; with none, the stages run on OpenROAD's options alone.

@@ -51,7 +51,7 @@ puts [read [open $out_dir/timing_global.txt]]
 set clock_cells [fix_clock_cells]
 set hold_before [hold_cells]
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
