@@ -69,3 +69,13 @@ unless the column says otherwise.
      - 0
      - 665,050 (37,245 cells)
      - `R05 <r05_signoff_pass.rst>`_
+   * - R06
+     - f6ac7a9
+     - whole sign-off, SIGNOFF PASS
+     - +0.376 (slow)
+     - 0
+     - +0.051 (fast)
+     - demand over reserve at the channel mouths
+     - 0
+     - 665,212 (37,178 cells)
+     - `R06 <r06_clock_skew_fix.rst>`_
