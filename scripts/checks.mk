@@ -174,3 +174,38 @@ topmetal2-fails: $(OWN_GDS)
 	$(PYTHON) scripts/gds_faults.py --gds $(OWN_GDS) --out $(TOPMETAL2_DIR)/apart.gds topmetal2-strips --space 6
 	! $(TOPMETAL2) --gds $(TOPMETAL2_DIR)/apart.gds > $(TOPMETAL2_DIR)/apart.log
 	@grep "topmetal2_spacing_violations 0" $(TOPMETAL2_DIR)/apart.log
+
+# STRICT ANTENNA
+# The kit's antenna deck takes a net as protected by any diode on it, even
+# one that only a higher metal joins to the gate. This copy, made at run
+# time, counts the diode's own net alone, and a marker may reach 1.1 times
+# its rule's ratio (220 against 200).
+KIT_ANTENNA_DECKS := $(KIT_KLAYOUT)/drc/rule_decks
+ANTENNA_DIR := $(OWN_DIR)/antenna
+STRICT_DECK := $(ANTENNA_DIR)/strict_antenna.drc
+STRICT_ANTENNA_THREADS ?= 4
+STRICT_ANTENNA_RUN = $(KLAYOUT) -b -r $(STRICT_DECK) -rd threads=$(STRICT_ANTENNA_THREADS)
+STRICT_CELLS_GDS = $(call kit_view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+OWN_CHECKS += strict-antenna strict-antenna-fails
+.PHONY: strict-antenna strict-antenna-fails
+
+$(STRICT_DECK): $(KIT_ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|" $< > $@
+	@test $$(grep -c '"d" => diode' $@) -eq 1
+
+strict-antenna: $(OWN_GDS) $(STRICT_DECK)
+	$(STRICT_ANTENNA_RUN) -rd input=$(abspath $(OWN_GDS)) -rd topcell=$(DESIGN_NAME) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/routed.lyrdb > $(ANTENNA_DIR)/routed.log 2>&1 \
+	  || { tail -5 $(ANTENNA_DIR)/routed.log; exit 1; }
+	$(PYTHON) scripts/antenna_markers.py --report $(ANTENNA_DIR)/routed.lyrdb
+
+# A lone inverter with a long Metal2 wire on its input must fail.
+strict-antenna-fails: $(STRICT_DECK)
+	$(PYTHON) scripts/gds_faults.py --out $(ANTENNA_DIR)/probe.gds antenna-wire --cells $(STRICT_CELLS_GDS)
+	$(STRICT_ANTENNA_RUN) -rd input=$(abspath $(ANTENNA_DIR))/probe.gds -rd topcell=antenna_probe \
+	  -rd report=$(abspath $(ANTENNA_DIR))/probe.lyrdb > $(ANTENNA_DIR)/probe.log 2>&1 \
+	  || { tail -5 $(ANTENNA_DIR)/probe.log; exit 1; }
+	! $(PYTHON) scripts/antenna_markers.py --report $(ANTENNA_DIR)/probe.lyrdb > $(ANTENNA_DIR)/probe_markers.log
+	@grep "FAIL Ant.b_Metal2: ratio 459" $(ANTENNA_DIR)/probe_markers.log

@@ -18,9 +18,25 @@ def topmetal2_strips(layout, top, args):
           f"on {args.layer}/{args.datatype}")
 
 
+def antenna_wire(layout, top, args):
+    # A lone inverter whose input pin carries a long Metal2 wire and no diode
+    cells = db.Layout()
+    cells.read(args.cells)
+    inverter = cells.cell(args.cell)
+    probe = layout.create_cell(args.cell)
+    probe.copy_tree(inverter)
+    top.insert(db.CellInstArray(probe.cell_index(), db.Trans()))
+    metal1, via1, metal2 = (layout.layer(number, 0) for number in (8, 19, 10))
+    pin = db.DBox(0.31, 1.52, 0.625, 1.85)
+    top.shapes(metal1).insert(pin)
+    top.shapes(via1).insert(db.DBox(0.3725, 1.59, 0.5625, 1.78))
+    top.shapes(metal2).insert(db.DBox(0.3, 1.5, 0.3 + args.length, 1.87))
+    print(f"{args.cell} with a Metal2 wire of {0.37 * args.length:.1f} um2 on its input")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a GDS with one fault put in")
-    parser.add_argument("--gds", required=True)
+    parser.add_argument("--gds")
     parser.add_argument("--out", required=True)
     faults = parser.add_subparsers(dest="fault", required=True)
     strips = faults.add_parser("topmetal2-strips")
@@ -29,12 +45,20 @@ def main():
     strips.add_argument("--width", type=float, default=10.0)
     strips.add_argument("--length", type=float, default=100.0)
     strips.add_argument("--space", type=float, default=3.0)
+    wire = faults.add_parser("antenna-wire")
+    wire.add_argument("--cells", required=True, help="standard-cell GDS of the kit")
+    wire.add_argument("--cell", default="sg13g2_inv_1")
+    wire.add_argument("--length", type=float, default=300.0)
     args = parser.parse_args()
 
     layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.top_cell()
-    {"topmetal2-strips": topmetal2_strips}[args.fault](layout, top, args)
+    if args.fault == "antenna-wire":
+        layout.dbu = 0.001
+        top = layout.create_cell("antenna_probe")
+    else:
+        layout.read(args.gds)
+        top = layout.top_cell()
+    {"topmetal2-strips": topmetal2_strips, "antenna-wire": antenna_wire}[args.fault](layout, top, args)
     layout.write(args.out)
     return 0
 
