@@ -61,19 +61,24 @@ set_output_delay {*}$fabric_edge -min 0.0 $register_outputs
 # SCAN CHAINS
 set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge 0.0 $core_chains_in
-set_output_delay {*}$core_edge 0.0 $core_chains_out
-set_input_delay {*}$fabric_edge 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric_edge 0.0 [get_ports {scan_out[7]}]
+set fabric_chain_in [get_ports {scan_in[7]}]
+set fabric_chain_out [get_ports {scan_out[7]}]
 
 # The chains exist once layout has stitched them. Before that, scan_in reads
-# nothing and scan_out is tied low. During layout the scan ports stay timed as
-# above, so that their hold is repaired for shift mode.
+# nothing and scan_out is tied low. During layout the scan ports are timed
+# against the mean clock arrival, so that their hold is repaired for shift
+# mode.
 set chain_nets [get_nets -quiet scan_in*]
 set stitched [llength [get_pins -quiet -of_objects $chain_nets]]
 if {$stitched && (![info exists ::test_controls_free] || !$::test_controls_free)} {
   # No tester drives or reads the chains in functional mode, so the scan
   # ports have no budget here and keep only a bound of one clk_core period.
+  # Their delays are set against the ideal edge, so that the bound counts
+  # from the port and not from the mean clock arrival.
+  set_input_delay 0.0 -clock clk_core $core_chains_in
+  set_output_delay 0.0 -clock clk_core $core_chains_out
+  set_input_delay 0.0 -clock clk_fabric $fabric_chain_in
+  set_output_delay 0.0 -clock clk_fabric $fabric_chain_out
   set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_in*]
   # Scan ports are static in functional mode, see the bound above.
   set_false_path -hold -from [get_ports scan_in*]
@@ -81,12 +86,18 @@ if {$stitched && (![info exists ::test_controls_free] || !$::test_controls_free)
   set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
   # Scan ports are static in functional mode, see the bound above.
   set_false_path -hold -to [get_ports scan_out*]
+} else {
+  set_input_delay {*}$core_edge 0.0 $core_chains_in
+  set_output_delay {*}$core_edge 0.0 $core_chains_out
+  set_input_delay {*}$fabric_edge 0.0 $fabric_chain_in
+  set_output_delay {*}$fabric_edge 0.0 $fabric_chain_out
 }
 
 # ENGINE RESET
 # rst_core_n asserts at any time and passes a synchronizer on each clock,
-# so it is bounded like a crossing.
-set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
+# so it is bounded like a crossing. Its delay is set against the ideal edge,
+# not the mean clock arrival, so that the bound counts from the port.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous input, see the bound above.
 set_false_path -hold -from [get_ports rst_core_n]
@@ -112,7 +123,7 @@ set_false_path -hold -from $core_held -to $fabric_capture
 
 # TEST CONTROLS DURING LAYOUT
 if {[info exists ::test_controls_free] && $::test_controls_free} {
-  set_input_delay {*}$core_edge 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay 0.0 -clock clk_core [get_ports {scan_en test_mode}]
   # scan_en and test_mode only change between tests, so they get a bound of
   # one clk_core period and no hold check.
   set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]

@@ -49,8 +49,9 @@ set_output_delay {*}$fabric_edge -min 0.0 $fabric_outputs
 
 # ENGINE RESET
 # rst_core_n reaches every core register through the test bypass here and is
-# driven without timing to either clock, so it keeps only a bound.
-set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
+# driven without timing to either clock, so it keeps only a bound, counted
+# from the port.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous input, see the bound above.
 set_false_path -hold -from [get_ports rst_core_n]
