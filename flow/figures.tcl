@@ -179,7 +179,8 @@ proc hold_cells {} {
 
 proc check_port_buffers {} {
   # Every port that is used meets buffers alone, so that its load and drive
-  # stay the same whatever the logic behind it.
+  # stay the same whatever the logic behind it. An antenna diode beside the
+  # buffer is no logic and is allowed.
   set faults 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -192,7 +193,7 @@ proc check_port_buffers {} {
     }
     foreach iterm $iterms {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      if {![regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [$master getName]]} {
         puts "CHECK port [$bterm getName]: meets [$master getName] without a buffer"
         incr faults
         break

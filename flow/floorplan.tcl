@@ -108,18 +108,26 @@ proc put_sram {inst x y orient} {
 
 # East column of three facing pairs. The lower SRAM of a pair is mirrored so
 # that both pin rows face the shared channel, which holds their registers.
+# Each channel carries about 300 nets out of its west mouth (two SRAMs' read
+# data, write data, addresses and controls), and the middle one also the
+# pixel stream's, so the channels are sized to the horizontal tracks that
+# global routing leaves after its reserves.
 set east_inset 80.0
 set halo $::env(MACRO_HALO)
-set channel 90.0
+set channels_height {150.0 170.0 150.0}
 set back_gap 20.0
-set column_x [snap [expr {$core_ux - $east_inset - $sram_width}] $site_width]
-set pair_height [expr {2 * $sram_height + $channel}]
-set column_height [expr {3 * $pair_height + 2 * $back_gap}]
+
+# The column's west face, where the channels open, lies on a line of the
+# global routing grid (7.2 um from the die corner), so that no gcell at a
+# mouth is cut by the SRAM edge.
+set gcell 7.2
+set column_x [expr {$gcell * floor(($core_ux - $east_inset - $sram_width) / $gcell)}]
+set column_height [expr {6 * $sram_height + [tcl::mathop::+ {*}$channels_height] + 2 * $back_gap}]
 set column_y [snap [expr {$core_ly + ($core_height - $column_height) / 2.0}] $row_height]
 set channels {}
 set lower_y $column_y
 for {set pair 0} {$pair < 3} {incr pair} {
-  set upper_y [snap_up [expr {$lower_y + $sram_height + $channel}] $row_height]
+  set upper_y [snap_up [expr {$lower_y + $sram_height + [lindex $channels_height $pair]}] $row_height]
   set upper [lindex $line_buffers [expr {2 * (2 - $pair)}]]
   set lower [lindex $line_buffers [expr {2 * (2 - $pair) + 1}]]
   put_sram $upper $column_x $upper_y R0

@@ -44,7 +44,9 @@ export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.62
+# Below the stock density, so that the logic west of the channel mouths leaves
+# room for the routes that turn there.
+export PLACE_DENSITY ?= 0.59
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # STAGES

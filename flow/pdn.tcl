@@ -28,7 +28,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a via layer carry a rail's few microamperes, and the narrow stack
+# leaves most vertical tracks of Metal2 and Metal4 under the strap free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 define_pdn_grid -name straps -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 83.16 -offset 37.8

@@ -166,6 +166,8 @@ foreach domain {clk_core clk_fabric} count {7 1} {
 # The RTL ties scan_out low. Synthesis and placement drive that constant
 # from a tie cell through buffers and inverters, the last of which becomes
 # the port buffer of the chain. The rest is removed once it drives nothing.
+# Timing-driven placement may rebuffer the constant into a chain of twenty or
+# more cells, so the walk back to the tie cell goes deep.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -177,7 +179,7 @@ proc net_driver {net} {
 
 proc constant_path {net} {
   set path {}
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return {}
