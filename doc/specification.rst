@@ -177,6 +177,22 @@ On the first line of a frame every load is zero, because no row of the frame has
 been written yet. Rows outside the frame are loaded and written like others and
 hold zeros, because products outside the frame are dropped at the lanes.
 
+The high mask of a low-half write guards nothing that is read. A line writes its
+rows back through its evictions, one column per position in column order, the last
+four columns of a frame through the drain's evict-only swaps. W is even, so the high
+half of word w (column 2w+1) is written by the swap after the one that writes its
+low half (column 2w), and the only read between the two is the load that the later
+position sets up, at column 2w+9, or 2w+9-W past the line end: another word, because
+W is at least 16. Every word that is read was written in full in this way by the
+line before, or for the drain by the last line, whose reads start after its last
+eviction. A line cut short by a reset leaves no half-written word to be read,
+because the next frame's first line reads nothing and rewrites every word that its
+second line reads. A high mask stuck at 1 (the mutant of line buffer 6 that survives
+the mutant check) thus writes a copy of the even pixel that the odd pixel replaces
+before any read. The bench checks what the ports show of this schedule: with the
+sink taking every beat, the beat of columns 2w and 2w+1 leaves before the position
+two past the one whose swap evicts column 2w+1 is taken.
+
 Seven 256-word buffers of two pixels serve widths up to 512, and seven rows are the
 rows y-3 to y+3 that a later line still reaches.
 
@@ -299,6 +315,17 @@ removal are timed from its input delay on ``clk_fabric``.
 A reset clears only control state. The held words of the crossing and the SRAM
 address, data and mask registers take no reset, while the request and acknowledge
 levels and the SRAM enables do (design review, R5).
+
+The sequencer's load column takes a reset that nothing sees. A core reset starts
+the refill of the zero columns 0 to 3 of line 0, whose end sets the load column to 4
+in the cycle that makes the engine ready. Only the setup of a position (its load and
+the word the line buffers read) and the drain's evict setups read the load column;
+a position needs an open frame, which opens only once the engine is ready, and the
+drain follows a frame. Whatever value a reset leaves, in mid-frame or at power-up,
+is overwritten before it is read, so the mutant check cannot catch the loss of that
+reset. The bench holds this at the ports: after a release of ``rst_core_n``,
+``s_axis_tready`` stays low through the two synchronizer edges and the refill's
+four swaps of four cycles.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
