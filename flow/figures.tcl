@@ -127,14 +127,19 @@ proc report_clock_figures {file corners} {
   close $out
 }
 
+proc worst_slack {delay corner} {
+  # Over the worst path of every path group; 0 where nothing is timed
+  set slacks [lmap path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+    sta::time_sta_ui [$path_end slack]
+  }]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}]
+}
+
 proc timing_summary {corner} {
   # Worst slack, total negative slack and failing endpoints, setup and hold
   set line $corner
   foreach {check delay} {setup max hold min} {
-    set slacks [lmap path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-      sta::time_sta_ui [$path_end slack]
-    }]
-    set wns [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}]
+    set wns [worst_slack $delay $corner]
     set tns 0.0
     set failing 0
     foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
@@ -315,4 +320,33 @@ proc pad_subtrees {taps parasitics} {
   }
   puts [format "padding target %.3f ns" $latest]
   return $pads
+}
+
+proc scale_spef_capacitance {in_file out_file scale} {
+  # Copies a SPEF file with its unit of capacitance scaled, which scales
+  # every capacitance in it
+  set in [open $in_file]
+  set out [open $out_file w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      if {$line ne "*C_UNIT 1 PF"} {
+        error "unexpected unit of capacitance in $in_file: $line"
+      }
+      puts $out "*C_UNIT $scale PF"
+      break
+    }
+    puts $out $line
+  }
+  if {[eof $in]} {
+    error "no unit of capacitance in $in_file"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+proc electrical_summary {} {
+  return [format "slew %d  capacitance %d  fanout %d violations" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }

@@ -6,7 +6,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_db build/flow/route/$design.odb
+read_db build/flow/eco/$design.odb
 
 # METAL FILL
 # None: the kit's density rules belong to the chip, whose fill covers the

@@ -200,6 +200,44 @@ $(ROUTED_DB) $(ROUTED_DEF) &: flow/detail_route.tcl flow/figures.tcl flow/checks
 global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTED_DEF)
 
+# ECO
+# Timing on the extracted wires of the routed layout, in both modes at both
+# corners, then repairs with legal placement changes and an incremental
+# route where setup, hold or a limit needs them, then the same timing on the
+# result. Functional and metal-only changes later enter at this stage. The
+# capacitance of each corner is scaled as sign-off scales it.
+export ECO_SLOW_CAP_SCALE ?= 1.12
+export ECO_FAST_CAP_SCALE ?= 0.88
+ECO_DIR := build/flow/eco
+ECO_DB := $(ECO_DIR)/$(DESIGN_NAME).odb
+ECO_DEF := $(ECO_DIR)/$(DESIGN_NAME).def
+ECO_SPEFS := $(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef $(ECO_DIR)/$(DESIGN_NAME)_after_fast.spef
+ECO_TIMING = ECO_TAG=$(1) ECO_MODE=$(2) ECO_DB=$(3) ECO_EXTRACT=$(4) SHIFT_SDC=$(SHIFT_SDC) \
+  $(PNR_RUN) -log $(ECO_DIR)/timing_$(1)_$(2).log flow/eco_timing.tcl > /dev/null
+
+.PHONY: eco
+
+$(ECO_DIR)/timing_before_func.txt: flow/eco_timing.tcl flow/figures.tcl $(FUNC_SDC) $(ROUTED_DB)
+	@mkdir -p $(ECO_DIR)
+	$(call ECO_TIMING,before,func,$(ROUTED_DB),1)
+
+$(ECO_DIR)/timing_before_shift.txt: $(SHIFT_SDC) $(ECO_DIR)/timing_before_func.txt
+	$(call ECO_TIMING,before,shift,$(ROUTED_DB),0)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_DIR)/eco.txt &: flow/eco.tcl flow/figures.tcl flow/checks.tcl \
+    $(ECO_DIR)/timing_before_func.txt
+	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/timing_after_func.txt $(ECO_SPEFS) &: $(ECO_DB)
+	$(call ECO_TIMING,after,func,$(ECO_DB),1)
+
+$(ECO_DIR)/timing_after_shift.txt: $(SHIFT_SDC) $(ECO_DIR)/timing_after_func.txt
+	$(call ECO_TIMING,after,shift,$(ECO_DB),0)
+
+eco: $(ECO_DIR)/timing_before_shift.txt $(ECO_DIR)/timing_after_shift.txt
+	@cat $(ECO_DIR)/timing_before_func.txt $(ECO_DIR)/timing_before_shift.txt $(ECO_DIR)/eco.txt \
+	  $(ECO_DIR)/timing_after_func.txt $(ECO_DIR)/timing_after_shift.txt
+
 # FINAL VIEWS
 # KLayout streams the routed DEF with the kit's LEF and merges the cells'
 # GDS. Its technology and layer map are the flow platform's.
@@ -217,7 +255,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 
 .PHONY: final routed-picture
 
-$(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) &: flow/final.tcl $(ROUTED_DB)
+$(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) &: flow/final.tcl $(ECO_DB)
 	@mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) -log $(FINAL_DIR)/final.log flow/final.tcl
 
@@ -237,7 +275,7 @@ $(ROUTED_IMAGE): $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PLACED_IMAGE=$(ROUTED_IMAGE) \
 	  $(PICTURE) -exit -no_splash -threads $(FLOW_THREADS) -log $(FINAL_DIR)/picture.log flow/picture.tcl
 
-final: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
+final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, about twenty minutes, then the
