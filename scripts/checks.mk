@@ -88,9 +88,8 @@ start-util-fails: build/flow/scan/$(DESIGN_NAME)_swap.odb
 
 # ROUTED DESIGN
 # These checks read the views of the final stage. Power and clock arrivals
-# come from OpenROAD on the routed DEF, with parasitics that its extractor
-# takes from the flow platform's RC rules.
-OPENROAD ?= openroad
+# come from the router on the routed DEF, with parasitics that it extracts
+# with the flow platform's RC rules.
 OWN_DIR := build/own
 OWN_DEF ?= build/flow/final/$(DESIGN_NAME).def
 OWN_GDS ?= build/flow/final/$(DESIGN_NAME).gds
@@ -114,7 +113,7 @@ POWER_LIBS = $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell
 IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench tb/$(DESIGN_NAME)_tb.sv \
   --run '$(SIM_BENCH_RUN)' --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) \
   --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc $(FUNC_SDC) \
-  --rc-rules $(OWN_RC_RULES) --timer '$(OPENROAD) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15
+  --rc-rules $(OWN_RC_RULES) --timer '$(PNR) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15
 
 idle-power: $(OWN_NETLIST) $(OWN_DEF)
 	$(IDLE_POWER) --netlist $(OWN_NETLIST) --out $(POWER_DIR)/routed
@@ -136,19 +135,19 @@ idle-power-fails: $(OWN_NETLIST) $(OWN_DEF)
 CLOCK_DIR := $(OWN_DIR)/clock
 CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --lef $(OWN_LEFS) --sdc $(FUNC_SDC) --rc-rules $(OWN_RC_RULES) \
   --corner slow $(SLOW_LIB_FILES) --corner fast $(FAST_LIB_FILES) --max-skew clk_core=0.3 clk_fabric=0.3 \
-  --timer '$(OPENROAD) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl'
+  --timer '$(PNR) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl'
 
 clock-skew: $(OWN_DEF)
 	$(CLOCK_SKEW) --def $(OWN_DEF) --out $(CLOCK_DIR)/routed
 
-# One clk_core flop is moved to the net of the clock port. The fast corner,
-# which passes by a wide margin, must then fail.
+# One clk_core flop is moved to the net of the clock port and routed there.
+# The fast corner, which passes by a wide margin, must then fail.
 REWIRED_DEF := $(CLOCK_DIR)/rewired.def
 clock-skew-fails: $(OWN_DEF)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(SLOW_LIB_FILES)" CLOCK_DEF=$(OWN_DEF) CLOCK_SDC=$(FUNC_SDC) \
 	  CLOCK_NAME=clk_core CLOCK_FAULT_DEF=$(REWIRED_DEF) \
-	  $(OPENROAD) -exit -no_splash -threads 2 -log $(CLOCK_DIR)/rewire.log scripts/clock_fault.tcl > /dev/null
+	  $(PNR) -exit -no_splash -threads 2 -log $(CLOCK_DIR)/rewire.log scripts/clock_fault.tcl > /dev/null
 	@grep "moved from" $(CLOCK_DIR)/rewire.log
 	! $(CLOCK_SKEW) --def $(REWIRED_DEF) --out $(CLOCK_DIR)/rewired > $(REWIRED_DEF).log
 	@grep "clock_skew_ns_clk_core" $(REWIRED_DEF).log

@@ -8,7 +8,8 @@ read_def $::env(CLOCK_DEF)
 read_sdc $::env(CLOCK_SDC)
 
 # The first flop of the clock moves from its leaf of the tree to the net of
-# the clock port. Its old wires stay in place, unconnected.
+# the clock port. Both nets are routed again, because an extractor may refuse
+# a layout whose metal leaves a pin open or touches another net.
 set clock $::env(CLOCK_NAME)
 set root [[[ord::get_db_block] findBTerm $clock] getNet]
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -19,6 +20,10 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
 }
 set iterm [$inst findITerm [get_property $pin lib_pin_name]]
 puts "[get_full_name $pin]: moved from [[$iterm getNet] getName] to [$root getName]"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 $iterm disconnect
 $iterm connect $root
+global_route -end_incremental
+detailed_route
 write_def $::env(CLOCK_FAULT_DEF)
