@@ -23,6 +23,7 @@ EARLY_SYNTH_DIR := build/flow/early_synth
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 SIGNOFF ?= signoff
 PLACE_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v

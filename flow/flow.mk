@@ -281,7 +281,7 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # The whole sign-off of the routed block, about twenty minutes, then the
 # project's own checks of the targets that the command does not measure.
 .PHONY: signoff signoff-route
-signoff: final
+signoff: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out build/signoff_full
 	$(MAKE) --no-print-directory signoff-own
 
@@ -294,3 +294,45 @@ signoff-route: final
 .PHONY: power-sources
 power-sources: $(FINAL_DEF)
 	@$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) --pitch 100 --first 50
+
+# HAND-OFF VIEWS
+# The views for the chip come from the final stage's database, which that
+# stage writes together with its DEF and netlist. The LEF and the Liberty
+# models are also committed in views/ (make views-update), where sign-off
+# holds them to the ones built here. The SPEF files are the ECO stage's
+# extraction of the final wires, with the capacitance of each corner scaled
+# as sign-off scales it.
+VIEWS_DIR := build/flow/views
+VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+VIEW_LIBS := $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+VIEW_SDCS := $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN_NAME).v
+
+.PHONY: views views-update
+
+$(VIEW_LEF): flow/views.tcl $(FINAL_DEF) $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	$(PNR_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_DIR)/$(DESIGN_NAME)_after_%.spef $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Each corner's model is written in a session of its own.
+$(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FUNC_SDC)
+	VIEWS_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/views_model_$*.log flow/views_model.tcl
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: flow/views_sdc.tcl constraints/$(DESIGN_NAME)_%.sdc $(VIEW_SPEFS)
+	VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_NAME)_$*.sdc $(PNR_RUN) -log $(VIEWS_DIR)/views_sdc_$*.log \
+	  flow/views_sdc.tcl
+
+$(VIEW_NETLIST): $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_NETLIST) $(VIEW_SDCS)
+
+views-update: $(VIEW_LEF) $(VIEW_LIBS)
+	@mkdir -p views
+	cp $(VIEW_LEF) $(VIEW_LIBS) views/

@@ -102,3 +102,12 @@ reason = "the engine reset asserts asynchronously and is released through the tw
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the register port takes single-word transfers only, so the AHB-Lite burst, protection and lock inputs carry nothing it needs, and htrans[0] only tells SEQ from NONSEQ (and BUSY from IDLE), which it treats alike"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/sagaing_pre.lef"
+built = "build/flow/views/sagaing_pre.lef"
+
+[[rebuilt]]
+committed = "views/sagaing_pre_*.lib"
+built = "build/flow/views/sagaing_pre_*.lib"
