@@ -20,7 +20,6 @@ read_db $out_dir/${design}_global.odb
 set ::test_controls_free 1
 set ::clock_tree_built 1
 set faults [read_constraints $::env(FUNC_SDC)]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -61,6 +60,8 @@ write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 
 # TIMING ON THE ROUTED WIRES
+# No layer RC is set in this session, because the extractor would take its
+# resistance from there in place of the rules file.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 read_spef $out_dir/$design.spef
