@@ -394,9 +394,20 @@ buffers and one 416.64 x 118.78 um table), which gives a core of
 * Six line buffers stand in a column along the east side, about 80 um in from the
   edge to leave room for the output FIFO and the pixel-stream pins. They form three
   facing pairs: in each pair the upper SRAM is R0 and the lower MX, so both pin rows
-  face a shared channel of about 90 um that holds only their interface registers.
-  Pair backs are about 20 um apart. The column is 3 x (2 x 118.78 + 90) + 2 x 20 =
-  1023 um high.
+  face a shared channel that holds only their interface registers. Pair backs are
+  20 um apart. The column's west face lies on a line of the global routing grid
+  (7.2 um), so that no gcell at a channel mouth is cut by an SRAM edge.
+* The channels are 150, 170 and 150 um high, from the south. Everything that
+  leaves a channel runs west through its mouth, because Metal3 is blocked over the
+  SRAMs. For two SRAMs that is 2 x 64 bits of read data, the 64 bits of the shared
+  write data, 16 address bits and some controls, about 220 nets, and the routed
+  layouts show 280 to 380 with the buffers, the copies of the shared request nets
+  and, in the middle channel, the pixel stream's nets. Global routing leaves 0.5
+  of Metal3 and 0.85 of Metal5 after its reserves, about 3.2 horizontal tracks per
+  micron of mouth, so 375 nets need about 117 um between the 10 um halos. A
+  channel of 90 um, the first plan, gave global-route demand up to 127% of that
+  capacity at every mouth (run R06). The column is 6 x 118.78 + 470 + 2 x 20 =
+  1223 um high.
 * The seventh line buffer lies on the south edge under the bank block, MX, with its
   pins facing north (design review, R11).
 * The calibration SRAM lies at the north-west, R0, with its pins facing the lanes,

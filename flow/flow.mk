@@ -281,8 +281,11 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # The whole sign-off of the routed block, about twenty minutes, then the
 # project's own checks of the targets that the command does not measure.
 .PHONY: signoff signoff-route
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
+# release bars.
+SIGNOFF_ARGS ?=
 signoff: final views
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out build/signoff_full
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
 	$(MAKE) --no-print-directory signoff-own
 
 # Timing and the tree alone, between layouts
