@@ -19,7 +19,8 @@ PIN_SIDES = [
 ]
 
 EAST_INSET = 80.0      # line-buffer column to the core's east edge
-CHANNEL = 90.0         # between the pin edges of a facing pair
+GCELL = 7.2            # the column's west face snaps down to the routing grid
+CHANNELS = (150.0, 170.0, 150.0)  # between the pin edges of each facing pair, from the south
 BACK_GAP = 20.0        # between the backs of two pairs
 HALO = 10.0            # no standard cell this close to an SRAM
 SLACK = 4.0            # rows and sites that the placement snaps to
@@ -155,17 +156,17 @@ def check_macros(report, design, sizes):
 
     # East column: three facing pairs, upper R0 (N) over lower MX (FS)
     right = core[2] - EAST_INSET
-    column = sorted((c for c in line_buffers if near(macro_box(c, sizes)[2], right, 1.0)),
+    column = sorted((c for c in line_buffers if right - GCELL <= macro_box(c, sizes)[2] <= right + 0.01),
                     key=lambda c: c["y"])
     report.check("east column", len(column) == 6,
-                 f"{len(column)} line buffers end {EAST_INSET} um inside the east edge")
+                 f"{len(column)} line buffers end {EAST_INSET} to {EAST_INSET + GCELL} um inside the east edge")
     if len(column) == 6:
         for pair in range(3):
             lower, upper = column[2 * pair], column[2 * pair + 1]
             gap = upper["y"] - macro_box(lower, sizes)[3]
             report.check(f"pair {pair} orientation", lower["orient"] == "FS" and upper["orient"] == "N",
                          f"lower {lower['orient']}, upper {upper['orient']}")
-            report.check(f"pair {pair} channel", near(gap, CHANNEL), f"{gap:.1f} um")
+            report.check(f"pair {pair} channel", near(gap, CHANNELS[pair]), f"{gap:.1f} um")
             if pair > 0:
                 back = lower["y"] - macro_box(column[2 * pair - 1], sizes)[3]
                 report.check(f"pair {pair} back gap", back >= BACK_GAP - 0.01, f"{back:.1f} um")
