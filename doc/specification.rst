@@ -450,3 +450,144 @@ vertical straps, which are also the block's supply pins. The SRAMs get a Metal5
 macro grid across their Metal4 supply pins. Nothing is drawn on TopMetal2, which
 belongs to the chip. Signals use Metal1 to Metal5, with pins on Metal3 at west and
 east and on Metal2 at north and south.
+
+Grid currents and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail carries the whole workload current of the block. The chip feeds it where
+its TopMetal2 straps, 100 um apart for each net, cross the 25 TopMetal1 straps of
+the same net, which gives 325 feed points on VDD (13 a strap) and 300 on VSS (12 a
+strap). The typical power is R06's; R07 gives 29.16 mW. The slow and fast figures
+were computed with OpenROAD's ``report_power`` on R06's routed layout, parasitics
+and workload activity with the libraries of each corner (the kit's fast SRAM model
+is at -55 C). The same computation gives 29.05 mW at typical against R06's
+29.14 mW. OpenROAD counts the flops' unconditional clock-pin energy on top of the
+conditional tables, so these figures err high, which is the safe side here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power (mW)
+     - Current a rail (mA)
+     - One TopMetal1 strap (mA)
+     - One feed point, VDD / VSS (mA)
+   * - slow, 1.08 V
+     - 24.29 (computed)
+     - 22.5
+     - 0.90
+     - 0.069 / 0.075
+   * - typical, 1.20 V
+     - 29.14 (R06)
+     - 24.3
+     - 0.97
+     - 0.075 / 0.081
+   * - fast, 1.32 V
+     - 35.87 (computed)
+     - 27.2
+     - 1.09
+     - 0.084 / 0.091
+
+At fast the standard cells take 30.99 mW over the 1.688 mm2 of core outside the
+SRAMs, 18.4 mW/mm2. A Metal1 rail (0.44 um, the cells' own rail) serves two rows,
+and the stacks of its net are 75.6 um apart, so the cells of one segment (75.6 x
+7.56 um) draw 7.9 uA. The segment is fed from both ends, so the rail carries at
+most 4.0 uA. Each stack carries 7.9 uA through Via1 to Via4 arrays of 2 cuts and
+a TopVia1 array of 2 cuts (2,689 stacks on VDD and 2,782 on VSS in the routed
+DEF of R07). Two cuts a layer are far more than that current needs, and a stack
+of two cuts, 0.8 um wide, leaves most of the vertical Metal2 and Metal4 tracks
+under a 4 um strap free, where a stack as wide as the strap had cut the vertical
+capacity of its gcell column from 17 to 7 tracks at the channel mouths. At even draw the largest current in a TopMetal1 strap is 0.077 mA, in the
+89 um of VSS strap below its lowest feed point. The Metal5 straps join only the
+TopMetal1 straps, so they carry no cell current, only what evens out between
+TopMetal1 straps. The SRAMs draw through Via4 arrays of 24 cuts on their Metal4
+pins, the Metal5 macro grid and TopVia1 arrays of 4 cuts. Because the real draw is
+uneven, the table below also gives the largest branch current of each element in
+R07's IR solution (typical power, larger net), as printed by
+scripts/grid_current.py, and scales it by the current ratio of fast to typical
+(1.12) as an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Size
+     - Even draw, fast (mA, computed)
+     - Largest, R07 (mA)
+     - Largest, fast (mA, estimate)
+     - Kit limit (mA)
+     - Share of limit
+   * - Metal1 rail
+     - 0.44 um
+     - 0.0040
+     - 0.072
+     - 0.081
+     - 0.44
+     - 18%
+   * - Via1 to Via4 array of a stack
+     - 2 cuts
+     - 0.0079
+     - 0.047
+     - 0.053
+     - 0.8
+     - 6.6%
+   * - TopVia1 array of a stack
+     - 2 cuts
+     - 0.0079
+     - 0.047
+     - 0.053
+     - 2.8
+     - 1.9%
+   * - Metal5 strap
+     - 2.0 um
+     - 0
+     - 0.002
+     - 0.002
+     - 4.0
+     - 0.1%
+   * - Via4 array on an SRAM pin
+     - 24 cuts
+     -
+     - 0.026
+     - 0.029
+     - 9.6
+     - 0.3%
+   * - Metal5 SRAM stripe
+     - 2.0 um
+     -
+     - 0.049
+     - 0.055
+     - 4.0
+     - 1.4%
+   * - TopVia1 array on Metal5
+     - 4 cuts
+     -
+     - 0.083
+     - 0.093
+     - 5.6
+     - 1.7%
+   * - TopMetal1 strap
+     - 4.0 um
+     - 0.077
+     - 0.186
+     - 0.208
+     - 60
+     - 0.3%
+
+The limits are the average current densities of the technology LEF, which agree
+with the *SG13G2 Process Specification*, section 2.15 (Maximum Current Densities).
+They are 1 mA/um on Metal1 wider than 0.36 um, 2 mA/um on Metal5, 15 mA/um on
+TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA a cut on TopVia1, for 11 years
+at 105 C. The document gives no limit at 125 C, the slow corner's temperature.
+The worst element, the Metal1 rail beside a stack, uses 18% of its limit.
+
+The specification's 3% a rail covers the whole supply path, and the drops of chip
+and block add. We give the block 1% (12 mV at 1.2 V), from its TopMetal1 pins to
+the cell rails, and the chip 2%, for TopVia2 at the feed points, TopMetal2, the
+chip grid above it and the bumps. The block's own drop in R07 is 0.167% on VDD
+(2.0 mV) and 0.14% on VSS (1.65 mV), at typical power and 1.2 V with ideal
+sources at the feed points. Most of it lies in the rail stacks of two cuts,
+about 42 ohm each from Metal1 to TopMetal1 against 8.4 ohm with ten; R06, with
+the wide stacks, measured 0.052% and 0.042%. Scaled with the current the VDD
+drop is about 0.19% at fast (estimate), a fifth of the block's share. The solver takes
+the LEF's sheet resistances at every corner, with no correction for temperature.
