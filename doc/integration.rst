@@ -2,37 +2,71 @@ sagaing_pre integration notes
 =============================
 
 These notes are for the SoC integrator who places ``sagaing_pre`` in the chip. The
-block is one flat hard macro with one supply, two clocks and three interfaces.
+block is one flat hard macro of 1913.28 x 1285.20 um with one supply, two clocks
+and three interfaces. What is seen at its ports is given in the interface note.
+Figures below come from run R07 unless another run is named.
 
 Views
 -----
 
-``make final`` builds the layout views from a clean checkout:
+``make final`` builds the GDS, and ``make views`` builds the other views from
+the final layout into build/flow/views. The LEF and the two Liberty models are
+also committed in views/. ``make views-update`` copies them there after a new
+layout, and sign-off fails while the committed files differ from the built ones.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 34 14 38
 
    * - View
      - File
-     - Use
+     - Target
+     - Contents
    * - GDS
      - build/flow/final/sagaing_pre.gds
+     - ``make final``
      - Layout, Metal1 to TopMetal1, with the SRAMs and cells merged
    * - LEF
-     - build/flow/final/sagaing_pre.lef
-     - Abstract with pins and obstructions
+     - views/sagaing_pre.lef
+     - ``make views``
+     - Signal pins with the gate area of their input buffer or the diffusion
+       area of their output driver, VDD and VSS on the TopMetal1 straps,
+       obstructions on Metal1 to Metal5 that leave each pin and its spacing
+       free, nothing on TopMetal2
+   * - Liberty, slow
+     - views/sagaing_pre_slow.lib
+     - ``make views``
+     - 1.08 V, 125 C, maximum wire capacitance
+   * - Liberty, fast
+     - views/sagaing_pre_fast.lib
+     - ``make views``
+     - 1.32 V, -40 C (the SRAMs' view at -55 C), minimum wire capacitance
    * - Netlist
-     - build/flow/final/sagaing_pre.v
-     - Routed, with the scan chains stitched
+     - build/flow/views/sagaing_pre.v
+     - ``make views``
+     - Routed, with the scan chains stitched and without filler cells
+   * - SPEF
+     - build/flow/views/sagaing_pre_slow.spef, sagaing_pre_fast.spef
+     - ``make views``
+     - The flow platform's RC rules, with the wire capacitance 12% over
+       nominal at slow and 12% under at fast, as sign-off extracts them
    * - SDC
-     - constraints/sagaing_pre_func.sdc, constraints/sagaing_pre_shift.sdc
-     - One file for each mode
-
-The Liberty timing views at the slow and fast corners and the SPEF of the
-routed block are not built yet.
+     - build/flow/views/sagaing_pre_func.sdc, sagaing_pre_shift.sdc
+     - ``make views``
+     - Each mode's constraints as sign-off reads them on the routed block,
+       with every helper and variable resolved
+   * - Scan chains
+     - build/flow/scan/scan_chains.txt
+     - ``make final``
+     - The flops of each chain from ``scan_in[k]`` to ``scan_out[k]``
 
 Pins
 ----
+
+Signal pins are 0.72 x 0.20 um on Metal3 at the west and east edges and
+0.20 x 0.72 um on Metal2 at the north and south edges. The LEF gives every
+position. The pin placer chooses the order within each edge except for the data
+buses of both streams, which keep their bit order.
 
 .. list-table::
    :header-rows: 1
@@ -40,51 +74,217 @@ Pins
    * - Edge
      - Pins
      - Layer
+     - Span (um)
+     - Pitch (um)
+     - Order
    * - West
-     - ``s_axis_*``, ``clk_core``, ``rst_core_n``
+     - ``clk_core``, ``rst_core_n``, ``s_axis_*`` (262)
      - Metal3
+     - y = 585.48 to 1133.58
+     - 2.10
+     - from the south: ``clk_core``, ``rst_core_n``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``s_axis_tuser[1:0]``, ``s_axis_tdata[0]`` to ``[255]``
    * - East
-     - ``m_axis_*`` (middle third of the edge)
+     - ``m_axis_*`` (68)
      - Metal3
+     - y = 530.88 to 843.78
+     - 2.10
+     - from the south: ``m_axis_tdata[0]`` to ``[63]``, then the controls
    * - North
-     - ``h*``, ``clk_fabric``, ``rst_fabric_n``
+     - ``h*``, ``clk_fabric``, ``rst_fabric_n`` (96)
      - Metal2
+     - x = 448.32 to 1026.72
+     - 2.40
+     - the placer's, buses interleaved
    * - South
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
      - Metal2
+     - x = 1017.12 to 1893.12
+     - 2.40
+     - ``test_mode``, ``scan_out[0]`` to ``[7]``, ``scan_en``, then
+       ``scan_in[0]`` to ``[7]`` at the east end
 
-The sample stream budget is 2.9 ns in and out, because the photon counters sit
-next to the west edge. The pixel stream budget is 3.6 ns in and out. The register
-port, ``rst_fabric_n`` included, has 9 ns in and out on ``clk_fabric``. Every
-budget counts from the mean clock arrival at the block's registers.
+Port budgets and loads
+----------------------
 
-Power
------
+Every budget counts from the mean clock arrival at the block's registers. The
+constraints drive each input with ``sg13g2_buf_2`` and the clock pins with
+``sg13g2_buf_8``. Each port meets a buffer of its own inside the block.
 
-The block has one supply, VDD and VSS. Its supply pins are the vertical
-TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip. The
-chip's TopMetal2 straps run horizontally at a pitch of 100 um for each net, VDD and
-VSS alternating every 50 um, and join the block's TopMetal1 pins by vias where they
-cross. The block's static IR drop is judged with its supply fed at exactly those
-crossings. Any drop in the chip grid above TopMetal2 adds to the block's own.
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Output load
+   * - Sample stream ``s_axis_*``
+     - ``clk_core``
+     - 0 to 2.9
+     - 0 to 2.9
+     - 10 fF
+   * - Pixel stream ``m_axis_*``
+     - ``clk_core``
+     - 0 to 3.6
+     - 0 to 3.6
+     - 20 fF
+   * - Register port ``h*`` and ``rst_fabric_n``
+     - ``clk_fabric``
+     - 0 to 9.0
+     - 0 to 9.0
+     - 10 fF
+   * - Every port in scan shift
+     - either, 40 ns
+     - 0 to 10.0
+     - 0 to 10.0
+     - 10 fF
+
+``rst_core_n`` and, in functional mode, the scan ports have no budget. They keep
+a bound of 7.0 ns from the port to the first register (``scan_out`` from the last
+register to the port), so that a chip path into them must not be slower than
+that.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` runs at 140 MHz and ``clk_fabric`` at 50 MHz, asynchronous to each
 other. In scan shift both run at 25 MHz from the same pins, with ``scan_en`` and
-``test_mode`` high.
+``test_mode`` high. Insertion delays from the clock pin at a clock edge of 0 ns
+transition. The earliest sink and the latest register come from the Liberty
+models, the mean from the flow's timing of the routed wires at nominal RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest sink
+     - Latest register
+     - Mean of the registers
+   * - ``clk_core``
+     - slow
+     - 0.965 ns (calibration SRAM)
+     - 2.248 ns
+     - 2.148 ns
+   * - ``clk_core``
+     - fast
+     - 0.420 ns (calibration SRAM)
+     - 0.964 ns
+     - 0.941 ns
+   * - ``clk_fabric``
+     - slow
+     - 0.548 ns
+     - 0.574 ns
+     - 0.577 ns
+   * - ``clk_fabric``
+     - fast
+     - 0.234 ns
+     - 0.242 ns
+     - 0.248 ns
+
+The line-buffer SRAMs are clocked at 1.46 to 1.55 ns at slow and 0.68 to
+0.69 ns at fast, ahead of the registers by design (*sagaing_pre specification*,
+Clock trees). The chip's tree should balance its sinks against
+the mean of the registers.
 
 ``rst_fabric_n`` is the AHB-Lite HRESETn and must be released on a ``clk_fabric``
-edge. ``rst_core_n`` is asynchronous. Their minimum lengths, with both clocks
-running, are 16 ``clk_fabric`` and 48 ``clk_core`` cycles for ``rst_fabric_n``,
-and 8 ``clk_fabric`` and 16 ``clk_core`` cycles for ``rst_core_n``
-(*sagaing_pre specification*, Resets).
+edge, within its 9.0 ns budget. ``rst_core_n`` may assert and release at any
+time. Their minimum lengths, with both clocks running, are 16 ``clk_fabric`` and
+48 ``clk_core`` cycles for ``rst_fabric_n``, and 8 ``clk_fabric`` and 16
+``clk_core`` cycles for ``rst_core_n`` (*sagaing_pre specification*, Minimum
+lengths). After ``rst_core_n`` is released the engine needs about 25 ``clk_core``
+cycles before ``s_axis_tready`` rises.
+
+Liberty models
+--------------
+
+Each model is written in a session that holds only its corner's libraries,
+from the routed layout and its SPEF at that corner, under the functional
+constraints without their driving cells. A model contains:
+
+* clock-to-output arcs of every output, with an early and a late table over
+  clock transition and load;
+* setup and hold of every functional input against its clock, over clock and
+  data transition, ``rst_fabric_n`` included;
+* the insertion delay of each clock, its minimum pulse width and the minimum
+  period of the paths inside the block;
+* the capacitance of every pin, and a load limit of 0.3 pF on every output.
+
+The setup and hold tables hold the 5% derates of the constraints. The delay arcs
+do not, so the chip's own derates apply to them as to any cell. Applied with the
+port budgets counted from the clock pin plus the registers' arrival, every port
+group's setup and hold slack lies within 1.9 ps of the flat block's at slow and
+1.5 ps at fast (``make view-timing``).
+
+The models leave out:
+
+* paths inside the block, for which only the minimum period stands, and the
+  crossing between the clocks;
+* scan shift. ``scan_en`` and ``test_mode`` are held at 0 in the functional
+  constraints and carry only their capacitance;
+* the bounds of ``rst_core_n``, ``scan_in`` and ``scan_out``. These ports get a
+  setup check or a clock-to-output arc against the clock pin, which holds the
+  block's insertion delay, while the bound counts from the port. At slow the model
+  gave ``rst_core_n`` and ``scan_in`` about 0.5 ns more slack than flat timing,
+  and ``scan_out`` about 2.3 ns less, on a layout of this floorplan before R07.
+  These ports must be timed on the netlist and SPEF.
+
+The flow and sign-off time the standard cells with the flow platform's copy of
+the kit's Liberty. The PDK's own standard-cell Liberty has other pin
+capacitances, and on an earlier layout gave about 50 ps more ``clk_core`` skew.
+A chip that times with the PDK's files should expect differences of that order.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, and its supply pins are the upright
+TopMetal1 straps of its grid. Each net has 25 straps, 4.0 um wide and 75.6 um
+apart, over the core height (y = 10.7 to 1274.5 um). The first VSS strap is
+centred at x = 28.98 um and every VDD strap lies 37.8 um east of a VSS strap
+(centres at x = 28.98 + 75.6 k and 66.78 + 75.6 k um, k = 0 to 24). Nothing is
+drawn on TopMetal2, which belongs to the chip.
+
+The chip's horizontal TopMetal2 straps, 100 um apart for each net with VDD and VSS
+alternating every 50 um, join the block's straps of the same net by TopVia2 where
+they cross. The block's static drop was judged with ideal sources at exactly those
+crossings, VDD at y = 50 + 100 n um and VSS at y = 100 + 100 n um, 325 feed points
+on VDD and 300 on VSS. Another placement of the TopMetal2 straps still gives every
+TopMetal1 strap 12 or 13 feeds. One feed carries at most about 0.09 mA at the fast
+corner.
+
+The chip's drop at a feed point adds to the block's own. Of the specification's
+3% a rail we keep 1% for the block, from its TopMetal1 pins to the cell rails,
+where it measures about 0.05%. TopVia2, TopMetal2 and the chip's grid, bumps and
+package above it must stay within the other 2% (24 mV at 1.2 V) at every feed
+point (*sagaing_pre specification*, Grid currents and drop).
+
+The chip's TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um
+between two lines where one is wider than 5 um and they run side by side for more
+than 50 um, in power straps and rings too. Straps of the pitch above meet it with
+any width up to 45 um.
 
 Scan
 ----
 
-Eight chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are clocked by
-``clk_core`` and hold 792 to 794 flops each. Chain 7 is clocked by ``clk_fabric``
-and holds 86 flops. The chains are stitched by placement, so their order changes
-with each layout.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are
+clocked by ``clk_core`` and hold 808 to 810 flops each. Chain 7 is clocked by
+``clk_fabric`` and holds 86 flops. No chain ends on a synchronizer's first stage.
+The chains are stitched by placement, so their order changes with each layout;
+build/flow/scan/scan_chains.txt lists them. In shift mode ``scan_en`` and
+``test_mode`` are high and both clocks run at 25 MHz.
+
+Not analysed
+------------
+
+The following were not analysed for the block, and the chip's flow must cover
+them where they matter:
+
+* crosstalk delay and noise (the sign-off timing counts coupling capacitance
+  to ground);
+* dynamic voltage drop and its effect on timing (only the static drop was judged);
+* electromigration of signal and clock wires (the grid's currents were checked
+  against the kit's limits, which hold at 105 C, below the slow corner's 125 C);
+* metal density and fill, which the chip's fill covers;
+* timing with the PDK's own standard-cell Liberty, and corners other than slow,
+  typical and fast.

@@ -79,3 +79,13 @@ unless the column says otherwise.
      - 0
      - 665,212 (37,178 cells)
      - `R06 <r06_clock_skew_fix.rst>`_
+   * - R07
+     - 5803dd1
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +0.940 (slow)
+     - 0
+     - +0.062 (fast)
+     - 45 tracks over the reserve at the middle channel mouth
+     - 0
+     - 663,631 (37,391 cells)
+     - `R07 <r07_closure.rst>`_

@@ -5,16 +5,16 @@ sagaing_pre,bench_cycles_per_position,16
 sagaing_pre,bench_frame_gap_cycles,147
 sagaing_pre,bench_idle_from_ns,521616
 sagaing_pre,bench_idle_to_ns,542616
-sagaing_pre,cell_area_um2,665050
+sagaing_pre,cell_area_um2,663631
 sagaing_pre,core_area_um2,2.3901e+06
 sagaing_pre,die_area_um2,2.45895e+06
-sagaing_pre,excepted_endpoints,1114
+sagaing_pre,excepted_endpoints,1116
 sagaing_pre,exceptions,20
-sagaing_pre,hold_slack_ns,0.050222
+sagaing_pre,hold_slack_ns,0.062482
 sagaing_pre,max_delays_ns,7
 sagaing_pre,period_ns,7.1428
-sagaing_pre,power_mw,29.0047
-sagaing_pre,setup_slack_ns,0.517935
+sagaing_pre,power_mw,29.1563
+sagaing_pre,setup_slack_ns,0.939697
 sagaing_pre,synth_cells,28870
-sagaing_pre,timed_endpoints,26311
-sagaing_pre,wire_length_um,3.0337e+06
+sagaing_pre,timed_endpoints,26312
+sagaing_pre,wire_length_um,3.05037e+06
