@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each finding below gives its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The second table holds the
-cases of a later review of the plan, taken in the same way.
+cases of a later review of the plan, taken in the same way, and the third those of
+the review of the floorplan change that widened the line-buffer channels.
 
 First review
 ------------
@@ -169,3 +170,50 @@ Second review
        top left, with worked examples in the interface note.
      - Model tests (W = 18 boundaries, 512 x 512 example, a wrong numbering fails);
        bench runs with random calibration over all zones.
+
+Channel change
+--------------
+
+The channels grew from 90 um to 150, 170 and 150 um, the column's west face
+snaps to the routing grid, and the rail stacks under the TopMetal1 straps went
+from ten cuts to two (run R07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S3
+     - The technology LEF gives 0.4 for Via1 to Via4 in a field whose unit for a
+       cut layer is mA per square micron. Read so, a 0.19 um cut takes
+       0.014 mA and a two-cut stack, at 0.053 mA (fast, estimate), is at 184% of
+       its limit, where ten cuts stood at 37%.
+     - moderate
+     - No change to the grid. The *SG13G2 Process Specification*, section 2.15,
+       gives the limit as 0.4 mA a via (1.4 mA for TopVia1), so the LEF carries a
+       per-via figure. The specification now says so.
+     - Grid currents against the limits in the specification, from R07's IR
+       solution: 6.6% at worst for a stack.
+   * - S4
+     - The column was derived as 1,223 um, but each SRAM lands on a whole row, so
+       the channels are 153.38, 172.28 and 153.38 um and the column 1,233.88 um
+       (y = 30.24 to 1,264.12 um). That leaves 18.90 um below it and 9.74 um
+       above, no row on either side with 10 um halos, and a taller column needs
+       shorter channels or a new outline.
+     - minor
+     - No layout change. The specification gives the column on whole rows and
+       its margins, and states that nothing is placed above or below it.
+     - Floorplan check (channel heights within 4 um); R07 floorplan.
+   * - S5
+     - Placement puts 72 of the 528 output FIFO flops and the port registers of
+       four pixel-stream outputs west of the column, 924 to 1,043 um from their
+       pins, with no row for a repeater across the column.
+     - minor
+     - No change. The pixel-stream outputs meet their 3.6 ns budget with 1.83 ns
+       to spare at slow, and their registers lie within 0.07 ns of the mean clock
+       arrival.
+     - Sign-off port budgets and port skew at slow and fast (R07).

@@ -242,8 +242,9 @@ The block has one supply, VDD and VSS, and its supply pins are the upright
 TopMetal1 straps of its grid. Each net has 25 straps, 4.0 um wide and 75.6 um
 apart, over the core height (y = 10.7 to 1274.5 um). The first VSS strap is
 centred at x = 28.98 um and every VDD strap lies 37.8 um east of a VSS strap
-(centres at x = 28.98 + 75.6 k and 66.78 + 75.6 k um, k = 0 to 24). Nothing is
-drawn on TopMetal2, which belongs to the chip.
+(centres at x = 28.98 + 75.6 k and 66.78 + 75.6 k um, k = 0 to 24). The LEF also
+holds a short VDD piece at x = 1022.9 um beside the south line buffer, which needs
+no feed. Nothing is drawn on TopMetal2, which belongs to the chip.
 
 The chip's horizontal TopMetal2 straps, 100 um apart for each net with VDD and VSS
 alternating every 50 um, join the block's straps of the same net by TopVia2 where

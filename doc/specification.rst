@@ -407,7 +407,11 @@ buffers and one 416.64 x 118.78 um table), which gives a core of
   micron of mouth, so 375 nets need about 117 um between the 10 um halos. A
   channel of 90 um, the first plan, gave global-route demand up to 127% of that
   capacity at every mouth (run R06). The column is 6 x 118.78 + 470 + 2 x 20 =
-  1223 um high.
+  1223 um high before each SRAM is placed on a whole row. On whole rows the
+  channels are 153.38, 172.28 and 153.38 um and the column spans y = 30.24 to
+  1264.12 um, which leaves 18.90 um below it and 9.74 um above. With the 10 um
+  halos nothing is placed above or below the column, and a taller column needs
+  shorter channels or a new outline (design review, S4).
 * The seventh line buffer lies on the south edge under the bank block, MX, with its
   pins facing north (design review, R11).
 * The calibration SRAM lies at the north-west, R0, with its pins facing the lanes,
@@ -578,7 +582,10 @@ The limits are the average current densities of the technology LEF, which agree
 with the *SG13G2 Process Specification*, section 2.15 (Maximum Current Densities).
 They are 1 mA/um on Metal1 wider than 0.36 um, 2 mA/um on Metal5, 15 mA/um on
 TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA a cut on TopVia1, for 11 years
-at 105 C. The document gives no limit at 125 C, the slow corner's temperature.
+at 105 C. The document gives the via limits per via. The LEF carries the same
+figures in a field whose unit for a cut layer is mA per square micron, so a tool
+that reads the LEF literally would allow a 0.19 um cut only 0.014 mA (design
+review, S3). The document gives no limit at 125 C, the slow corner's temperature.
 The worst element, the Metal1 rail beside a stack, uses 18% of its limit.
 
 The specification's 3% a rail covers the whole supply path, and the drops of chip
