@@ -89,3 +89,13 @@ unless the column says otherwise.
      - 0
      - 663,631 (37,391 cells)
      - `R07 <r07_closure.rst>`_
+   * - R08
+     - 24e0d5e
+     - release 1.0 from a clean clone, SIGNOFF PASS with --release
+     - +0.940 (slow)
+     - 0
+     - +0.062 (fast)
+     - as R07
+     - 0
+     - 663,631 (37,391 cells)
+     - `R08 <r08_release.rst>`_
