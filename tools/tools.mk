@@ -26,3 +26,8 @@ EQUIV_SYNTH_RUN = $(EQUIV_RUN) --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/s
   --out $(EQUIV_DIR)/synth
 EQUIV_PLACE_RUN = $(EQUIV_RUN) --golden $(SYNTH_NETLIST) --netlist $(PLACE_NETLIST) --scan \
   --out $(EQUIV_DIR)/place
+
+# A netlist against an earlier one, for a functional ECO. Exit 1 means that
+# points differ, which a functional change must give; the report lists them.
+EQUIV_DIFF_RUN = $(EQUIV_RUN) --golden $(1) --netlist $(2) --out $(3) > $(3).log; test $$? -le 1 && \
+  python3 tools/eqcheck/differences.py --report $(3)/report.json --out $(4)
