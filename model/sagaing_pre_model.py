@@ -50,17 +50,34 @@ def weights(fx, fy):
     )
 
 
+def check_word(index, word):
+    if not 0 <= index < TABLE_WORDS:
+        raise ValueError(f"table word {index} is not in the table")
+    if not 0 <= word < WORD_LIMIT:
+        raise ValueError(f"table word {index} is not a 32-bit value")
+    for shift in (0, 8, 16, 24):
+        offset = signed_byte((word >> shift) & 0xFF)
+        if abs(offset) > OFFSET_LIMIT:
+            raise ValueError(f"table word {index} holds offset {offset}")
+
+
 def check_table(table):
     if len(table) != TABLE_WORDS:
         raise ValueError(f"table has {len(table)} words, not {TABLE_WORDS}")
     for index, word in enumerate(table):
-        if not 0 <= word < WORD_LIMIT:
-            raise ValueError(f"table word {index} is not a 32-bit value")
-        for shift in (0, 8, 16, 24):
-            offset = signed_byte((word >> shift) & 0xFF)
-            if abs(offset) > OFFSET_LIMIT:
-                raise ValueError(f"table word {index} holds offset {offset}")
+        check_word(index, word)
     return list(table)
+
+
+def check_writes(writes):
+    # (position, word, value) -> {position: [(word, value), ...]} in the given order
+    due = {}
+    for position, word, value in writes:
+        if position < 0:
+            raise ValueError(f"table write of word {word} at position {position}, before the first")
+        check_word(word, value)
+        due.setdefault(position, []).append((word, value))
+    return due
 
 
 def check_settings(width, height):
@@ -114,11 +131,20 @@ class Frame:
 # SAMPLE SEQUENCER
 
 class Engine:
-    def __init__(self, width, height, table):
+    # A table write applies at a position boundary: from the first position
+    # that enters the lanes after it, so every position reads the table wholly
+    # before or wholly after the write. Writes are given as (position, word,
+    # value), applied before the position of that index, counted from 0 over
+    # every position placed since the engine started (taken or padded, across
+    # frames; dropped beats are no positions). For a run of one frame it is
+    # the raster index y * width + x.
+    def __init__(self, width, height, table, writes=()):
         # settings registers, copied when a frame opens
         self.width = width
         self.height = height
         self.table = check_table(table)
+        self.writes = check_writes(writes)
+        self.positions = 0
 
         self.frame = None
         self.x = 0
@@ -159,8 +185,15 @@ class Engine:
 
         self.place(counts)
 
+    # the table that the next position reads, with the writes due before it
+    def position_table(self):
+        for word, value in self.writes.pop(self.positions, ()):
+            self.table[word] = value
+        self.positions += 1
+        return self.table
+
     def place(self, counts):
-        self.frame.add_position(self.x, self.y, counts, self.table)
+        self.frame.add_position(self.x, self.y, counts, self.position_table())
         self.x += 1
         if self.x == self.frame.width:
             self.x = 0
@@ -184,8 +217,8 @@ class Engine:
         self.y = 0
 
 
-def run(width, height, table, beats):
-    engine = Engine(width, height, table)
+def run(width, height, table, beats, writes=()):
+    engine = Engine(width, height, table, writes)
     for tuser, counts in beats:
         engine.accept(tuser, counts)
     return Result(engine.beats, engine.errors, engine.dropped, engine.frame is not None)

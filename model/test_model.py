@@ -345,6 +345,52 @@ def test_mixed_case_coverage():
     assert len(result.beats) == 3 * width * height // 2
 
 
+# TABLE WRITES AT POSITION BOUNDARIES
+
+def check_write_at_boundary():
+    # Zone 5 is columns 4..7 of lines 2..3 at 16 x 8. Element 7 (pair 3, word
+    # 5 * 16 + 3) counts 100, 60 and 20 at positions 37, 38 and 39, (5,2) to
+    # (7,2). Its offsets are (0, 0) before the write, which lands before
+    # position 38, and (+16, +8) after it: step ix = 1 and fraction fy = 8, so
+    # w00 = w01 = 16 x 8 = 128 land on (x+1, y) and (x+1, y+1).
+    word = 5 * 16 + 3
+    counts = {37: 100, 38: 60, 39: 20}
+    beats = [(model.MARK_FRAME if index == 0 else 0,
+              single_count(7, counts[index]) if index in counts else [0] * model.ELEMENTS)
+             for index in range(16 * 8)]
+    result = model.run(16, 8, ZERO_TABLE, beats,
+                       writes=[(38, word, make_cases.table_word(0, 0, 16, 8))])
+    image = images_of(result.beats, 16, 8)[0]
+    landed = {(column, row): value for row, values in enumerate(image)
+              for column, value in enumerate(values) if value}
+    # position 37 on the old word, 38 and 39 on the new one
+    assert landed == {(5, 2): 100 * 256,
+                      (7, 2): 60 * 128, (7, 3): 60 * 128,
+                      (8, 2): 20 * 128, (8, 3): 20 * 128}
+    assert image[2][6] == 0
+
+
+def test_write_applies_from_its_position():
+    check_write_at_boundary()
+
+
+def test_writes_count_positions_across_frames():
+    # the second frame's position 0 is position 128 of the engine
+    table = list(ZERO_TABLE)
+    beats = [(model.MARK_FRAME if index % 128 == 0 else 0, single_count(0, 1)) for index in range(256)]
+    result = model.run(16, 8, table, beats, writes=[(128, 0, make_cases.table_word(16, 0, 0, 0))])
+    first, second = images_of(result.beats, 16, 8)
+    assert first[0][0] == 256 and first[0][1] == 256
+    assert second[0][0] == 0 and second[0][1] == 256
+    assert table == ZERO_TABLE
+
+
+@pytest.mark.parametrize("write", [(-1, 0, 0), (0, 256, 0), (0, 3, make_cases.table_word(0, 49, 0, 0))])
+def test_bad_write_refused(write):
+    with pytest.raises(ValueError):
+        model.Engine(16, 8, ZERO_TABLE, writes=[write])
+
+
 # WRONG MODEL
 
 def test_column_major_zones_caught(monkeypatch):
@@ -355,3 +401,18 @@ def test_column_major_zones_caught(monkeypatch):
     for check in (check_zone_examples, check_committed_vectors):
         with pytest.raises(AssertionError):
             check()
+
+
+def test_write_within_position_caught(monkeypatch):
+    # Release 1.0 could give the write's slot to any pair: here pairs 0 to 7
+    # of the position still read the old words.
+    boundary_table = model.Engine.position_table
+
+    def write_after_eight_pairs(self):
+        old = list(self.table)
+        new = boundary_table(self)
+        return [old[word] if word % 16 < 8 else new[word] for word in range(model.TABLE_WORDS)]
+
+    monkeypatch.setattr(model.Engine, "position_table", write_after_eight_pairs)
+    with pytest.raises(AssertionError):
+        check_write_at_boundary()
