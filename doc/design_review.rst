@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each finding below gives its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The second table holds the
-cases of a later review of the plan, taken in the same way, and the third those of
-the review of the floorplan change that widened the line-buffer channels.
+cases of a later review of the plan, taken in the same way, the third those of
+the review of the floorplan change that widened the line-buffer channels, and the
+fourth those of the review of release 1.1, which grants a table slot only between
+positions.
 
 First review
 ------------
@@ -217,3 +219,72 @@ from ten cuts to two (run R07).
        to spare at slow, and their registers lie within 0.07 ns of the mean clock
        arrival.
      - Sign-off port budgets and port skew at slow and fast (R07).
+
+Release 1.1
+-----------
+
+The review had the requirements, the changed sections of the specification and
+the interface note, and the RTL change. It worked a table write arriving at each
+of the 16 phases of a position with positions back to back, two accesses back to
+back, a read while streaming, a core reset while a request waits, is granted,
+writes and completes, the sample register's load rule (R6), and an idle engine,
+dropped beats, padding, frame start and drain, output backpressure, one lane and
+starvation. It simulated ``sample_input`` and ``cal_table`` together with a
+stand-in for the rest. Those cases showed no fault apart from the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S6
+     - With the request driven straight into ``cal_table``, a fabric reset that
+       drops it while it waits for a boundary leaves the write undone, against
+       the interface row for ``rst_fabric_n``.
+     - none
+     - No change. The request comes from ``core_registers``, which holds it
+       from its table state until the done pulse whatever the register port
+       does. Only a core reset drops it.
+     - Bench run ``fabric_reset``: the reset at its minimum length from each
+       cycle of a transfer, with an access right after release.
+   * - S7
+     - The specification gave the longest wait for a slot as 16 cycles or about
+       2.3 ``clk_fabric`` cycles. 16 x 7.14 ns is 114 ns, 5.7 ``clk_fabric``
+       cycles, so the register port adds up to six wait states.
+     - moderate
+     - The figure is corrected in the specification (Admission and
+       backpressure).
+     - Bench run ``table_rewrite`` (accesses at every phase, OKAY within the
+       bench's wait bound).
+   * - S8
+     - The derivation of the ``rst_fabric_n`` minimum still counted 4 cycles
+       for the slot, access and capture. A request seen as a position's first
+       pair issues takes 19, so the total is 27 cycles (193 ns), not 12.
+     - minor
+     - The table in Minimum lengths is corrected. The specified 16
+       ``clk_fabric`` and 48 ``clk_core`` cycles still cover it, by about 1.7.
+     - Bench run ``fabric_reset`` at the minimum length.
+   * - S9
+     - The rule was stated in terms that a testbench cannot see (the cycle in
+       which the engine takes an access), twice, and "drops
+       ``s_axis_tready`` for one cycle" is false with the source idle.
+     - minor
+     - The interface states the rule once, with what the ports show: the
+       accept gap of 32/LANES + 1 cycles at the delayed position, and which
+       positions must use the old or the new word.
+     - Bench run ``table_rewrite``, which finds the boundary from the accept
+       gaps and checks it against the access's window.
+   * - S10
+     - With the new grant, the ready prediction's term for a slot in the next
+       cycle can never be low when the rest of its branch is high. The term is
+       dead logic on the ``s_axis_tready`` path, and no test can show a fault
+       in it.
+     - minor
+     - The term and the ``table_slot_next`` input of ``sample_input`` are
+       removed.
+     - Assertions ``sample_load_check`` and ``slot_boundary_check``, bench runs
+       ``table_phases`` and ``table_rewrite``.

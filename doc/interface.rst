@@ -157,8 +157,8 @@ of the cycle in which the marked beat was accepted.
 ``s_axis_tready`` is high only in a cycle at whose end the sample register will be
 free. Under sustained traffic that is the cycle that issues the last element pair of
 the position in progress, so one beat is taken every 32/LANES cycles. It is low
-while the engine is in reset, during padding, for one extra cycle in each position
-in which a table access takes a lane slot, and whenever the output stage has no
+while the engine is in reset, during padding, for one extra cycle for each table
+access, whose lane slot delays the next position, and whenever the output stage has no
 room for the pixel that a new position will evict. A dropped beat is followed by
 one cycle with ``s_axis_tready`` low, so dropped beats are taken at most every
 other cycle. Entering padding costs one cycle before the first padded position.
@@ -316,12 +316,17 @@ Where requests meet
    * - Requests
      - Outcome
    * - Lane read and table access on the calibration SRAM
-     - The table access is given a lane slot of its own one cycle ahead. The lanes
-       skip that cycle, so the position in progress takes one more cycle and
-       ``s_axis_tready`` drops for one cycle. Lane reads issued before the slot see the
-       old word and reads after it the new one. Which pair of the position in
-       progress falls on either side is free; a word of a zone in use should be
-       written between frames if every position must see one value
+     - The table access is given a lane slot of its own, and only between two
+       positions. An access that the engine takes in a given cycle applies from the
+       first position that enters the lanes after that cycle, so every position is
+       computed wholly with the table before the access or wholly after it. With
+       positions back to back the slot delays the next position by one cycle: the
+       accept-to-accept gap that starts at that position's beat is 32/LANES + 1
+       cycles, and the access applies from that position on. At the ports, a
+       position whose next beat was accepted before the access's address phase uses
+       the old word, and one whose own beat was accepted after the transfer ended
+       uses the new word. A request waits at most 32/LANES cycles for its slot. With
+       no position in progress the slot costs the stream nothing
    * - Two table accesses
      - The register port carries one transfer at a time, so they never meet
    * - Settings write and frame start

@@ -262,10 +262,20 @@ sequencer holds a credit for the output space that it and the positions already
 in flight will fill, so output backpressure stalls the sample stream and never the
 pipeline in flight.
 
-A register-port access to the table takes one lane cycle, which adds one cycle to
-the position in progress. Its slot is granted one cycle ahead, because
-``s_axis_tready`` comes from a register: the sample register never loads while a
-pair of its position is still unissued (design review, R6; assertion in the RTL).
+A register-port access to the table takes one lane cycle. Its slot is granted one
+cycle ahead, because ``s_axis_tready`` comes from a register, and only for a cycle
+in which no position has issued some but not all of its pairs. The slot therefore
+falls between two positions and delays the first pair of the next one, and every
+position reads the table wholly before or wholly after an access (release 1.1). The
+sample register never loads while a pair of its position is still unissued (design
+review, R6), and a slot never falls inside a position. Both are assertions in the
+RTL. Since a slot is never granted in the cycle that issues a last pair, the ready
+prediction needs no term for it.
+
+Without table traffic the rule costs nothing, and a position still takes 32/LANES
+cycles. With positions back to back a request waits at most 16 cycles for its slot
+at LANES = 2, which is 114 ns or 5.7 ``clk_fabric`` cycles. The register port adds
+up to six wait states for it (design review, S7).
 
 Clocks
 ------
@@ -340,19 +350,22 @@ its request reached the engine. The engine finishes it with the held words:
      - ``clk_core`` cycles, at most
    * - Request through the synchronizer
      - 3
-   * - Wait for a table slot, SRAM access and capture
-     - 4
+   * - Wait for a table slot between positions, SRAM access and capture
+     - 19
    * - Acknowledge raised
      - 1
    * - Fallen request through the synchronizer, acknowledge cleared
      - 4
    * - Total
-     - 12
+     - 27
 
-Twelve ``clk_core`` cycles are 86 ns, about 4.3 ``clk_fabric`` cycles. The
+A request that reaches the engine as the first pair of a position issues waits 16
+cycles for its slot at LANES = 2, and the access, read return and done pulse take 3
+more. The 27 ``clk_core`` cycles are 193 ns, about 9.6 ``clk_fabric`` cycles. The
 acknowledge must then be low at the register port's synchronizer input before the
 release. We specify 16 ``clk_fabric`` cycles and 48 ``clk_core`` cycles, which
-leaves a factor of almost four at the specified frequencies. Without this minimum an
+leaves a factor of about 1.7 at the specified frequencies (release 1.0, whose slot
+came in any cycle, needed 12 cycles). Without this minimum an
 acknowledge of the interrupted transfer could complete a new transfer with the old
 data.
 
@@ -432,6 +445,12 @@ utilization this gives a core of (588,212 + 701,752) / 0.54 = 2.389 mm2, and
 with 1.5:1 and whole sites and rows a core of 1893.12 x 1262.52 um. With a
 margin of about 10 um the die is 1913.28 x 1285.20 um (2.459 mm2). Later RTL
 changes need a reason from a report, a review or a failing test.
+
+Release 1.0 is built from the frozen RTL and scripts. Release 1.1 changes the
+table slot grant by a functional ECO on the routed database of release 1.0. Its
+RTL and testbench changes stand as a patch in ``eco/``, which make applies to a
+copy, so the frozen sources still build release 1.0 exactly. Only
+``s_axis_tready``, ``table_slot`` and ``served`` get a new next state.
 
 Clock trees
 ~~~~~~~~~~~
