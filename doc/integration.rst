@@ -10,9 +10,14 @@ Views
 -----
 
 ``make final`` builds the GDS, and ``make views`` builds the other views from
-the final layout into build/flow/views. The LEF and the two Liberty models are
+the final layout into build/flow/views. The LEF and the four Liberty models are
 also committed in views/. ``make views-update`` copies them there after a new
 layout, and sign-off fails while the committed files differ from the built ones.
+A later layout, such as an ECO, gets the same set from the same rules in a
+folder of its own. Its database, DEF, netlist and SPEF files are given to make
+as ``VIEWS_SOURCE_DB``, ``VIEWS_SOURCE_DEF``, ``VIEWS_SOURCE_NETLIST``,
+``VIEWS_SOURCE_SLOW_SPEF`` and ``VIEWS_SOURCE_FAST_SPEF``, with ``VIEWS_DIR``
+for the views and ``VIEW_CHECK_DIR`` for their checks.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +41,20 @@ layout, and sign-off fails while the committed files differ from the built ones.
    * - Liberty, slow
      - views/sagaing_pre_slow.lib
      - ``make views``
-     - 1.08 V, 125 C, maximum wire capacitance
+     - Functional mode at 1.08 V, 125 C, maximum wire capacitance
    * - Liberty, fast
      - views/sagaing_pre_fast.lib
      - ``make views``
-     - 1.32 V, -40 C (the SRAMs' view at -55 C), minimum wire capacitance
+     - Functional mode at 1.32 V, -40 C (the SRAMs' view at -55 C), minimum
+       wire capacitance
+   * - Liberty, shift, slow
+     - views/sagaing_pre_shift_slow.lib
+     - ``make views``
+     - Scan shift at the slow corner
+   * - Liberty, shift, fast
+     - views/sagaing_pre_shift_fast.lib
+     - ``make views``
+     - Scan shift at the fast corner
    * - Netlist
      - build/flow/views/sagaing_pre.v
      - ``make views``
@@ -199,36 +213,98 @@ cycles before ``s_axis_tready`` rises.
 Liberty models
 --------------
 
-Each model is written in a session that holds only its corner's libraries,
-from the routed layout and its SPEF at that corner, under the functional
-constraints without their driving cells. A model contains:
+There is one model for each mode at each corner. Each is written in a session
+that holds only its corner's libraries, from the routed layout and its SPEF at
+that corner, under its mode's constraints without their driving cells. Every
+model names its cell ``sagaing_pre``, as the chip's netlist does, so that one
+netlist serves both modes. The library names differ (``sagaing_pre_slow``,
+``sagaing_pre_shift_slow`` and so on). Each timing scene of the chip must read
+one model of the block only, because the functional and shift models of a
+corner hold cells of the same name. A model contains:
 
 * clock-to-output arcs of every output, with an early and a late table over
   clock transition and load;
-* setup and hold of every functional input against its clock, over clock and
-  data transition, ``rst_fabric_n`` included;
+* setup and hold of every timed input against its clock, over clock and data
+  transition, ``rst_fabric_n`` included. In the shift models these include
+  ``scan_in[0]`` to ``[6]`` against ``clk_core`` and ``scan_in[7]`` against
+  ``clk_fabric``;
 * the insertion delay of each clock, its minimum pulse width and the minimum
   period of the paths inside the block;
 * the capacitance of every pin, and a load limit of 0.3 pF on every output.
 
 The setup and hold tables hold the 5% derates of the constraints. The delay arcs
-do not, so the chip's own derates apply to them as to any cell. Applied with the
-port budgets counted from the clock pin plus the registers' arrival, every port
-group's setup and hold slack lies within 1.9 ps of the flat block's at slow and
-1.5 ps at fast (``make view-timing``).
+do not, so the chip's own derates apply to them as to any cell. ``make
+view-timing`` applies the models with the port budgets counted from the clock
+pin plus the registers' arrival, and compares each port group's setup and hold
+slack with flat timing of the block, where each scan chain is a group of its
+own. It allows 10 ps. The functional models agree within 1.9 ps at slow and
+1.5 ps at fast. The shift models agree within 5.9 ps at slow and 1.5 ps at
+fast, except at four scan inputs:
+
+.. list-table:: Shift models less flat timing (ps), with the constraints' driver
+   :header-rows: 1
+
+   * - Port
+     - Pin capacitance, slow (fF)
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``scan_in[0]``
+     - 80
+     - -9.8
+     - +8.7
+     - -7.1
+     - +6.4
+   * - ``scan_in[1]``
+     - 108
+     - -14.9
+     - +13.7
+     - -11.1
+     - +10.5
+   * - ``scan_in[2]``
+     - 160
+     - -19.3
+     - +18.0
+     - -14.1
+     - +13.8
+   * - ``scan_in[7]``
+     - 169
+     - -30.1
+     - +27.9
+     - -23.6
+     - +21.7
+
+These four ports run a long wire inside the block before their first buffer,
+where the other scan inputs load their pin with about 4 fF. A Liberty pin holds
+that wire only as a lumped capacitance, so the driver is timed into the whole
+load and not into the wire's resistance. With the ``sg13g2_buf_2`` of the
+constraints as driver, the models therefore read setup slack low and hold slack
+high at these ports. With ideal input edges every shift group agrees within
+5.4 ps, so the tables themselves are right. ``make view-timing`` fails on
+``scan_in[1]``, ``scan_in[2]`` and ``scan_in[7]`` for this reason. A buffer at
+each of these pins would close the gap, and needs a new layout.
 
 The models leave out:
 
 * paths inside the block, for which only the minimum period stands, and the
   crossing between the clocks;
-* scan shift. ``scan_en`` and ``test_mode`` are held at 0 in the functional
-  constraints and carry only their capacitance;
-* the bounds of ``rst_core_n``, ``scan_in`` and ``scan_out``. These ports get a
-  setup check or a clock-to-output arc against the clock pin, which holds the
-  block's insertion delay, while the bound counts from the port. At slow the model
-  gave ``rst_core_n`` and ``scan_in`` about 0.5 ns more slack than flat timing,
-  and ``scan_out`` about 2.3 ns less, on a layout of this floorplan before R07.
-  These ports must be timed on the netlist and SPEF.
+* in the functional models, scan shift. ``scan_en`` and ``test_mode`` are held
+  at 0 there and carry only their capacitance;
+* in the shift models, any change of ``scan_en`` and ``test_mode``. The shift
+  constraints hold both at 1, so the chip's shift mode must hold them at 1 too.
+  Neither mode of the block times ``scan_en`` as a signal, for example at the
+  change from shift to capture;
+* the bounds of ``rst_core_n`` in both modes, and of ``scan_in`` and
+  ``scan_out`` in functional mode. These ports get a setup check or a
+  clock-to-output arc against the clock pin, which holds the block's insertion
+  delay, while the bound counts from the port. At slow the model gave
+  ``rst_core_n`` and ``scan_in`` about 0.5 ns more slack than flat timing, and
+  ``scan_out`` about 2.3 ns less, on a layout of this floorplan before R07.
+  These ports must be timed on the netlist and SPEF;
+* the wires of the four scan inputs in the table above. The chip must time
+  them in shift mode on the netlist and SPEF, or keep 30 ps of hold margin on
+  them beyond what the models give.
 
 The flow and sign-off time the standard cells with the flow platform's copy of
 the kit's Liberty. The PDK's own standard-cell Liberty has other pin
@@ -274,6 +350,12 @@ clocked by ``clk_core`` and hold 808 to 810 flops each. Chain 7 is clocked by
 The chains are stitched by placement, so their order changes with each layout;
 build/flow/scan/scan_chains.txt lists them. In shift mode ``scan_en`` and
 ``test_mode`` are high and both clocks run at 25 MHz.
+
+The chip times its scan path in shift mode with the shift models. There every
+port has the scan shift budget of 0 to 10 ns (see Port budgets and loads), and
+``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of chain k.
+``scan_in[0]`` to ``[2]`` and ``scan_in[7]`` are the exception noted under
+Liberty models.
 
 Not analysed
 ------------

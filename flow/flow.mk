@@ -301,41 +301,64 @@ power-sources: $(FINAL_DEF)
 # HAND-OFF VIEWS
 # The views for the chip come from the final stage's database, which that
 # stage writes together with its DEF and netlist. The LEF and the Liberty
-# models are also committed in views/ (make views-update), where sign-off
-# holds them to the ones built here. The SPEF files are the ECO stage's
+# models are also committed in a folder of views/ for each release (make
+# views-update), where sign-off holds them to the ones built here. Release
+# 1.0 has functional models only, release 1.1 shift models as well. The SPEF files are the ECO stage's
 # extraction of the final wires, with the capacitance of each corner scaled
-# as sign-off scales it.
-VIEWS_DIR := build/flow/views
+# as sign-off scales it. A later layout builds the same views into a folder
+# of its own by setting the sources and VIEWS_DIR on the command line.
+export VIEWS_DIR ?= build/flow/views
+export VIEWS_SOURCE_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+VIEWS_SOURCE_DEF ?= $(FINAL_DEF)
+VIEWS_SOURCE_NETLIST ?= $(FINAL_NETLIST)
+VIEWS_SOURCE_SLOW_SPEF ?= $(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef
+VIEWS_SOURCE_FAST_SPEF ?= $(ECO_DIR)/$(DESIGN_NAME)_after_fast.spef
+
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
-VIEW_LIBS := $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+VIEW_FUNC_LIBS := $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+VIEW_SHIFT_LIBS := $(VIEWS_DIR)/$(DESIGN_NAME)_shift_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_shift_fast.lib
+VIEW_MODES ?= func
+VIEWS_COMMITTED ?= views/release_1_0
+VIEW_LIBS := $(VIEW_FUNC_LIBS) $(if $(filter shift,$(VIEW_MODES)),$(VIEW_SHIFT_LIBS))
 VIEW_SDCS := $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
 VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN_NAME).v
 
 .PHONY: views views-update
 
-$(VIEW_LEF): flow/views.tcl $(FINAL_DEF) $(FINAL_NETLIST)
+$(VIEW_LEF): flow/views.tcl $(VIEWS_SOURCE_DEF) $(VIEWS_SOURCE_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	$(PNR_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl
 
-$(VIEW_SPEFS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_DIR)/$(DESIGN_NAME)_after_%.spef $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef: $(VIEWS_SOURCE_SLOW_SPEF) $(VIEWS_SOURCE_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Each corner's model is written in a session of its own.
-$(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FUNC_SDC)
-	VIEWS_CORNER=$* $(PNR_RUN) -log $(VIEWS_DIR)/views_model_$*.log flow/views_model.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_SOURCE_FAST_SPEF) $(VIEWS_SOURCE_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Each model is written in a session of its own, one mode at one corner.
+VIEWS_MODEL_RUN = VIEWS_MODE=$(1) VIEWS_SDC=$(2) VIEWS_CORNER=$(3) \
+  $(PNR_RUN) -log $(VIEWS_DIR)/views_model_$(4).log flow/views_model.tcl
+
+$(VIEW_FUNC_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FUNC_SDC)
+	$(call VIEWS_MODEL_RUN,func,$(FUNC_SDC),$*,$*)
+
+$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
+    $(SHIFT_SDC)
+	$(call VIEWS_MODEL_RUN,shift,$(SHIFT_SDC),$*,shift_$*)
 
 $(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: flow/views_sdc.tcl constraints/$(DESIGN_NAME)_%.sdc $(VIEW_SPEFS)
 	VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_NAME)_$*.sdc $(PNR_RUN) -log $(VIEWS_DIR)/views_sdc_$*.log \
 	  flow/views_sdc.tcl
 
-$(VIEW_NETLIST): $(FINAL_NETLIST)
+$(VIEW_NETLIST): $(VIEWS_SOURCE_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_NETLIST) $(VIEW_SDCS)
 
 views-update: $(VIEW_LEF) $(VIEW_LIBS)
-	@mkdir -p views
-	cp $(VIEW_LEF) $(VIEW_LIBS) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_COMMITTED)/

@@ -1,12 +1,12 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/views
+set out_dir $::env(VIEWS_DIR)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_db build/flow/final/$design.odb
+read_db $::env(VIEWS_SOURCE_DB)
 
 # ABSTRACT
 # The writer gives the signal pins with their antenna figures and the supply

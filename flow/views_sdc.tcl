@@ -1,6 +1,6 @@
 set design $::env(DESIGN_NAME)
 set mode $::env(VIEWS_MODE)
-set out_dir build/flow/views
+set out_dir $::env(VIEWS_DIR)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -14,7 +14,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db build/flow/final/$design.odb
+read_db $::env(VIEWS_SOURCE_DB)
 read_spef -corner slow $out_dir/${design}_slow.spef
 read_spef -corner fast $out_dir/${design}_fast.spef
 

@@ -8,7 +8,8 @@ import sys
 
 def late_arcs(lines, args):
     # Every delay table under the matching pins grows by the same time;
-    # constraint and transition tables stay.
+    # constraint and transition tables stay. A bus bit is named in full, as
+    # its brackets would be a set in a pattern.
     pin = None
     in_delay = False
     changed = 0
@@ -18,7 +19,7 @@ def late_arcs(lines, args):
         if match:
             pin = match.group(1)
         if re.match(r"\s*cell_(rise|fall)\(", line):
-            in_delay = pin is not None and fnmatch.fnmatchcase(pin, args.pins)
+            in_delay = pin is not None and (pin == args.pins or fnmatch.fnmatchcase(pin, args.pins))
         elif in_delay and line.strip() == "}":
             in_delay = False
         elif in_delay and '"' in line:

@@ -1,4 +1,5 @@
 set design $::env(DESIGN_NAME)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_OUT)
 set bound_ps $::env(VIEW_BOUND_PS)
@@ -13,6 +14,14 @@ set groups {
   "register port in"    from {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}
   "register port out"   to   {hrdata* hreadyout hresp}
   "register port reset" from {rst_fabric_n}
+}
+
+# Each scan chain is a group of its own, so that no port's slack hides
+# behind that of another chain.
+if {$mode eq "shift"} {
+  foreach chain {0 1 2 3 4 5 6 7} {
+    lappend groups "chain $chain in" from "scan_in\[$chain\]" "chain $chain out" to "scan_out\[$chain\]"
+  }
 }
 
 # Worst setup and hold slack in ns of the paths from or to the ports, or
@@ -129,7 +138,7 @@ foreach {name side ports} $groups {
 # TABLE
 set failed 0
 set table [open $out_dir/timing.txt w]
-set heading [format "%-20s %10s %9s %8s  %10s %9s %8s" "$corner corner" "flat setup" "model" "diff ps" \
+set heading [format "%-20s %10s %9s %8s  %10s %9s %8s" "$mode at $corner" "flat setup" "model" "diff ps" \
   "flat hold" "model" "diff ps"]
 puts $heading
 puts $table $heading
@@ -140,14 +149,14 @@ foreach {name side ports} $groups {
     if {$flat_slack eq "" || $model_slack eq ""} {
       append row [format " %10s %9s %8s " [expr {$flat_slack eq "" ? "none" : [format %.4f $flat_slack]}] \
         [expr {$model_slack eq "" ? "none" : [format %.4f $model_slack]}] ""]
-      lappend faults "FAIL $name $check at $corner: a path is missing in the flat block or the model"
+      lappend faults "FAIL $name $check in $mode at $corner: a path is missing in the flat block or the model"
       continue
     }
     set difference [expr {($model_slack - $flat_slack) * 1000.0}]
     append row [format " %10.4f %9.4f %8.1f " $flat_slack $model_slack $difference]
     if {abs($difference) > $bound_ps} {
-      lappend faults [format "FAIL %s %s at %s: model %.4f ns, flat %.4f ns, %.1f ps apart (bound %s ps)" \
-        $name $check $corner $model_slack $flat_slack $difference $bound_ps]
+      lappend faults [format "FAIL %s %s in %s at %s: model %.4f ns, flat %.4f ns, %.1f ps apart (bound %s ps)" \
+        $name $check $mode $corner $model_slack $flat_slack $difference $bound_ps]
     }
   }
   set row [string trimright $row]
@@ -163,4 +172,4 @@ close $table
 if {$failed} {
   exit 1
 }
-puts "PASS model against flat timing at $corner, within $bound_ps ps"
+puts "PASS $mode model against flat timing at $corner, within $bound_ps ps"
