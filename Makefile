@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+-include eco/eco.mk
 
 SIGNOFF ?= signoff
 PLACE_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
@@ -74,7 +75,7 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only $(BENCH_CHECKS) --out build/signoff_bench
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := model bench early-synth equiv-place
+CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 ifdef PLACED_DEF
 CI_TARGETS += ci-place checks
 endif

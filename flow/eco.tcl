@@ -1,5 +1,11 @@
 set design $::env(DESIGN_NAME)
+# A functional ECO repairs its own layout in a folder of its own.
 set out_dir build/flow/eco
+set source_db build/flow/route/$design.odb
+if {[info exists ::env(ECO_OUT_DIR)]} {
+  set out_dir $::env(ECO_OUT_DIR)
+  set source_db $::env(ECO_SOURCE_DB)
+}
 source flow/checks.tcl
 source flow/figures.tcl
 
@@ -15,7 +21,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db build/flow/route/$design.odb
+read_db $source_db
 # Scan enable and test mode stay free, so that shift paths are timed too.
 set ::test_controls_free 1
 set ::clock_tree_built 1

@@ -1,5 +1,9 @@
 set design $::env(DESIGN_NAME)
+# A functional ECO times its own layout in a folder of its own.
 set out_dir build/flow/eco
+if {[info exists ::env(ECO_OUT_DIR)]} {
+  set out_dir $::env(ECO_OUT_DIR)
+}
 set tag $::env(ECO_TAG)
 set mode $::env(ECO_MODE)
 source flow/checks.tcl

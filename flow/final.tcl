@@ -1,12 +1,17 @@
 set design $::env(DESIGN_NAME)
 set out_dir build/flow/final
+set source_db build/flow/eco/$design.odb
+if {[info exists ::env(FINAL_OUT_DIR)]} {
+  set out_dir $::env(FINAL_OUT_DIR)
+  set source_db $::env(FINAL_SOURCE_DB)
+}
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_db build/flow/eco/$design.odb
+read_db $source_db
 
 # METAL FILL
 # None: the kit's density rules belong to the chip, whose fill covers the

@@ -279,7 +279,8 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, about twenty minutes, then the
-# project's own checks of the targets that the command does not measure.
+# project's own checks of the targets that the command does not measure, and
+# the same for the functional ECO of release 1.1 (eco/eco.mk).
 .PHONY: signoff signoff-route
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -287,6 +288,7 @@ SIGNOFF_ARGS ?=
 signoff: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
 	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory eco-signoff
 
 # Timing and the tree alone, between layouts
 signoff-route: final

@@ -94,6 +94,7 @@ OWN_DIR := build/own
 OWN_DEF ?= build/flow/final/$(DESIGN_NAME).def
 OWN_GDS ?= build/flow/final/$(DESIGN_NAME).gds
 OWN_NETLIST ?= build/flow/final/$(DESIGN_NAME).v
+OWN_BENCH ?= tb/$(DESIGN_NAME)_tb.sv
 OWN_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 OWN_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 OWN_CHECKS := idle-power idle-power-fails clock-skew clock-skew-fails topmetal2 topmetal2-fails
@@ -110,7 +111,7 @@ signoff-own:
 POWER_DIR := $(OWN_DIR)/power
 POWER_LIBS = $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
   $(foreach m,$(FLOW_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench tb/$(DESIGN_NAME)_tb.sv \
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench $(OWN_BENCH) \
   --run '$(SIM_BENCH_RUN)' --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) \
   --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc $(FUNC_SDC) \
   --rc-rules $(OWN_RC_RULES) --timer '$(PNR) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15

@@ -1,0 +1,26 @@
+import argparse
+import json
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Point a copy of design.json at sources below a folder.")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--root", required=True, help="folder of the patched bench")
+    parser.add_argument("--rtl-root", help="folder of the RTL, by default the bench's")
+    parser.add_argument("--run", help="plusargs of the one bench run to keep")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    rtl_root = args.root if args.rtl_root is None else args.rtl_root
+    design["files"] = [f"{rtl_root}/{name}" if rtl_root else name for name in design["files"]]
+    design["bench"]["files"] = [f"{args.root}/{name}" for name in design["bench"]["files"]]
+    if args.run:
+        design["bench"]["plusargs"] = [args.run]
+    with open(args.out, "w") as out:
+        json.dump(design, out, indent=2)
+        out.write("\n")
+
+
+if __name__ == "__main__":
+    main()
