@@ -4,20 +4,42 @@ sagaing_pre integration notes
 These notes are for the SoC integrator who places ``sagaing_pre`` in the chip. The
 block is one flat hard macro of 1913.28 x 1285.20 um with one supply, two clocks
 and three interfaces. What is seen at its ports is given in the interface note.
-Figures below come from run R07 unless another run is named.
+These notes describe release 1.1. Figures come from run R09 where release 1.1
+changed them and from R07 where the ECO left them as they were, unless another
+run is named.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is the routed layout of release 1.0 changed by a functional ECO.
+Every cell of release 1.0 keeps its place and size, apart from seven gates that
+the new logic replaced, and the pins, pin order, outline, supply straps and clock
+tree are those of release 1.0. For the chip:
+
+* A table access is given its lane slot only between two positions, so every
+  position is computed wholly with the table before or after it (interface,
+  Where requests meet). A table word takes up to six more wait states on the
+  register port, 7 to 15 in all.
+* ``scan_in[0]``, ``[1]``, ``[2]`` and ``[7]`` now meet a buffer at their pins.
+  Their pin capacitance at slow falls from 80 to 169 fF to 5.1 to 5.8 fF, and
+  only their antenna figures change in the LEF.
+* Liberty models of the shift mode are added at slow and fast.
+* The minimum reset lengths, port budgets and supply feed are unchanged.
 
 Views
 -----
 
-``make final`` builds the GDS, and ``make views`` builds the other views from
-the final layout into build/flow/views. The LEF and the four Liberty models are
-also committed in views/. ``make views-update`` copies them there after a new
-layout, and sign-off fails while the committed files differ from the built ones.
-A later layout, such as an ECO, gets the same set from the same rules in a
-folder of its own. Its database, DEF, netlist and SPEF files are given to make
-as ``VIEWS_SOURCE_DB``, ``VIEWS_SOURCE_DEF``, ``VIEWS_SOURCE_NETLIST``,
-``VIEWS_SOURCE_SLOW_SPEF`` and ``VIEWS_SOURCE_FAST_SPEF``, with ``VIEWS_DIR``
-for the views and ``VIEW_CHECK_DIR`` for their checks.
+``make eco-layout`` builds the GDS of release 1.1, and ``make eco-views`` builds
+the other views from its final layout into build/eco/views. The LEF and the four
+Liberty models are also committed in views/release_1_1, and ``make
+eco-views-update`` copies them there after a new layout. Sign-off fails while the
+committed files differ from the built ones. Release 1.0 keeps its views in
+views/release_1_0 (``make final`` and ``make views``, into build/flow), with
+functional models only. The view rules take any layout: its database, DEF,
+netlist and SPEF files are given to make as ``VIEWS_SOURCE_DB``,
+``VIEWS_SOURCE_DEF``, ``VIEWS_SOURCE_NETLIST``, ``VIEWS_SOURCE_SLOW_SPEF`` and
+``VIEWS_SOURCE_FAST_SPEF``, with ``VIEWS_DIR`` for the views, ``VIEW_MODES`` for
+the modes of the models and ``VIEW_CHECK_DIR`` for their checks.
 
 .. list-table::
    :header-rows: 1
@@ -28,50 +50,50 @@ for the views and ``VIEW_CHECK_DIR`` for their checks.
      - Target
      - Contents
    * - GDS
-     - build/flow/final/sagaing_pre.gds
-     - ``make final``
+     - build/eco/final/sagaing_pre.gds
+     - ``make eco-layout``
      - Layout, Metal1 to TopMetal1, with the SRAMs and cells merged
    * - LEF
-     - views/sagaing_pre.lef
-     - ``make views``
+     - views/release_1_1/sagaing_pre.lef
+     - ``make eco-views``
      - Signal pins with the gate area of their input buffer or the diffusion
        area of their output driver, VDD and VSS on the TopMetal1 straps,
        obstructions on Metal1 to Metal5 that leave each pin and its spacing
        free, nothing on TopMetal2
    * - Liberty, slow
-     - views/sagaing_pre_slow.lib
-     - ``make views``
+     - views/release_1_1/sagaing_pre_slow.lib
+     - ``make eco-views``
      - Functional mode at 1.08 V, 125 C, maximum wire capacitance
    * - Liberty, fast
-     - views/sagaing_pre_fast.lib
-     - ``make views``
+     - views/release_1_1/sagaing_pre_fast.lib
+     - ``make eco-views``
      - Functional mode at 1.32 V, -40 C (the SRAMs' view at -55 C), minimum
        wire capacitance
    * - Liberty, shift, slow
-     - views/sagaing_pre_shift_slow.lib
-     - ``make views``
+     - views/release_1_1/sagaing_pre_shift_slow.lib
+     - ``make eco-views``
      - Scan shift at the slow corner
    * - Liberty, shift, fast
-     - views/sagaing_pre_shift_fast.lib
-     - ``make views``
+     - views/release_1_1/sagaing_pre_shift_fast.lib
+     - ``make eco-views``
      - Scan shift at the fast corner
    * - Netlist
-     - build/flow/views/sagaing_pre.v
-     - ``make views``
+     - build/eco/views/sagaing_pre.v
+     - ``make eco-views``
      - Routed, with the scan chains stitched and without filler cells
    * - SPEF
-     - build/flow/views/sagaing_pre_slow.spef, sagaing_pre_fast.spef
-     - ``make views``
+     - build/eco/views/sagaing_pre_slow.spef, sagaing_pre_fast.spef
+     - ``make eco-views``
      - The flow platform's RC rules, with the wire capacitance 12% over
        nominal at slow and 12% under at fast, as sign-off extracts them
    * - SDC
-     - build/flow/views/sagaing_pre_func.sdc, sagaing_pre_shift.sdc
-     - ``make views``
+     - build/eco/views/sagaing_pre_func.sdc, sagaing_pre_shift.sdc
+     - ``make eco-views``
      - Each mode's constraints as sign-off reads them on the routed block,
        with every helper and variable resolved
    * - Scan chains
      - build/flow/scan/scan_chains.txt
-     - ``make final``
+     - ``make final``, unchanged by the ECO
      - The flops of each chain from ``scan_in[k]`` to ``scan_out[k]``
 
 Pins
@@ -237,53 +259,15 @@ do not, so the chip's own derates apply to them as to any cell. ``make
 view-timing`` applies the models with the port budgets counted from the clock
 pin plus the registers' arrival, and compares each port group's setup and hold
 slack with flat timing of the block, where each scan chain is a group of its
-own. It allows 10 ps. The functional models agree within 1.9 ps at slow and
-1.5 ps at fast. The shift models agree within 5.9 ps at slow and 1.5 ps at
-fast, except at four scan inputs:
+own. It allows 10 ps. On release 1.1 (R09) the functional models agree within
+1.9 ps at slow and 1.5 ps at fast, and the shift models within 6.3 ps and 1.5 ps.
 
-.. list-table:: Shift models less flat timing (ps), with the constraints' driver
-   :header-rows: 1
-
-   * - Port
-     - Pin capacitance, slow (fF)
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - ``scan_in[0]``
-     - 80
-     - -9.8
-     - +8.7
-     - -7.1
-     - +6.4
-   * - ``scan_in[1]``
-     - 108
-     - -14.9
-     - +13.7
-     - -11.1
-     - +10.5
-   * - ``scan_in[2]``
-     - 160
-     - -19.3
-     - +18.0
-     - -14.1
-     - +13.8
-   * - ``scan_in[7]``
-     - 169
-     - -30.1
-     - +27.9
-     - -23.6
-     - +21.7
-
-These four ports run a long wire inside the block before their first buffer,
-where the other scan inputs load their pin with about 4 fF. A Liberty pin holds
-that wire only as a lumped capacitance, so the driver is timed into the whole
-load and not into the wire's resistance. With the ``sg13g2_buf_2`` of the
-constraints as driver, the models therefore read setup slack low and hold slack
-high at these ports. With ideal input edges every shift group agrees within
-5.4 ps, so the tables themselves are right. ``make view-timing`` fails on
-``scan_in[1]``, ``scan_in[2]`` and ``scan_in[7]`` for this reason. A buffer at
-each of these pins would close the gap, and needs a new layout.
+On the layout of release 1.0, ``scan_in[0]``, ``[1]``, ``[2]`` and ``[7]`` ran a
+wire of up to 1.4 mm inside the block before their first buffer. A Liberty pin
+holds such a wire only as a lumped capacitance (80 to 169 fF at slow), so the
+driver of the constraints was timed into the whole load, and the shift models
+read those ports up to 30.1 ps from flat timing. Release 1.1 places a buffer at
+each of these pins, which brings them within the bound.
 
 The models leave out:
 
@@ -302,9 +286,6 @@ The models leave out:
   ``rst_core_n`` and ``scan_in`` about 0.5 ns more slack than flat timing, and
   ``scan_out`` about 2.3 ns less, on a layout of this floorplan before R07.
   These ports must be timed on the netlist and SPEF;
-* the wires of the four scan inputs in the table above. The chip must time
-  them in shift mode on the netlist and SPEF, or keep 30 ps of hold margin on
-  them beyond what the models give.
 
 The flow and sign-off time the standard cells with the flow platform's copy of
 the kit's Liberty. The PDK's own standard-cell Liberty has other pin
@@ -354,8 +335,6 @@ build/flow/scan/scan_chains.txt lists them. In shift mode ``scan_en`` and
 The chip times its scan path in shift mode with the shift models. There every
 port has the scan shift budget of 0 to 10 ns (see Port budgets and loads), and
 ``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of chain k.
-``scan_in[0]`` to ``[2]`` and ``scan_in[7]`` are the exception noted under
-Liberty models.
 
 Not analysed
 ------------
