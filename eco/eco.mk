@@ -178,5 +178,5 @@ eco-signoff: eco-layout eco-views
 eco-signoff-own: eco-layout eco-views
 	$(MAKE) -j1 --no-print-directory OWN_DEF=$(ECO_FINAL_DEF) OWN_GDS=$(ECO_FINAL_GDS) \
 	  OWN_NETLIST=$(ECO_FINAL_NETLIST) OWN_BENCH=$(ECO_SRC)/tb/$(DESIGN_NAME)_tb.sv \
-	  RTL_FILES="$(ECO_RTL_FILES)" OWN_DIR=$(ECO_ROOT)/own CHECK_DIR=$(ECO_ROOT)/checks \
+	  RESET_X_RTL="$(ECO_RTL_FILES)" OWN_DIR=$(ECO_ROOT)/own CHECK_DIR=$(ECO_ROOT)/checks \
 	  $(ECO_VIEW_VARIABLES) signoff-own

@@ -41,8 +41,10 @@ RESET_X = $(PYTHON) scripts/reset_x.py --models $(SIM_MODELS) --bench tests/rese
 
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl: $(RTL_FILES) design.json
-	$(RESET_X) --files $(RTL_FILES) --run '$(SIM_RTL_RUN)' --out $(RESET_X_DIR)/rtl
+# A later release points RESET_X_RTL at its own RTL.
+RESET_X_RTL ?= $(RTL_FILES)
+reset-x-rtl: $(RESET_X_RTL) design.json
+	$(RESET_X) --files $(RESET_X_RTL) --run '$(SIM_RTL_RUN)' --out $(RESET_X_DIR)/rtl
 
 reset-x-netlist: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(RESET_X) --files $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --run '$(SIM_GATE_RUN)' \
