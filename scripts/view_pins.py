@@ -172,6 +172,18 @@ def overlaps(first, second):
             and first[2] <= second[4] and second[2] <= first[4])
 
 
+def allowances(path):
+    # The [[allow]] entries of a configuration and of the files it includes,
+    # whose paths count from the project's root.
+    with open(path, "rb") as config_file:
+        config = tomllib.load(config_file)
+    entries = list(config.get("allow", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += allowances(name)
+    return entries
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pins of the hand-off views against the RTL and the floorplan")
     parser.add_argument("--design", required=True, help="design.json")
@@ -238,9 +250,7 @@ def main():
                  f"on {layers}; {len(covered)} pins under them, such as {covered[:3]}")
 
     # ANTENNA FIGURES
-    with open(args.config, "rb") as config_file:
-        config = tomllib.load(config_file)
-    unread = [name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
+    unread = [name for entry in allowances(args.config) if entry.get("what") == "unread_input"
               for name in entry["names"]]
     missing = [n for n, pin in signals.items()
                if (pin["direction"] == "output" and "ANTENNADIFFAREA" not in pin["antenna"])

@@ -29,8 +29,9 @@ except = [
 reason = "the release 1.1 grant rule gives s_axis_tready, table_slot and served new next-state cones; the seven old gates of the s_axis_tready cone drive nothing once the new cone is connected, so they are removed"
 
 # ECO SIZE
-# The three new cones hold 103 cells and the repair adds three fanout
-# buffers. Nothing of release 1.0 may move or change size.
+# The three new cones hold 104 cells, four scan inputs get a buffer at
+# their pins and the repair adds three fanout buffers. Nothing of release
+# 1.0 may move or change size.
 [[goal]]
 figure = "cells_added"
 max = 120
