@@ -258,8 +258,8 @@ stand-in for the rest. Those cases showed no fault apart from the rows below.
      - moderate
      - The figure is corrected in the specification (Admission and
        backpressure).
-     - Bench run ``table_rewrite`` (accesses at every phase, OKAY within the
-       bench's wait bound).
+     - Bench run ``table_phases``, whose table rewrite sequence fails any
+       table access over 15 wait states; it saw 7 to 13.
    * - S8
      - The derivation of the ``rst_fabric_n`` minimum still counted 4 cycles
        for the slot, access and capture. A request seen as a position's first
@@ -276,8 +276,9 @@ stand-in for the rest. Those cases showed no fault apart from the rows below.
      - The interface states the rule once, with what the ports show: the
        accept gap of 32/LANES + 1 cycles at the delayed position, and which
        positions must use the old or the new word.
-     - Bench run ``table_rewrite``, which finds the boundary from the accept
-       gaps and checks it against the access's window.
+     - Bench run ``table_phases``, whose table rewrite sequence finds the
+       boundary from the accept gaps and checks it against the access's
+       window.
    * - S10
      - With the new grant, the ready prediction's term for a slot in the next
        cycle can never be low when the rest of its branch is high. The term is
@@ -286,5 +287,5 @@ stand-in for the rest. Those cases showed no fault apart from the rows below.
      - minor
      - The term and the ``table_slot_next`` input of ``sample_input`` are
        removed.
-     - Assertions ``sample_load_check`` and ``slot_boundary_check``, bench runs
-       ``table_phases`` and ``table_rewrite``.
+     - Assertions ``sample_load_check`` and ``slot_boundary_check``, bench run
+       ``table_phases``.

@@ -215,7 +215,8 @@ transfers only. A transfer starts in an address phase with ``hsel``,
 ``htrans[1]`` and ``hready`` high. Every register and the table live on
 ``clk_core``, so each transfer is carried across by a four-phase request and
 acknowledge and takes wait states (``hreadyout`` low) in its data phase: five to seven
-``clk_fabric`` cycles for a register and seven to nine for a table word. An error ends
+``clk_fabric`` cycles for a register and seven to fifteen for a table word, whose slot
+may wait one position. An error ends
 with the AHB-Lite two-cycle ERROR response (``hresp`` high with ``hreadyout`` low,
 then both high). Read data of an ERROR response is 0.
 

@@ -99,3 +99,13 @@ unless the column says otherwise.
      - 0
      - 663,631 (37,391 cells)
      - `R08 <r08_release.rst>`_
+   * - R09
+     - f02f3ae
+     - release 1.1, functional ECO on R08's layout, from a clean clone, SIGNOFF PASS with --release
+     - +0.940 (slow)
+     - 0
+     - +0.062 (fast)
+     - as R07
+     - 0
+     - 664,528 (37,495 cells)
+     - `R09 <r09_release_1_1.rst>`_

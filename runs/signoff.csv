@@ -18,3 +18,22 @@ sagaing_pre,setup_slack_ns,0.939697
 sagaing_pre,synth_cells,28870
 sagaing_pre,timed_endpoints,26312
 sagaing_pre,wire_length_um,3.05037e+06
+sagaing_pre_eco,bench_busy_from_ns,51604
+sagaing_pre_eco,bench_busy_to_ns,520352
+sagaing_pre_eco,bench_cycles_per_position,16
+sagaing_pre_eco,bench_frame_gap_cycles,147
+sagaing_pre_eco,bench_idle_from_ns,521616
+sagaing_pre_eco,bench_idle_to_ns,542616
+sagaing_pre_eco,cell_area_um2,664528
+sagaing_pre_eco,core_area_um2,2.3901e+06
+sagaing_pre_eco,die_area_um2,2.45895e+06
+sagaing_pre_eco,excepted_endpoints,1116
+sagaing_pre_eco,exceptions,20
+sagaing_pre_eco,hold_slack_ns,0.062482
+sagaing_pre_eco,max_delays_ns,7
+sagaing_pre_eco,period_ns,7.1428
+sagaing_pre_eco,power_mw,29.1739
+sagaing_pre_eco,setup_slack_ns,0.939598
+sagaing_pre_eco,synth_cells,28817
+sagaing_pre_eco,timed_endpoints,26312
+sagaing_pre_eco,wire_length_um,3.05736e+06
