@@ -16,8 +16,9 @@ set_thread_count [dict get $settings threads]
 
 # LAYOUT ESTIMATE
 # Placement and the clock tree take time that the estimate does not see, so
-# paths are built 5% shorter than the constraints alone ask.
-set_layout_estimate -figures {derate 0.05}
+# paths are built shorter than the constraints alone ask, by the share that
+# tools.mk gives (5% in the standard grade).
+set_layout_estimate -figures [list derate [dict get $settings derate]]
 
 # CELLS
 # Scan flops are swapped in after the floorplan, so only their plain twins may
@@ -43,14 +44,20 @@ link_design
 # CONSTRAINTS
 # The constraints name cells by their flat path, joined by '.'. Inside a build
 # with kept modules the path is joined by '/', so that build reads a copy with
-# the other separator.
+# the other separator. Several files are read as one copy, since a variable
+# that one file sets does not reach the next file here.
 set sdc [dict get $settings sdc]
-if {$build eq "units"} {
-  set sdc_file [open $sdc]
-  set sdc_text [read $sdc_file]
-  close $sdc_file
-  regsub -all {\m(u_[A-Za-z0-9_]+)\.(?=[A-Za-z_])} $sdc_text {\1/} sdc_text
-  set sdc $out/[file tail $sdc]
+if {$build eq "units" || [llength $sdc] > 1} {
+  set sdc_text ""
+  foreach name $sdc {
+    set sdc_file [open $name]
+    append sdc_text [read $sdc_file]
+    close $sdc_file
+  }
+  if {$build eq "units"} {
+    regsub -all {\m(u_[A-Za-z0-9_]+)\.(?=[A-Za-z_])} $sdc_text {\1/} sdc_text
+  }
+  set sdc $out/[file tail [lindex $sdc end]]
   set sdc_file [open $sdc w]
   puts -nonewline $sdc_file $sdc_text
   close $sdc_file

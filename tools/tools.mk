@@ -2,7 +2,8 @@
 SYNTH_EXE := gatesyn
 SYNTH_THREADS := 4
 SYNTH_SCRIPTS := tools/synth.tcl
-SYNTH_ARGS = top $(DESIGN_NAME) lanes $(LANES) threads $(SYNTH_THREADS) sdc $(FUNC_SDC) \
+SYNTH_DERATE ?= 0.05
+SYNTH_ARGS = top $(DESIGN_NAME) lanes $(LANES) threads $(SYNTH_THREADS) derate $(SYNTH_DERATE) sdc "$(FUNC_SDC)" \
   lef $(SYNTH_TECH_LEF) libs "$(SYNTH_LIBS)" files "$(RTL_FILES)"
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl build netlist out $(SYNTH_DIR) $(SYNTH_ARGS) \
   > $(SYNTH_DIR)/synth.log 2>&1
@@ -18,7 +19,7 @@ SIM_EXE := poppy
 include tools/sim.mk
 
 # EQUIVALENCE
-EQUIV_DIR := build/flow/eqcheck
+EQUIV_DIR = $(FLOW_DIR)/eqcheck
 EQUIV_SCRIPTS := tools/eqcheck/equiv.py
 EQUIV_RUN = python3 tools/eqcheck/equiv.py --top $(DESIGN_NAME) --lanes $(LANES) \
   --threads $(SYNTH_THREADS) --libs "$(SYNTH_LIBS)" --files "$(RTL_FILES)"
