@@ -15,19 +15,23 @@ SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # SYNTHESIS OUTPUT
-SYNTH_DIR ?= build/flow/synth
+# Each layout builds under a folder of its own, build/flow for the standard grade.
+export FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 LANES_STAMP := $(SYNTH_DIR)/lanes.txt
-EARLY_SYNTH_DIR := build/flow/early_synth
+EARLY_SYNTH_DIR := $(FLOW_DIR)/early_synth
 
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 SIGNOFF ?= signoff
-PLACE_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+PLACE_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN_NAME)_place.v
 
 .PHONY: synth equiv equiv-place early-synth ci
 
@@ -61,7 +65,7 @@ endif
 
 # EARLY SIGN-OFF
 early-synth: $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(SYNTH_NETLIST) --out $(EARLY_SYNTH_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_SYNTH_DIR)
 
 # MODEL AND BENCH
 # The bench runs through sign-off, in a folder of its own.

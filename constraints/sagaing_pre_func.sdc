@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk_core -period 7.1428 [get_ports clk_core]
+# A faster grade sets the clk_core period, and the bound of one period that
+# the asynchronous paths below take, in a file read ahead of this one.
+if {![info exists ::core_period]} {
+  set ::core_period 7.1428
+  set ::core_bound 7.0
+}
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 20.0 [get_ports clk_fabric]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -79,11 +85,11 @@ if {$stitched && (![info exists ::test_controls_free] || !$::test_controls_free)
   set_output_delay 0.0 -clock clk_core $core_chains_out
   set_input_delay 0.0 -clock clk_fabric $fabric_chain_in
   set_output_delay 0.0 -clock clk_fabric $fabric_chain_out
-  set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $::core_bound -ignore_clock_latency -from [get_ports scan_in*]
   # Scan ports are static in functional mode, see the bound above.
   set_false_path -hold -from [get_ports scan_in*]
   # The chain outputs get the same bound as the inputs.
-  set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $::core_bound -ignore_clock_latency -to [get_ports scan_out*]
   # Scan ports are static in functional mode, see the bound above.
   set_false_path -hold -to [get_ports scan_out*]
 } else {
@@ -98,7 +104,7 @@ if {$stitched && (![info exists ::test_controls_free] || !$::test_controls_free)
 # so it is bounded like a crossing. Its delay is set against the ideal edge,
 # not the mean clock arrival, so that the bound counts from the port.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous input, see the bound above.
 set_false_path -hold -from [get_ports rst_core_n]
 
@@ -111,13 +117,13 @@ set fabric_capture [get_cells {u_ahb_port.u_ack_sync.first_stage* u_ahb_port.rea
 # The core takes the held request words two clk_core edges after the request
 # reached its first synchronizer stage, so they must settle within one
 # clk_core period.
-set_max_delay 7.0 -ignore_clock_latency -from $fabric_held -to $core_capture
+set_max_delay $::core_bound -ignore_clock_latency -from $fabric_held -to $core_capture
 # Asynchronous crossing, see the bound above.
 set_false_path -hold -from $fabric_held -to $core_capture
 # The register port takes the held answer two clk_fabric edges after the
 # acknowledge reached its first synchronizer stage. The same bound of one
 # clk_core period keeps both directions alike.
-set_max_delay 7.0 -ignore_clock_latency -from $core_held -to $fabric_capture
+set_max_delay $::core_bound -ignore_clock_latency -from $core_held -to $fabric_capture
 # Asynchronous crossing, see the bound above.
 set_false_path -hold -from $core_held -to $fabric_capture
 
@@ -126,7 +132,7 @@ if {[info exists ::test_controls_free] && $::test_controls_free} {
   set_input_delay 0.0 -clock clk_core [get_ports {scan_en test_mode}]
   # scan_en and test_mode only change between tests, so they get a bound of
   # one clk_core period and no hold check.
-  set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+  set_max_delay $::core_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
   # Static test controls, see the bound above.
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }

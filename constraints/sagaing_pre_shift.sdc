@@ -1,4 +1,9 @@
 # CLOCKS
+# The bound of the asynchronous paths is one functional clk_core period, which
+# a faster grade sets ahead of this file.
+if {![info exists ::core_bound]} {
+  set ::core_bound 7.0
+}
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
@@ -52,7 +57,7 @@ set_output_delay {*}$fabric_edge -min 0.0 $fabric_outputs
 # driven without timing to either clock, so it keeps only a bound, counted
 # from the port.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous input, see the bound above.
 set_false_path -hold -from [get_ports rst_core_n]
 
@@ -64,10 +69,10 @@ set fabric_capture [get_cells {u_ahb_port.u_ack_sync.first_stage* u_ahb_port.rea
 
 # The two clocks come from separate tester channels, and the crossing keeps
 # the functional bound of one clk_core period in this mode too.
-set_max_delay 7.0 -ignore_clock_latency -from $fabric_held -to $core_capture
+set_max_delay $::core_bound -ignore_clock_latency -from $fabric_held -to $core_capture
 # Asynchronous crossing, see the bound above.
 set_false_path -hold -from $fabric_held -to $core_capture
 # Same bound from the core side, as in functional mode.
-set_max_delay 7.0 -ignore_clock_latency -from $core_held -to $fabric_capture
+set_max_delay $::core_bound -ignore_clock_latency -from $core_held -to $fabric_capture
 # Asynchronous crossing, see the bound above.
 set_false_path -hold -from $core_held -to $fabric_capture

@@ -99,7 +99,7 @@ ECO_HOLD_MARGIN := -0.001
 ECO_REPAIR_DIR := $(ECO_ROOT)/repair
 ECO_REPAIR_DB := $(ECO_REPAIR_DIR)/$(DESIGN_NAME).odb
 ECO_REPAIR_TIMING = ECO_OUT_DIR=$(ECO_REPAIR_DIR) ECO_TAG=$(1) ECO_MODE=$(2) ECO_DB=$(3) ECO_EXTRACT=$(4) \
-  SHIFT_SDC=$(SHIFT_SDC) $(PNR_RUN) -log $(ECO_REPAIR_DIR)/timing_$(1)_$(2).log flow/eco_timing.tcl > /dev/null
+  SHIFT_SDC="$(SHIFT_SDC)" $(PNR_RUN) -log $(ECO_REPAIR_DIR)/timing_$(1)_$(2).log flow/eco_timing.tcl > /dev/null
 
 $(ECO_REPAIR_DIR)/timing_before_func.txt: flow/eco_timing.tcl flow/figures.tcl $(FUNC_SDC) $(ECO_PATCH_DB)
 	@mkdir -p $(ECO_REPAIR_DIR)

@@ -2,7 +2,9 @@ proc read_constraints {sdc} {
   # Every object that the constraints name must exist: any warning while
   # they are read counts as a fault.
   utl::teeStringBegin
-  read_sdc $sdc
+  foreach file $sdc {
+    read_sdc $file
+  }
   set log [utl::teeStringEnd]
   set faults 0
   foreach line [split $log "\n"] {

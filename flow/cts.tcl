@@ -1,5 +1,5 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/cts
+set out_dir $::env(FLOW_DIR)/cts
 source flow/checks.tcl
 source flow/figures.tcl
 
@@ -15,7 +15,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db build/flow/place/$design.odb
+read_db $::env(FLOW_DIR)/place/$design.odb
 # Scan enable and test mode stay free, so that shift paths are timed too.
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]

@@ -9,7 +9,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db build/flow/scan/${design}_stitch.odb
+read_db $::env(FLOW_DIR)/scan/${design}_stitch.odb
 # Scan enable and test mode stay free, so that shift paths are timed too.
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]
@@ -40,6 +40,6 @@ incr faults [check_macros]
 incr faults [check_supplies 1]
 stop_on_faults "detailed placement" $faults
 
-write_db build/flow/place/$design.odb
-write_def build/flow/place/$design.def
-write_verilog build/flow/place/${design}_place.v
+write_db $::env(FLOW_DIR)/place/$design.odb
+write_def $::env(FLOW_DIR)/place/$design.def
+write_verilog $::env(FLOW_DIR)/place/${design}_place.v

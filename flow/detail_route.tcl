@@ -1,5 +1,5 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/route
+set out_dir $::env(FLOW_DIR)/route
 source flow/checks.tcl
 source flow/figures.tcl
 

@@ -1,7 +1,7 @@
 set design $::env(DESIGN_NAME)
 # A functional ECO repairs its own layout in a folder of its own.
-set out_dir build/flow/eco
-set source_db build/flow/route/$design.odb
+set out_dir $::env(FLOW_DIR)/eco
+set source_db $::env(FLOW_DIR)/route/$design.odb
 if {[info exists ::env(ECO_OUT_DIR)]} {
   set out_dir $::env(ECO_OUT_DIR)
   set source_db $::env(ECO_SOURCE_DB)

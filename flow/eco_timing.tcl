@@ -1,6 +1,6 @@
 set design $::env(DESIGN_NAME)
 # A functional ECO times its own layout in a folder of its own.
-set out_dir build/flow/eco
+set out_dir $::env(FLOW_DIR)/eco
 if {[info exists ::env(ECO_OUT_DIR)]} {
   set out_dir $::env(ECO_OUT_DIR)
 }

@@ -263,8 +263,10 @@ proc pad_subtrees {taps parasitics} {
   # slow corner comes nearest that of the latest subtree, then sizes the last
   # pad for the closest match; returns the count of pads. A pad takes every
   # load of the tap but its SRAM branch, which stays ahead of the pads;
-  # later pads follow it. Parasitics come from estimate_parasitics with the
-  # option given.
+  # later pads follow it. With CTS_PADS_ABOVE_GATES set, the first pad takes
+  # the tap's own clock pin instead, so that a coarse gate sees its edge as
+  # late as its registers allow and its SRAM branch follows the pads.
+  # Parasitics come from estimate_parasitics with the option given.
   set latencies {}
   foreach tap $taps {
     dict set latencies $tap [subtree_latency $tap]
@@ -277,7 +279,12 @@ proc pad_subtrees {taps parasitics} {
     set step $::env(CTS_PAD_STEP)
     set pad ""
     while {$latest - $latency > $step / 2} {
-      if {$pad eq ""} {
+      if {$pad eq "" && $::env(CTS_PADS_ABOVE_GATES)} {
+        set pin [tap_pin $tap]
+        set pad [insert_buffer -buffer_cell $::env(CTS_PAD_CELL) \
+          -load_pins [get_pins "[$tap getName]/[[$pin getMTerm] getName]"] \
+          -buffer_name clock_pad -net_name clock_pad]
+      } elseif {$pad eq ""} {
         set loads {}
         foreach iterm [[output_net $tap] getITerms] {
           if {![$iterm isOutputSignal] && ![string match clock_sram_tap* [[$iterm getInst] getName]]} {

@@ -1,6 +1,6 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/final
-set source_db build/flow/eco/$design.odb
+set out_dir $::env(FLOW_DIR)/final
+set source_db $::env(FLOW_DIR)/eco/$design.odb
 if {[info exists ::env(FINAL_OUT_DIR)]} {
   set out_dir $::env(FINAL_OUT_DIR)
   set source_db $::env(FINAL_SOURCE_DB)

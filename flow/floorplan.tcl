@@ -1,5 +1,5 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/floorplan
+set out_dir $::env(FLOW_DIR)/floorplan
 
 # LIBRARIES AND NETLIST
 read_lef $::env(TECH_LEF)
@@ -14,7 +14,9 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 # Scan enable and test mode stay free, so that shift paths are timed too.
 set ::test_controls_free 1
-read_sdc $::env(FUNC_SDC)
+foreach sdc_file $::env(FUNC_SDC) {
+  read_sdc $sdc_file
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -157,6 +159,18 @@ foreach box $channels {
   create_blockage -region $box -soft
 }
 
+# MIDDLE MOUTH
+# The multiplexer that joins the seven read buses settles in front of the
+# middle mouth, where the buses from the north and the south overlap. With
+# PLACE_MOUTH_DENSITY set, cells there are held to that density (percent)
+# from PLACE_MOUTH_DEPTH west of the column, and from 120 um below the
+# channel to its top, so that the multiplexer spreads over more gcells.
+if {$::env(PLACE_MOUTH_DENSITY) > 0} {
+  lassign [lindex $channels 1] mouth_x mouth_ly mouth_ux mouth_uy
+  create_blockage -region [list [expr {$mouth_x - $::env(PLACE_MOUTH_DEPTH)}] [expr {$mouth_ly - 120.0}] \
+    [expr {$mouth_x - $halo}] $mouth_uy] -max_density $::env(PLACE_MOUTH_DENSITY)
+}
+
 # PINS
 # Sample stream and core clock on the west, pixel stream on the east at the
 # middle of the column, so that the output FIFO stands in the strip beside it,
@@ -187,7 +201,55 @@ set_io_pin_constraint -pin_names $north_pins -region top:$north_lx-[expr {$colum
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_lx-[expr {$core_ux - $halo}]
 set_io_pin_constraint -pin_names [port_names s_axis_tdata*] -group -order
 set_io_pin_constraint -pin_names [port_names m_axis_tdata*] -group -order
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+# A later layout of the same block keeps the pins of a released one: with
+# PINS_LEF set, every signal pin takes the layer, shape and place that it has
+# in that hand-off LEF, and the constraints above only check it.
+proc lef_pins {path} {
+  set pins {}
+  set file [open $path]
+  set name ""
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set name [lindex $words 1]
+        set signal 0
+        set layer ""
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$name ne "" && $signal && $layer ne ""} {
+          lappend pins [list $name $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $name} {
+          set name ""
+        }
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
+if {$::env(PINS_LEF) ne ""} {
+  set placed_pins 0
+  foreach pin [lef_pins $::env(PINS_LEF)] {
+    lassign $pin name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+    incr placed_pins
+  }
+  puts "pins: $placed_pins placed as in $::env(PINS_LEF)"
+} else {
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

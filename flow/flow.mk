@@ -25,7 +25,7 @@ export LIB_FILES := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g
   $(foreach m,$(FLOW_SRAMS),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
 
 # INPUTS
-SYNTH_NETLIST ?= build/flow/synth/$(DESIGN_NAME).v
+SYNTH_NETLIST ?= $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 FUNC_SDC ?= constraints/$(DESIGN_NAME)_func.sdc
 export SYNTH_NETLIST FUNC_SDC
 
@@ -40,6 +40,9 @@ export CORE_MARGIN ?= 10
 export CORE_AREA ?= 10.08 11.34 1903.20 1273.86
 export DIE_AREA ?= 0 0 1913.28 1285.20
 export MACRO_HALO ?= 10
+# A hand-off LEF whose pins the floorplan takes over (none in the standard
+# grade, whose pins the placer of pins sets).
+export PINS_LEF ?=
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 
@@ -47,31 +50,41 @@ export MAX_ROUTING_LAYER ?= Metal5
 # Below the stock density, so that the logic west of the channel mouths leaves
 # room for the routes that turn there.
 export PLACE_DENSITY ?= 0.59
+# Registers and clock gates that start beside the east pins (none in the
+# standard grade), the port for those without a pin bit, and the fill of
+# their rows.
+export PLACE_EAST_CELLS ?=
+# Cell density in percent in front of the middle channel's mouth, and the
+# depth of that area (0: none, as in the standard grade).
+export PLACE_MOUTH_DENSITY ?= 0
+export PLACE_MOUTH_DEPTH ?= 400
+export PLACE_EAST_ANCHOR ?= m_axis_tready
+export PLACE_EAST_FILL ?= 0.6
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # STAGES
 # The swap comes before the grid, as the swap of flops is not safe on IHP once
 # the grid is built.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
-FLOORPLAN_DB := build/flow/floorplan/$(DESIGN_NAME).odb
-SWAP_DB := build/flow/scan/$(DESIGN_NAME)_swap.odb
-PDN_DB := build/flow/pdn/$(DESIGN_NAME).odb
-GLOBAL_DB := build/flow/place/$(DESIGN_NAME)_global.odb
-STITCH_DB := build/flow/scan/$(DESIGN_NAME)_stitch.odb
-SCAN_CHAINS := build/flow/scan/scan_chains.txt
-PLACED_DB := build/flow/place/$(DESIGN_NAME).odb
-PLACED_DEF := build/flow/place/$(DESIGN_NAME).def
-PLACED_TIMING := build/flow/place/timing_summary.txt
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN_NAME).odb
+SWAP_DB := $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
+PDN_DB := $(FLOW_DIR)/pdn/$(DESIGN_NAME).odb
+GLOBAL_DB := $(FLOW_DIR)/place/$(DESIGN_NAME)_global.odb
+STITCH_DB := $(FLOW_DIR)/scan/$(DESIGN_NAME)_stitch.odb
+SCAN_CHAINS := $(FLOW_DIR)/scan/scan_chains.txt
+PLACED_DB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
+PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN_NAME).def
+PLACED_TIMING := $(FLOW_DIR)/place/timing_summary.txt
 PLACED_IMAGE := doc/images/placed.png
 
 .PHONY: floorplan scan-swap pdn global-place scan-stitch detail-place place-report \
   place-picture check-floorplan check-floorplan-fails signoff-early ci-place
 
-$(FLOORPLAN_DB): flow/floorplan.tcl $(SYNTH_NETLIST) $(FUNC_SDC)
+$(FLOORPLAN_DB): flow/floorplan.tcl $(SYNTH_NETLIST) $(FUNC_SDC) $(PINS_LEF)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(SWAP_DB) build/flow/scan/$(DESIGN_NAME)_swap.def &: flow/scan_swap.tcl $(FLOORPLAN_DB)
+$(SWAP_DB) $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.def &: flow/scan_swap.tcl $(FLOORPLAN_DB)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/scan_swap.log flow/scan_swap.tcl
 
@@ -84,19 +97,19 @@ $(GLOBAL_DB): flow/global_place.tcl flow/checks.tcl $(PDN_DB)
 	$(PNR_RUN) -log $(@D)/global_place.log flow/global_place.tcl
 
 $(STITCH_DB) $(SCAN_CHAINS) &: flow/scan_stitch.tcl flow/checks.tcl $(GLOBAL_DB)
-	$(PNR_RUN) -log build/flow/scan/scan_stitch.log flow/scan_stitch.tcl
+	$(PNR_RUN) -log $(FLOW_DIR)/scan/scan_stitch.log flow/scan_stitch.tcl
 
 $(PLACED_DB) $(PLACED_DEF) &: flow/detail_place.tcl flow/checks.tcl $(STITCH_DB)
-	$(PNR_RUN) -log build/flow/place/detail_place.log flow/detail_place.tcl
+	$(PNR_RUN) -log $(FLOW_DIR)/place/detail_place.log flow/detail_place.tcl
 
 $(PLACED_TIMING): flow/place_report.tcl $(PLACED_DB)
-	$(PNR_RUN) -log build/flow/place/place_report.log flow/place_report.tcl
+	$(PNR_RUN) -log $(FLOW_DIR)/place/place_report.log flow/place_report.tcl
 
 # The picture is committed; make place-picture draws it again.
 place-picture: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(dir $(PLACED_IMAGE))
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PLACED_IMAGE=$(PLACED_IMAGE) \
-	  $(PICTURE) -exit -no_splash -threads $(FLOW_THREADS) -log build/flow/place/picture.log flow/picture.tcl
+	  $(PICTURE) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/place/picture.log flow/picture.tcl
 
 floorplan: $(FLOORPLAN_DB)
 scan-swap: $(SWAP_DB)
@@ -124,8 +137,9 @@ check-floorplan-fails: $(PLACED_DEF) $(SCAN_CHAINS)
 	! $(CHECK_FLOORPLAN) --def $(FLIPPED_DEF) > $(FLIPPED_DEF).log
 	@grep FAIL $(FLIPPED_DEF).log
 
+SIGNOFF_EARLY_DIR ?= build/signoff_early
 signoff-early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)
 
 ci-place: $(PLACED_TIMING) check-floorplan check-floorplan-fails signoff-early
 	@cat $(PLACED_TIMING)
@@ -151,6 +165,9 @@ export CTS_BUF_DISTANCE ?= 200
 export CTS_SRAM_BUF_DISTANCE ?= 600
 export CTS_PAD_CELL ?= sg13g2_buf_2
 export CTS_PAD_STEP ?= 0.1
+# Pads below the coarse gates, where they are gated with their unit; above
+# them, a gate's enable gets the pads' time.
+export CTS_PADS_ABOVE_GATES ?= 0
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 # Sign-off extracts the slow corner with the largest wire capacitance, some
@@ -163,7 +180,7 @@ export CTS_FIRST_TREE_OPTIONS ?=
 export CTS_TREE_OPTIONS ?=
 export REPAIR_TOOL_OPTIONS ?=
 
-CTS_DB := build/flow/cts/$(DESIGN_NAME).odb
+CTS_DB := $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
 
 .PHONY: cts
 
@@ -184,9 +201,9 @@ export GRT_ADJUST_UPPER ?= 0.15
 export ANTENNA_RATIO_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-GLOBAL_ROUTE_DB := build/flow/route/$(DESIGN_NAME)_global.odb
-ROUTED_DB := build/flow/route/$(DESIGN_NAME).odb
-ROUTED_DEF := build/flow/route/$(DESIGN_NAME).def
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN_NAME)_global.odb
+ROUTED_DB := $(FLOW_DIR)/route/$(DESIGN_NAME).odb
+ROUTED_DEF := $(FLOW_DIR)/route/$(DESIGN_NAME).def
 
 .PHONY: global-route route
 
@@ -195,7 +212,7 @@ $(GLOBAL_ROUTE_DB): flow/global_route.tcl flow/figures.tcl flow/checks.tcl $(CTS
 	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(@D)/global_route.log flow/global_route.tcl
 
 $(ROUTED_DB) $(ROUTED_DEF) &: flow/detail_route.tcl flow/figures.tcl flow/checks.tcl $(GLOBAL_ROUTE_DB)
-	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log build/flow/route/detail_route.log flow/detail_route.tcl
+	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(FLOW_DIR)/route/detail_route.log flow/detail_route.tcl
 
 global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTED_DEF)
@@ -208,11 +225,11 @@ route: $(ROUTED_DEF)
 # capacitance of each corner is scaled as sign-off scales it.
 export ECO_SLOW_CAP_SCALE ?= 1.12
 export ECO_FAST_CAP_SCALE ?= 0.88
-ECO_DIR := build/flow/eco
+ECO_DIR := $(FLOW_DIR)/eco
 ECO_DB := $(ECO_DIR)/$(DESIGN_NAME).odb
 ECO_DEF := $(ECO_DIR)/$(DESIGN_NAME).def
 ECO_SPEFS := $(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef $(ECO_DIR)/$(DESIGN_NAME)_after_fast.spef
-ECO_TIMING = ECO_TAG=$(1) ECO_MODE=$(2) ECO_DB=$(3) ECO_EXTRACT=$(4) SHIFT_SDC=$(SHIFT_SDC) \
+ECO_TIMING = ECO_TAG=$(1) ECO_MODE=$(2) ECO_DB=$(3) ECO_EXTRACT=$(4) SHIFT_SDC="$(SHIFT_SDC)" \
   $(PNR_RUN) -log $(ECO_DIR)/timing_$(1)_$(2).log flow/eco_timing.tcl > /dev/null
 
 .PHONY: eco
@@ -238,11 +255,32 @@ eco: $(ECO_DIR)/timing_before_shift.txt $(ECO_DIR)/timing_after_shift.txt
 	@cat $(ECO_DIR)/timing_before_func.txt $(ECO_DIR)/timing_before_shift.txt $(ECO_DIR)/eco.txt \
 	  $(ECO_DIR)/timing_after_func.txt $(ECO_DIR)/timing_after_shift.txt
 
+# PATH CLASSES
+# The worst setup path of each class at the slow corner, split into cells,
+# wires, SRAM access, setup, uncertainty and clock arrivals: on the placed
+# database with ideal clocks, and on the repaired one with its trees and
+# extracted wires.
+PATHS_RUN = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_OUT=$(3) $(PNR_RUN) -log $(basename $(3)).log \
+  flow/path_classes.tcl > /dev/null
+PLACED_CLASSES := $(FLOW_DIR)/place/path_classes.txt
+ROUTED_CLASSES := $(ECO_DIR)/path_classes.txt
+
+.PHONY: path-classes
+
+$(PLACED_CLASSES): flow/path_classes.tcl flow/checks.tcl $(PLACED_DB)
+	$(call PATHS_RUN,$(PLACED_DB),,$@)
+
+$(ROUTED_CLASSES): flow/path_classes.tcl flow/checks.tcl $(ECO_DIR)/timing_after_func.txt
+	$(call PATHS_RUN,$(ECO_DB),$(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef,$@)
+
+path-classes: $(PLACED_CLASSES) $(ROUTED_CLASSES)
+	@cat $^
+
 # FINAL VIEWS
 # KLayout streams the routed DEF with the kit's LEF and merges the cells'
 # GDS. Its technology and layer map are the flow platform's.
 KLAYOUT ?= klayout
-FINAL_DIR := build/flow/final
+FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_LEF := $(FINAL_DIR)/$(DESIGN_NAME).lef
@@ -309,7 +347,7 @@ power-sources: $(FINAL_DEF)
 # extraction of the final wires, with the capacitance of each corner scaled
 # as sign-off scales it. A later layout builds the same views into a folder
 # of its own by setting the sources and VIEWS_DIR on the command line.
-export VIEWS_DIR ?= build/flow/views
+export VIEWS_DIR ?= $(FLOW_DIR)/views
 export VIEWS_SOURCE_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 VIEWS_SOURCE_DEF ?= $(FINAL_DEF)
 VIEWS_SOURCE_NETLIST ?= $(FINAL_NETLIST)
@@ -341,7 +379,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_SOURCE_FAST_SPEF) $(VIEWS_SOURCE_
 	cp $< $@
 
 # Each model is written in a session of its own, one mode at one corner.
-VIEWS_MODEL_RUN = VIEWS_MODE=$(1) VIEWS_SDC=$(2) VIEWS_CORNER=$(3) \
+VIEWS_MODEL_RUN = VIEWS_MODE=$(1) VIEWS_SDC="$(2)" VIEWS_CORNER=$(3) \
   $(PNR_RUN) -log $(VIEWS_DIR)/views_model_$(4).log flow/views_model.tcl
 
 $(VIEW_FUNC_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FUNC_SDC)
@@ -351,8 +389,10 @@ $(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: flow/views_model.tc
     $(SHIFT_SDC)
 	$(call VIEWS_MODEL_RUN,shift,$(SHIFT_SDC),$*,shift_$*)
 
-$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: flow/views_sdc.tcl constraints/$(DESIGN_NAME)_%.sdc $(VIEW_SPEFS)
-	VIEWS_MODE=$* VIEWS_SDC=constraints/$(DESIGN_NAME)_$*.sdc $(PNR_RUN) -log $(VIEWS_DIR)/views_sdc_$*.log \
+mode_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: flow/views_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SPEFS)
+	VIEWS_MODE=$* VIEWS_SDC="$(call mode_sdc,$*)" $(PNR_RUN) -log $(VIEWS_DIR)/views_sdc_$*.log \
 	  flow/views_sdc.tcl
 
 $(VIEW_NETLIST): $(VIEWS_SOURCE_NETLIST)

@@ -9,7 +9,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db build/flow/pdn/$design.odb
+read_db $::env(FLOW_DIR)/pdn/$design.odb
 # Scan enable and test mode stay free, so that shift paths are timed too.
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]
@@ -152,6 +152,81 @@ foreach sram [$block getInsts] {
   puts "[$sram getName]: [llength $registers] registers in $rows rows"
 }
 
+# EAST STRIP
+# The registers and clock gates that match PLACE_EAST_CELLS start in the
+# strip between the line-buffer column and the east edge, in rows ordered by
+# the height of the east pin of their bit, and are held there while the
+# rest is placed. A register without a bit of an east pin takes the height
+# of PLACE_EAST_ANCHOR.
+if {$::env(PLACE_EAST_CELLS) ne ""} {
+  set east_pins {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMax] >= [[$block getDieArea] xMax]} {
+      dict set east_pins [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set strip_x [$core xMin]
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] isBlock]} {
+      set strip_x [expr {max($strip_x, [[$sram getBBox] xMax] + $halo)}]
+    }
+  }
+  set anchor_y [dict get $east_pins $::env(PLACE_EAST_ANCHOR)]
+  set east {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![is_register $inst] && [$master findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    foreach pattern $::env(PLACE_EAST_CELLS) {
+      if {[string match $pattern $name]} {
+        set target $anchor_y
+        if {[regexp {\[(\d+)\](?:\$[^.]*)?$} $name -> bit]} {
+          foreach port [list "m_axis_tdata\[$bit\]" [expr {$bit == 64 ? "m_axis_tlast" : "m_axis_tuser\[0\]"}]] {
+            if {[dict exists $east_pins $port] && ($bit < 64 || ![string match m_axis_tdata* $port])} {
+              set target [dict get $east_pins $port]
+              break
+            }
+          }
+        }
+        lappend east [list $inst $target]
+        break
+      }
+    }
+  }
+
+  # The rows are filled to PLACE_EAST_FILL of their length, from the row
+  # nearest the mean target up and down in turn, so that every register
+  # stays close to the height of its pin.
+  set strip_width [expr {[$core xMax] - $strip_x}]
+  set east [lsort -integer -index 1 $east]
+  set length 0
+  foreach entry $east {
+    incr length [[[lindex $entry 0] getMaster] getWidth]
+  }
+  set rows [expr {int(ceil(double($length) / ($::env(PLACE_EAST_FILL) * $strip_width)))}]
+  set targets [lmap entry $east {lindex $entry 1}]
+  set middle [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+  set first_row [expr {[$core yMin] + $row_height * (($middle - [$core yMin]) / $row_height - $rows / 2)}]
+  set per_row [expr {int(ceil(double([llength $east]) / $rows))}]
+  set index 0
+  foreach entry $east {
+    lassign $entry inst target
+    set row [expr {$index / $per_row}]
+    set slot [expr {$index % $per_row}]
+    set y [expr {$first_row + $row * $row_height}]
+    set x [expr {$strip_x + $site_width * (($slot * $strip_width / $per_row) / $site_width)}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set held $inst 1
+    incr index
+  }
+  puts "east strip: [llength $east] registers and gates in $rows rows from x [ord::dbu_to_microns $strip_x]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
@@ -170,4 +245,4 @@ incr faults [check_macros]
 incr faults [check_supplies 0]
 stop_on_faults "global placement" $faults
 
-write_db build/flow/place/${design}_global.odb
+write_db $::env(FLOW_DIR)/place/${design}_global.odb

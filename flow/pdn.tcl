@@ -8,7 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db build/flow/scan/${design}_swap.odb
+read_db $::env(FLOW_DIR)/scan/${design}_swap.odb
 
 # SUPPLY NETS
 # The SRAM's periphery (VDD!) and array (VDDARRAY!) share the one supply.
@@ -52,5 +52,5 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-write_db build/flow/pdn/$design.odb
-write_def build/flow/pdn/$design.def
+write_db $::env(FLOW_DIR)/pdn/$design.odb
+write_def $::env(FLOW_DIR)/pdn/$design.def

@@ -1,5 +1,5 @@
 set design $::env(DESIGN_NAME)
-set out_dir build/flow/place
+set out_dir $::env(FLOW_DIR)/place
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -10,7 +10,9 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $out_dir/$design.odb
-read_sdc $::env(FUNC_SDC)
+foreach sdc_file $::env(FUNC_SDC) {
+  read_sdc $sdc_file
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -9,7 +9,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db build/flow/place/${design}_global.odb
+read_db $::env(FLOW_DIR)/place/${design}_global.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -200,7 +200,7 @@ proc constant_path {net} {
 
 set buffer_master [$db findMaster sg13g2_buf_1]
 set dead {}
-set report [open build/flow/scan/scan_chains.txt w]
+set report [open $::env(FLOW_DIR)/scan/scan_chains.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
 
@@ -279,4 +279,4 @@ incr faults [check_macros]
 incr faults [check_supplies 0]
 stop_on_faults "scan stitch" $faults
 
-write_db build/flow/scan/${design}_stitch.odb
+write_db $::env(FLOW_DIR)/scan/${design}_stitch.odb

@@ -8,7 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db build/flow/floorplan/$design.odb
+read_db $::env(FLOW_DIR)/floorplan/$design.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -67,5 +67,5 @@ if {$plain > 0} {
   exit 1
 }
 
-write_db build/flow/scan/${design}_swap.odb
-write_def build/flow/scan/${design}_swap.def
+write_db $::env(FLOW_DIR)/scan/${design}_swap.odb
+write_def $::env(FLOW_DIR)/scan/${design}_swap.def

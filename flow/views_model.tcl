@@ -31,9 +31,12 @@ read_spef $out_dir/${design}_$corner.spef
 # copy of them without their driving cells, so that no arc carries the
 # delay of a driver that the chip replaces with its own.
 set ::clock_tree_built 1
-set sdc [open $::env(VIEWS_SDC)]
-set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc] {}]
-close $sdc
+set text ""
+foreach sdc_file $::env(VIEWS_SDC) {
+  set sdc [open $sdc_file]
+  append text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc] {}]
+  close $sdc
+}
 set model_sdc $out_dir/${name}_model.sdc
 set sdc [open $model_sdc w]
 puts -nonewline $sdc $text

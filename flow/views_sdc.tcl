@@ -23,7 +23,9 @@ read_spef -corner fast $out_dir/${design}_fast.spef
 # clock arrival is the one nearest the mean at both. The written file needs
 # none of the helpers or variables of the source.
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+foreach sdc_file $::env(VIEWS_SDC) {
+  read_sdc $sdc_file
+}
 set raw_sdc $out_dir/${design}_${mode}_raw.sdc
 write_sdc $raw_sdc
 set raw [open $raw_sdc]

@@ -3,8 +3,8 @@
 # the routed one.
 PYTHON ?= python3
 CHECK_DIR := build/checks
-CHECK_NETLIST ?= build/flow/place/$(DESIGN_NAME)_place.v
-CHECK_CHAINS ?= build/flow/scan/scan_chains.txt
+CHECK_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN_NAME)_place.v
+CHECK_CHAINS ?= $(FLOW_DIR)/scan/scan_chains.txt
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -74,15 +74,15 @@ gated-share-fails: $(CHECK_NETLIST)
 
 # STARTING UTILIZATION
 # The scan swap stage writes its DEF beside its database.
-START_DEF ?= build/flow/scan/$(DESIGN_NAME)_swap.def
+START_DEF ?= $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.def
 START_UTIL = $(PYTHON) scripts/start_util.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) --target 54 --tolerance 0.5
 
-start-util: build/flow/scan/$(DESIGN_NAME)_swap.odb
+start-util: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 	$(START_UTIL) --def $(START_DEF)
 
 # Rows in the top twentieth of the die are dropped, so that the core shrinks.
 SHRUNK_DEF := $(CHECK_DIR)/floorplan/shrunk_core.def
-start-util-fails: build/flow/scan/$(DESIGN_NAME)_swap.odb
+start-util-fails: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 	@mkdir -p $(dir $(SHRUNK_DEF))
 	awk '/^DIEAREA/ { limit = 0.95 * $$8 } /^ROW / && $$5 > limit { next } { print }' $(START_DEF) > $(SHRUNK_DEF)
 	! $(START_UTIL) --def $(SHRUNK_DEF) > $(SHRUNK_DEF).log
@@ -93,9 +93,9 @@ start-util-fails: build/flow/scan/$(DESIGN_NAME)_swap.odb
 # come from the router on the routed DEF, with parasitics that it extracts
 # with the flow platform's RC rules.
 OWN_DIR := build/own
-OWN_DEF ?= build/flow/final/$(DESIGN_NAME).def
-OWN_GDS ?= build/flow/final/$(DESIGN_NAME).gds
-OWN_NETLIST ?= build/flow/final/$(DESIGN_NAME).v
+OWN_DEF ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
+OWN_GDS ?= $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+OWN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
 OWN_BENCH ?= tb/$(DESIGN_NAME)_tb.sv
 OWN_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 OWN_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -113,9 +113,12 @@ signoff-own:
 POWER_DIR := $(OWN_DIR)/power
 POWER_LIBS = $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
   $(foreach m,$(FLOW_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+# A faster grade sets SIM_PERIOD_NS, which the workload run then takes.
+SIM_PERIOD_NS ?=
 IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench $(OWN_BENCH) \
+  $(if $(SIM_PERIOD_NS),--plusargs +period_ns=$(SIM_PERIOD_NS)) \
   --run '$(SIM_BENCH_RUN)' --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) \
-  --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc $(FUNC_SDC) \
+  --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc "$(FUNC_SDC)" \
   --rc-rules $(OWN_RC_RULES) --timer '$(PNR) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15
 
 idle-power: $(OWN_NETLIST) $(OWN_DEF)
@@ -136,7 +139,7 @@ idle-power-fails: $(OWN_NETLIST) $(OWN_DEF)
 # also the port-register rule of sign-off. The platform has one set of RC
 # rules, which serves both corners.
 CLOCK_DIR := $(OWN_DIR)/clock
-CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --lef $(OWN_LEFS) --sdc $(FUNC_SDC) --rc-rules $(OWN_RC_RULES) \
+CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --lef $(OWN_LEFS) --sdc "$(FUNC_SDC)" --rc-rules $(OWN_RC_RULES) \
   --corner slow $(SLOW_LIB_FILES) --corner fast $(FAST_LIB_FILES) --max-skew clk_core=0.3 clk_fabric=0.3 \
   --timer '$(PNR) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl'
 
@@ -148,7 +151,7 @@ clock-skew: $(OWN_DEF)
 REWIRED_DEF := $(CLOCK_DIR)/rewired.def
 clock-skew-fails: $(OWN_DEF)
 	@mkdir -p $(CLOCK_DIR)
-	CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(SLOW_LIB_FILES)" CLOCK_DEF=$(OWN_DEF) CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(SLOW_LIB_FILES)" CLOCK_DEF=$(OWN_DEF) CLOCK_SDC="$(FUNC_SDC)" \
 	  CLOCK_NAME=clk_core CLOCK_FAULT_DEF=$(REWIRED_DEF) \
 	  $(PNR) -exit -no_splash -threads 2 -log $(CLOCK_DIR)/rewire.log scripts/clock_fault.tcl > /dev/null
 	@grep "moved from" $(CLOCK_DIR)/rewire.log

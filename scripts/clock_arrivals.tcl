@@ -8,7 +8,9 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
+foreach sdc_file $::env(CLOCK_SDC) {
+  read_sdc $sdc_file
+}
 
 # ROUTED PARASITICS
 extract_parasitics -ext_model_file $::env(CLOCK_RC_RULES)

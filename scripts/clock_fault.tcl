@@ -5,7 +5,9 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 read_def $::env(CLOCK_DEF)
-read_sdc $::env(CLOCK_SDC)
+foreach sdc_file $::env(CLOCK_SDC) {
+  read_sdc $sdc_file
+}
 
 # The first flop of the clock moves from its leaf of the tree to the net of
 # the clock port. Both nets are routed again, because an extractor may refuse

@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of the workload run")
     parser.add_argument("--window-run", required=True)
     parser.add_argument("--window-exit", type=int, required=True)
     parser.add_argument("--tick-ps", type=float, required=True)
@@ -143,7 +144,7 @@ def main():
     args = parser.parse_args()
 
     # WORKLOAD RUN
-    sources = args.models + [args.netlist, args.bench, "+test=workload"]
+    sources = args.models + [args.netlist, args.bench, "+test=workload"] + args.plusargs
     code, log = simulate(args.run, sources, os.path.join(args.out, "workload"), args.timeout)
     figures = read_figures(log)
     windows = {}

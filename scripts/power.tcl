@@ -8,7 +8,9 @@ foreach lib $::env(POWER_LIBS) {
 }
 read_def $::env(POWER_DEF)
 set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
+foreach sdc_file $::env(POWER_SDC) {
+  read_sdc $sdc_file
+}
 
 # ROUTED PARASITICS
 extract_parasitics -ext_model_file $::env(POWER_RC_RULES)

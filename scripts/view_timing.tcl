@@ -49,7 +49,9 @@ read_verilog $::env(VIEW_NETLIST)
 link_design $design
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+foreach sdc_file $::env(VIEW_SDC) {
+  read_sdc $sdc_file
+}
 foreach {name side ports} $groups {
   dict set flat $name [worst_slacks $side $ports]
 }

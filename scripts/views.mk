@@ -17,7 +17,7 @@ VIEW_TIMING_BOUND_PS ?= 10
 view_model = $(VIEWS_DIR)/$(DESIGN_NAME)_$(if $(filter shift,$(1)),shift_)$(2).lib
 view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$(3) VIEW_OUT=$(4) \
   VIEW_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" \
-  VIEW_SDC=$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+  VIEW_SDC="$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
   VIEW_NETLIST=$(VIEW_NETLIST) VIEW_BOUND_PS=$(VIEW_TIMING_BOUND_PS) \
   $(STA) -no_splash -threads 4 -exit scripts/view_timing.tcl
 view_timing_run = $(call view_timing,$(1),$(2),$(call view_model,$(1),$(2)),$(VIEW_CHECK_DIR)/$(1)_$(2)) \
@@ -54,7 +54,7 @@ view-timing-fails: scripts/view_timing.tcl scripts/view_faults.py $(VIEW_LIBS) $
 	$(if $(filter shift,$(VIEW_MODES)),$(call late_outputs_fault,shift,slow,scan_out[7],chain 7 out))
 
 # PINS AGAINST THE RTL AND THE FLOORPLAN
-VIEW_PINS = $(PYTHON) scripts/view_pins.py --design design.json --config signoff/$(DESIGN_NAME).toml \
+VIEW_PINS = $(PYTHON) scripts/view_pins.py --design design.json --config $(SIGNOFF_CONFIG) \
   --die $(DIE_AREA) --max-routing-layer $(MAX_ROUTING_LAYER)
 
 view-pins: scripts/view_pins.py $(VIEW_LEF) $(VIEW_LIBS)

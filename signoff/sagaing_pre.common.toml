@@ -34,14 +34,6 @@ sources.VSS = [
   ["TopMetal1", 28.98, 1200.00], ["TopMetal1", 104.58, 1200.00], ["TopMetal1", 180.18, 1200.00], ["TopMetal1", 255.78, 1200.00], ["TopMetal1", 331.38, 1200.00], ["TopMetal1", 406.98, 1200.00], ["TopMetal1", 482.58, 1200.00], ["TopMetal1", 558.18, 1200.00], ["TopMetal1", 633.78, 1200.00], ["TopMetal1", 709.38, 1200.00], ["TopMetal1", 784.98, 1200.00], ["TopMetal1", 860.58, 1200.00], ["TopMetal1", 936.18, 1200.00], ["TopMetal1", 1011.78, 1200.00], ["TopMetal1", 1087.38, 1200.00], ["TopMetal1", 1162.98, 1200.00], ["TopMetal1", 1238.58, 1200.00], ["TopMetal1", 1314.18, 1200.00], ["TopMetal1", 1389.78, 1200.00], ["TopMetal1", 1465.38, 1200.00], ["TopMetal1", 1540.98, 1200.00], ["TopMetal1", 1616.58, 1200.00], ["TopMetal1", 1692.18, 1200.00], ["TopMetal1", 1767.78, 1200.00], ["TopMetal1", 1843.38, 1200.00],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sagaing_pre_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sagaing_pre_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -6,6 +6,15 @@ synth = "build/flow/synth/sagaing_pre.v"
 def = "build/flow/final/sagaing_pre.def"
 gds = "build/flow/final/sagaing_pre.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sagaing_pre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagaing_pre_shift.sdc"]
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/release_1_0/sagaing_pre.lef"

@@ -9,6 +9,15 @@ synth = "build/eco/synth/sagaing_pre.v"
 def = "build/eco/final/sagaing_pre.def"
 gds = "build/eco/final/sagaing_pre.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sagaing_pre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagaing_pre_shift.sdc"]
+
 # RELEASE 1.0 HELD
 # The ECO starts from the routed layout of release 1.0, which make builds
 # from the frozen sources. Every start cell keeps its place, apart from the
