@@ -81,7 +81,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks
+CI_TARGETS += ci-place checks grade-bench grade-ci
 endif
 ci: $(CI_TARGETS)
 

@@ -32,6 +32,40 @@ set db [ord::get_db]
 # trees below.
 set placed [instance_set]
 buffer_ports -inputs -outputs
+
+# With PORT_BUFFERS_AT_PINS set, the buffer of every input starts at its pin,
+# so that the Liberty models see the buffer's input alone and not a wire
+# behind it, which they can hold only as pin capacitance. The scan inputs
+# get no buffer above and are given one here, which the repairs must keep.
+if {$::env(PORT_BUFFERS_AT_PINS)} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffers [lmap iterm [$net getITerms] {
+      expr {[dict exists $placed [$iterm getInst]] ? [continue] : [$iterm getInst]}
+    }]
+    if {[llength $buffers] == 0} {
+      set stem [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -buffer_name ${stem}_pin_buffer -net_name ${stem}_pin]
+      set buffers [list [$block findInst [get_full_name $buffer]]]
+      set_dont_touch $buffer
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach inst $buffers {
+      $inst setLocation $pin_x $pin_y
+    }
+  }
+}
 place_new_cells $placed
 set placed [instance_set]
 

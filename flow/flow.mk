@@ -168,6 +168,8 @@ export CTS_PAD_STEP ?= 0.1
 # Pads below the coarse gates, where they are gated with their unit; above
 # them, a gate's enable gets the pads' time.
 export CTS_PADS_ABOVE_GATES ?= 0
+# Input buffers placed at their pins, not by the legalizer alone.
+export PORT_BUFFERS_AT_PINS ?= 0
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 # Sign-off extracts the slow corner with the largest wire capacitance, some
@@ -318,7 +320,8 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # SIGN-OFF
 # The whole sign-off of the routed block, about twenty minutes, then the
 # project's own checks of the targets that the command does not measure, and
-# the same for the functional ECO of release 1.1 (eco/eco.mk).
+# the same for the functional ECO of release 1.1 (eco/eco.mk) and for the
+# 160 MHz grade (grade/grade.mk).
 .PHONY: signoff signoff-route
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -327,6 +330,7 @@ signoff: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
 	$(MAKE) --no-print-directory signoff-own
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # Timing and the tree alone, between layouts
 signoff-route: final
@@ -347,8 +351,8 @@ power-sources: $(FINAL_DEF)
 # extraction of the final wires, with the capacitance of each corner scaled
 # as sign-off scales it. A later layout builds the same views into a folder
 # of its own by setting the sources and VIEWS_DIR on the command line.
-export VIEWS_DIR ?= $(FLOW_DIR)/views
-export VIEWS_SOURCE_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+export VIEWS_DIR = $(FLOW_DIR)/views
+export VIEWS_SOURCE_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 VIEWS_SOURCE_DEF ?= $(FINAL_DEF)
 VIEWS_SOURCE_NETLIST ?= $(FINAL_NETLIST)
 VIEWS_SOURCE_SLOW_SPEF ?= $(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef
@@ -379,7 +383,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_SOURCE_FAST_SPEF) $(VIEWS_SOURCE_
 	cp $< $@
 
 # Each model is written in a session of its own, one mode at one corner.
-VIEWS_MODEL_RUN = VIEWS_MODE=$(1) VIEWS_SDC="$(2)" VIEWS_CORNER=$(3) \
+# VIEWS_MODEL_BOUNDS=1 writes the bounds of rst_core_n and of the functional
+# scan ports into the models. The released models leave them out and must
+# rebuild as committed.
+VIEWS_MODEL_BOUNDS ?= 0
+VIEWS_MODEL_RUN = VIEWS_MODE=$(1) VIEWS_SDC="$(2)" VIEWS_CORNER=$(3) VIEWS_MODEL_BOUNDS=$(VIEWS_MODEL_BOUNDS) \
   $(PNR_RUN) -log $(VIEWS_DIR)/views_model_$(4).log flow/views_model.tcl
 
 $(VIEW_FUNC_LIBS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: flow/views_model.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(FUNC_SDC)

@@ -40,6 +40,7 @@ set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 set macro_outputs [get_pins -quiet -of_objects $macros -filter "direction == output"]
 set macro_inputs [get_pins -quiet -of_objects $macros -filter "direction == input && is_clock == 0"]
 set classes [list \
+  "lane product" [list -to [register_pins {g_lane*.u_element_lane.product_value*} D]] \
   "crossbar merge" [list -to [register_pins {u_product_crossbar.g_bank*port_value*} D]] \
   "accumulate loop" [list -to [register_pins {*u_window_bank.g_entry*value* *u_window_bank.g_port*port_operand*} D]] \
   "SRAM read capture" [list -from $macro_outputs] \

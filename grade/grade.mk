@@ -15,18 +15,19 @@ GRADE_SHIFT_SDC := $(GRADE_SDC) $(SHIFT_SDC)
 GRADE_IMAGE := doc/images/routed_160.png
 # The grade takes release 1.1's pins from its committed LEF. Synthesis builds
 # paths 10% shorter than the constraints ask, the repairs aim at 0.3 ns of
-# setup slack, and the pads that even out the clock subtrees stand above the
-# coarse gates (run record R10). GRADE_TRY adds settings for a trial.
+# setup slack, the pads that even out the clock subtrees stand above the
+# coarse gates, and every input's buffer stands at its pin (run record R10).
+# GRADE_TRY adds settings for a trial.
 GRADE_TRY ?=
 GRADE_SETTINGS := PINS_LEF=views/release_1_1/$(DESIGN_NAME).lef SYNTH_DERATE=0.10 SETUP_SLACK_MARGIN=0.3 \
-  CTS_PADS_ABOVE_GATES=1
+  CTS_PADS_ABOVE_GATES=1 PORT_BUFFERS_AT_PINS=1
 GRADE_VARIABLES = FLOW_DIR=$(GRADE_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   FUNC_SDC="$(GRADE_FUNC_SDC)" SHIFT_SDC="$(GRADE_SHIFT_SDC)" SIGNOFF_CONFIG=$(GRADE_CONFIG) \
   SIGNOFF_EARLY_DIR=$(GRADE_ROOT)/signoff_early FLIPPED_DEF=$(GRADE_ROOT)/checks/flipped_line_buffer.def \
   CHECK_DIR=$(GRADE_ROOT)/checks OWN_DIR=$(GRADE_ROOT)/own ROUTED_IMAGE=$(GRADE_IMAGE) \
   PLACED_IMAGE=$(GRADE_ROOT)/placed.png \
   VIEWS_DIR=$(GRADE_ROOT)/views VIEW_MODES="func shift" VIEWS_COMMITTED=views/grade_160 \
-  VIEW_CHECK_DIR=$(GRADE_ROOT)/own/views $(GRADE_SETTINGS) $(GRADE_TRY)
+  VIEWS_MODEL_BOUNDS=1 VIEW_BOUNDS=1 VIEW_CHECK_DIR=$(GRADE_ROOT)/own/views $(GRADE_SETTINGS) $(GRADE_TRY)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 
 .PHONY: grade-design grade-bench grade-synth grade-equiv grade-place grade-paths grade-ci grade-layout grade-views \
@@ -71,6 +72,8 @@ grade-picture: grade-layout
 	$(GRADE_MAKE) routed-picture
 
 # HAND-OFF VIEWS
+# The grade's models carry the bounds of rst_core_n and of the functional
+# scan ports, and the view checks time them as port groups of their own.
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
@@ -88,3 +91,7 @@ grade-signoff: grade-views $(GRADE_DESIGN)
 grade-signoff-own: grade-views
 	$(GRADE_MAKE) -j1 OWN_BENCH=$(ECO_SRC)/tb/$(DESIGN_NAME)_tb.sv RESET_X_RTL="$(ECO_RTL_FILES)" \
 	  SIM_PERIOD_NS=$(GRADE_PERIOD) signoff-own
+
+# Any target of the standard rules, built for the grade: make grade-run-TARGET
+grade-run-%: $(ECO_STAMP)
+	$(GRADE_MAKE) $*

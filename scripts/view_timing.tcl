@@ -24,6 +24,21 @@ if {$mode eq "shift"} {
   }
 }
 
+# Ports with a bound counted from the port instead of a budget, once the
+# models carry it: the engine reset, and in functional mode each scan port
+# on its own. Their hold is false-pathed, so neither timing has a hold path.
+set bounded {}
+if {$::env(VIEW_BOUNDS)} {
+  lappend groups "engine reset" from rst_core_n
+  lappend bounded "engine reset"
+  if {$mode eq "func"} {
+    foreach chain {0 1 2 3 4 5 6 7} {
+      lappend groups "chain $chain in" from "scan_in\[$chain\]" "chain $chain out" to "scan_out\[$chain\]"
+      lappend bounded "chain $chain in" "chain $chain out"
+    }
+  }
+}
+
 # Worst setup and hold slack in ns of the paths from or to the ports, or
 # empty where there is none
 proc worst_slacks {side ports} {
@@ -151,6 +166,9 @@ foreach {name side ports} $groups {
     if {$flat_slack eq "" || $model_slack eq ""} {
       append row [format " %10s %9s %8s " [expr {$flat_slack eq "" ? "none" : [format %.4f $flat_slack]}] \
         [expr {$model_slack eq "" ? "none" : [format %.4f $model_slack]}] ""]
+      if {$check eq "hold" && $name in $bounded && $flat_slack eq "" && $model_slack eq ""} {
+        continue
+      }
       lappend faults "FAIL $name $check in $mode at $corner: a path is missing in the flat block or the model"
       continue
     }

@@ -14,11 +14,14 @@ OWN_CHECKS += view-timing view-timing-fails view-pins view-pins-fails
 # wrapper, under the same constraints, one mode at one corner a session.
 # Every port group's setup and hold slack must agree within the bound.
 VIEW_TIMING_BOUND_PS ?= 10
+# VIEW_BOUNDS=1 adds groups for rst_core_n and, in functional mode, for each
+# scan port, whose bounds only models written with VIEWS_MODEL_BOUNDS=1 carry.
+VIEW_BOUNDS ?= 0
 view_model = $(VIEWS_DIR)/$(DESIGN_NAME)_$(if $(filter shift,$(1)),shift_)$(2).lib
 view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$(3) VIEW_OUT=$(4) \
   VIEW_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" \
   VIEW_SDC="$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
-  VIEW_NETLIST=$(VIEW_NETLIST) VIEW_BOUND_PS=$(VIEW_TIMING_BOUND_PS) \
+  VIEW_NETLIST=$(VIEW_NETLIST) VIEW_BOUND_PS=$(VIEW_TIMING_BOUND_PS) VIEW_BOUNDS=$(VIEW_BOUNDS) \
   $(STA) -no_splash -threads 4 -exit scripts/view_timing.tcl
 view_timing_run = $(call view_timing,$(1),$(2),$(call view_model,$(1),$(2)),$(VIEW_CHECK_DIR)/$(1)_$(2)) \
   > $(VIEW_CHECK_DIR)/$(1)_$(2).log || failed=1;
