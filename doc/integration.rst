@@ -4,9 +4,9 @@ sagaing_pre integration notes
 These notes are for the SoC integrator who places ``sagaing_pre`` in the chip. The
 block is one flat hard macro of 1913.28 x 1285.20 um with one supply, two clocks
 and three interfaces. What is seen at its ports is given in the interface note.
-These notes describe release 1.1. Figures come from run R09 where release 1.1
-changed them and from R07 where the ECO left them as they were, unless another
-run is named.
+These notes describe release 1.1 and its 160 MHz grade. Figures come from run
+R09 where release 1.1 changed them and from R07 where the ECO left them as they
+were, unless another run is named.
 
 Changes in release 1.1
 ----------------------
@@ -25,6 +25,40 @@ tree are those of release 1.0. For the chip:
   only their antenna figures change in the LEF.
 * Liberty models of the shift mode are added at slow and fast.
 * The minimum reset lengths, port budgets and supply feed are unchanged.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is release 1.1's function laid out again for ``clk_core`` at
+160 MHz (*sagaing_pre specification*, 160 MHz grade). It replaces release 1.1 in
+the chip without other changes: the outline, the ports, every pin's layer, shape
+and place, the pin order, the supply straps and the feed points are those of
+release 1.1, and its LEF pins equal release 1.1's. The standard grade stays at
+140 MHz. Figures come from run R10. For the chip:
+
+* ``clk_core`` runs at 6.25 ns. The port budgets in ns, the loads, ``clk_fabric``
+  and the shift mode are unchanged.
+* The bound of ``rst_core_n`` and, in functional mode, of the scan ports is
+  6.1 ns (7.0 ns at 140 MHz).
+* Every input meets a buffer at its pin, ``rst_core_n``, ``rst_fabric_n``,
+  ``test_mode`` and every ``scan_in`` included.
+* The cells and the trees are new, so the insertion delays, the Liberty tables
+  and the SPEF are the grade's own. The ``clk_core`` registers are clocked at
+  2.116 to 2.357 ns at slow and 0.962 to 1.074 ns at fast, the SRAMs at 1.614 to
+  1.834 ns and 0.777 to 0.851 ns (the calibration SRAM last, since its branch now
+  follows the pads of its unit). ``clk_fabric`` reaches its registers at 0.519 to
+  0.562 ns and 0.225 to 0.246 ns. These are the own clock check's figures at
+  nominal RC.
+* The Liberty models of the grade carry the bounds of ``rst_core_n`` and of the
+  functional scan ports (see Liberty models).
+* Standard-cell power in the sustained workload at typical rises with the clock,
+  from 24.52 to 28.00 mW, and in idle from 1.66 to 2.20 mW, because the pads of
+  the clock subtrees now stand above the coarse gates and run in idle too. The
+  idle ratio is 7.9%. The SRAMs add 5.70 mW under load.
+
+The grade's views are built by ``make grade-views`` into build/grade/views, and
+its LEF and models are committed in views/grade_160 (``make grade-views-update``).
+Its GDS and netlist are build/grade/flow/final/sagaing_pre.gds and .v.
 
 Views
 -----
@@ -279,13 +313,37 @@ The models leave out:
   constraints hold both at 1, so the chip's shift mode must hold them at 1 too.
   Neither mode of the block times ``scan_en`` as a signal, for example at the
   change from shift to capture;
-* the bounds of ``rst_core_n`` in both modes, and of ``scan_in`` and
-  ``scan_out`` in functional mode. These ports get a setup check or a
-  clock-to-output arc against the clock pin, which holds the block's insertion
-  delay, while the bound counts from the port. At slow the model gave
-  ``rst_core_n`` and ``scan_in`` about 0.5 ns more slack than flat timing, and
-  ``scan_out`` about 2.3 ns less, on a layout of this floorplan before R07.
-  These ports must be timed on the netlist and SPEF;
+* in the models of releases 1.0 and 1.1, the bounds of ``rst_core_n`` in both
+  modes, and of ``scan_in`` and ``scan_out`` in functional mode. These ports get
+  a setup check or a clock-to-output arc against the clock pin, which holds the
+  block's insertion delay, while the bound counts from the port. On release
+  1.1's layout at slow, checked against the new port groups described below,
+  the functional models read ``rst_core_n`` and ``scan_in[7]`` about 0.55 ns
+  optimistic, ``scan_in[0]`` to ``[6]`` about 2.1 ns optimistic and
+  ``scan_out[0]`` to ``[6]`` about 2.3 ns pessimistic. In those releases these
+  ports must be timed on the netlist and SPEF.
+
+The models of the 160 MHz grade carry these bounds. Their tables come from the
+block's own timing, without the clock insertion delay:
+
+* the setup check of ``rst_core_n`` against each clock, and of each ``scan_in``
+  bit against the clock of its chain, is the delay from the pin to the worst
+  endpoint plus that endpoint's setup or recovery time, with the 5% derates of
+  the other checks. It depends on the pin's transition only, so every row of its
+  table is the same;
+* the clock-to-output arcs of ``scan_out`` count from the clock pin of the last
+  register of the chain and, like the other arcs, hold no derates.
+
+The chip must apply the same bound, 6.1 ns, with ``set_max_delay`` and
+``-ignore_clock_latency`` from its source to ``rst_core_n`` or ``scan_in``, and
+through ``scan_out`` to its sink (``-through``, since a timer takes no block
+output pin as ``-from``), with hold false-pathed. The chip's own path then gets
+the bound less the check, or less the arc. The tables are right only under such
+a bound: a chip that times these pins as ordinary synchronous ports reads the
+checks pessimistic, and the ``scan_out`` arcs optimistic, by the block's
+insertion delay (about 2.1 ns on ``clk_core`` at slow). ``make view-timing``
+applies the bounds in the same way, with each of these ports a group of its own,
+and on the grade's layout finds the models within the check's 10 ps.
 
 The flow and sign-off time the standard cells with the flow platform's copy of
 the kit's Liberty. The PDK's own standard-cell Liberty has other pin
