@@ -109,3 +109,13 @@ unless the column says otherwise.
      - 0
      - 664,528 (37,495 cells)
      - `R09 <r09_release_1_1.rst>`_
+   * - R10
+     - f91f747
+     - 160 MHz grade of release 1.1, new layout on release 1.1's outline and pins, from a clean clone, SIGNOFF PASS with --release
+     - +0.450 (slow, 6.25 ns)
+     - 0
+     - +0.056 (fast)
+     - 112 tracks over the reserve, no edge short
+     - 0
+     - 674,842 (38,531 cells)
+     - `R10 <r10_grade_160.rst>`_

@@ -18,6 +18,25 @@ sagaing_pre,setup_slack_ns,0.939697
 sagaing_pre,synth_cells,28870
 sagaing_pre,timed_endpoints,26312
 sagaing_pre,wire_length_um,3.05037e+06
+sagaing_pre_160,bench_busy_from_ns,44787
+sagaing_pre_160,bench_busy_to_ns,455762
+sagaing_pre_160,bench_cycles_per_position,16
+sagaing_pre_160,bench_frame_gap_cycles,147
+sagaing_pre_160,bench_idle_from_ns,456870
+sagaing_pre_160,bench_idle_to_ns,477870
+sagaing_pre_160,cell_area_um2,674842
+sagaing_pre_160,core_area_um2,2.3901e+06
+sagaing_pre_160,die_area_um2,2.45895e+06
+sagaing_pre_160,excepted_endpoints,1114
+sagaing_pre_160,exceptions,20
+sagaing_pre_160,hold_slack_ns,0.055581
+sagaing_pre_160,max_delays_ns,6.1
+sagaing_pre_160,period_ns,6.25
+sagaing_pre_160,power_mw,33.1478
+sagaing_pre_160,setup_slack_ns,0.45027
+sagaing_pre_160,synth_cells,29194
+sagaing_pre_160,timed_endpoints,26311
+sagaing_pre_160,wire_length_um,3.16233e+06
 sagaing_pre_eco,bench_busy_from_ns,51604
 sagaing_pre_eco,bench_busy_to_ns,520352
 sagaing_pre_eco,bench_cycles_per_position,16
