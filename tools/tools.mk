@@ -32,3 +32,7 @@ EQUIV_PLACE_RUN = $(EQUIV_RUN) --golden $(SYNTH_NETLIST) --netlist $(PLACE_NETLI
 # points differ, which a functional change must give; the report lists them.
 EQUIV_DIFF_RUN = $(EQUIV_RUN) --golden $(1) --netlist $(2) --out $(3) > $(3).log; test $$? -le 1 && \
   python3 tools/eqcheck/differences.py --report $(3)/report.json --out $(4)
+
+# A netlist of changed RTL against the earlier release's, both from a reset
+# of both clocks on, with the functional scan enable held low.
+EQUIV_RESET_RUN = $(EQUIV_RUN) --golden $(1) --netlist $(2) --after-reset --out $(3)

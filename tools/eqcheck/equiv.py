@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of this job, below build/")
     parser.add_argument("--hints", help="stages folder of the synthesis run")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
+    parser.add_argument("--after-reset", action="store_true",
+                        help="against another netlist, registers free and compared from a reset of both clocks on")
     parser.add_argument("--wall", default="3600", help="time budget in seconds")
     args = parser.parse_args()
 
@@ -84,11 +86,18 @@ def main():
 
     # JOB
     # Against another netlist the registers pair one to one by name, since
-    # layout keeps them. Against the RTL they are free, as synthesis drops
-    # constant bits.
+    # layout keeps them; a netlist of changed RTL that holds new clock gates
+    # is compared from a reset on, with its registers free. Against the RTL
+    # they are free, as synthesis drops constant bits.
     quoted = ", ".join(f"'{lib}'" for lib in libs)
     if args.golden:
         lines = ["input_paths: ['in/golden.v', 'in/net.v']"]
+        if args.after_reset:
+            lines += [
+                "mode: reset",
+                "reset: {rst_core_n: 0, rst_fabric_n: 0}",
+                "reset_cycles: 4",
+            ]
     else:
         lines = [
             "input_paths:",
@@ -109,7 +118,7 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
-    if args.scan:
+    if args.scan or args.after_reset:
         lines.append("constants: {scan_en: 0}")
     if args.hints:
         lines.append("hints: ['in/stages']")
