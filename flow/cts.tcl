@@ -20,6 +20,9 @@ read_db $::env(FLOW_DIR)/place/$design.odb
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TOOL_SETTINGS) ne ""} {
+  source $::env(TOOL_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 estimate_parasitics -placement
@@ -75,6 +78,16 @@ set root [[$block findBTerm clk_core] getNet]
 # tree.
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
   {*}$::env(CTS_TREE_OPTIONS)]
+set subtree_options {}
+if {$::env(CTS_BUFFERS) ne ""} {
+  lappend subtree_options -buf_list $::env(CTS_BUFFERS)
+}
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+  lappend subtree_options -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+}
+if {$::env(CTS_CLUSTER_DIAMETER) > 0} {
+  lappend subtree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 
 # TAPS OF THE TRUNK
 # Every coarse gate is a tap. The few free registers on clk_core (register
@@ -124,7 +137,7 @@ foreach inst [$block getInsts] {
 # The first tree is built over the whole clock, so that the branches below
 # every tap are balanced against each other. Its top is then replaced.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
-  {*}$::env(CTS_FIRST_TREE_OPTIONS)
+  {*}$subtree_options {*}$::env(CTS_FIRST_TREE_OPTIONS)
 estimate_parasitics -placement
 
 # TRUNK
@@ -217,6 +230,13 @@ estimate_parasitics -placement
 set pads [pad_subtrees $taps -placement]
 puts "padding: $pads buffers"
 
+# With CTS_PAD_EARLY_LEAVES above 0, leaf nets whose registers come that
+# far ahead of the mean get a pad of their own, as a small tree's leaf
+# buffers leave an early tail of registers at the slow corner.
+if {$::env(CTS_PAD_EARLY_LEAVES) > 0} {
+  puts "leaf padding: [pad_early_leaves $::env(CTS_PAD_EARLY_LEAVES) -placement] buffers"
+}
+
 # The tree builder may hang gates right on a clock port; a buffer then takes
 # the port's net over.
 foreach port {clk_core clk_fabric} {
@@ -250,6 +270,10 @@ set hold_before [hold_cells]
 repair_design -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
+if {$::env(RECOVER_POWER) > 0} {
+  repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_POWER_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
+}
 puts [format "repair: %+d cells, %d hold cells added (%d in all)" \
   [expr {[llength [$block getInsts]] - $cells_before}] [expr {[hold_cells] - $hold_before}] [hold_cells]]
 

@@ -14,6 +14,9 @@ read_db $::env(FLOW_DIR)/scan/${design}_stitch.odb
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TOOL_SETTINGS) ne ""} {
+  source $::env(TOOL_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 

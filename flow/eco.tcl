@@ -27,6 +27,9 @@ set ::test_controls_free 1
 set ::clock_tree_built 1
 set faults [read_constraints $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TOOL_SETTINGS) ne ""} {
+  source $::env(TOOL_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 # Hold into the SRAMs keeps its larger margin, as in the earlier stages.

@@ -329,6 +329,49 @@ proc pad_subtrees {taps parasitics} {
   return $pads
 }
 
+proc pad_early_leaves {margin parasitics} {
+  # Pads every leaf net of clk_core whose earliest register at the slow
+  # corner comes more than margin ahead of the mean of all registers, one
+  # pad in front of its registers; returns the count of pads.
+  set leaves {}
+  set times {}
+  set core_pins {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    dict set core_pins [string map {\\ {}} [get_full_name $pin]] 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]
+          && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set arrival [arrivals $pins slow]
+    if {[llength $arrival] == 0 || ![dict exists $core_pins [string map {\\ {}} [lindex $pins 0]]]} {
+      continue
+    }
+    dict set leaves [$net getName] [list $pins [tcl::mathfunc::min {*}$arrival]]
+    lappend times {*}$arrival
+  }
+  set limit [expr {[mean $times] - $margin}]
+  set pads 0
+  dict for {name leaf} $leaves {
+    lassign $leaf pins earliest
+    if {$earliest < $limit} {
+      insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -load_pins [get_pins $pins] \
+        -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+      incr pads
+    }
+  }
+  estimate_parasitics $parasitics
+  return $pads
+}
+
 proc scale_spef_capacitance {in_file out_file scale} {
   # Copies a SPEF file with its unit of capacitance scaled, which scales
   # every capacitance in it

@@ -50,6 +50,7 @@ export MAX_ROUTING_LAYER ?= Metal5
 # Below the stock density, so that the logic west of the channel mouths leaves
 # room for the routes that turn there.
 export PLACE_DENSITY ?= 0.59
+export PLACE_TIMING_DRIVEN ?= 1
 # Registers and clock gates that start beside the east pins (none in the
 # standard grade), the port for those without a pin bit, and the fill of
 # their rows.
@@ -165,11 +166,26 @@ export CTS_BUF_DISTANCE ?= 200
 export CTS_SRAM_BUF_DISTANCE ?= 600
 export CTS_PAD_CELL ?= sg13g2_buf_2
 export CTS_PAD_STEP ?= 0.1
+# Leaf nets whose registers come more than this ahead of the mean get a pad
+# (ns at the slow corner; 0: none).
+export CTS_PAD_EARLY_LEAVES ?= 0
+# Pads again on the global routes (0: only after the tree).
+export CTS_REPAD_ON_ROUTES ?= 0
 # Pads below the coarse gates, where they are gated with their unit; above
 # them, a gate's enable gets the pads' time.
 export CTS_PADS_ABOVE_GATES ?= 0
 # Input buffers placed at their pins, not by the legalizer alone.
 export PORT_BUFFERS_AT_PINS ?= 0
+# Cells that the trees below the taps may use and the cell that drives each
+# leaf cluster (empty: the libraries' own choice), and the largest span of a
+# leaf cluster in um (0: no limit).
+export CTS_BUFFERS ?=
+export CTS_LEAF_BUFFER ?=
+export CTS_CLUSTER_DIAMETER ?= 0
+# After the repairs, cells on paths with slack beyond RECOVER_POWER_MARGIN
+# give it back for power, on RECOVER_POWER percent of those paths (0: off).
+export RECOVER_POWER ?= 0
+export RECOVER_POWER_MARGIN ?= 0.3
 export HOLD_SLACK_MARGIN ?= 0.03
 export SRAM_HOLD_MARGIN ?= 0.1
 # Sign-off extracts the slow corner with the largest wire capacitance, some
@@ -181,6 +197,9 @@ export REPAIR_CAP_MARGIN ?= 15
 export CTS_FIRST_TREE_OPTIONS ?=
 export CTS_TREE_OPTIONS ?=
 export REPAIR_TOOL_OPTIONS ?=
+# Settings of the router's own that steer its steps, read by every stage
+# from global placement on (none in the standard grade).
+export TOOL_SETTINGS ?=
 
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
 

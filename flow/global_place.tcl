@@ -14,6 +14,9 @@ read_db $::env(FLOW_DIR)/pdn/$design.odb
 set ::test_controls_free 1
 set faults [read_constraints $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TOOL_SETTINGS) ne ""} {
+  source $::env(TOOL_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 
@@ -228,8 +231,13 @@ if {$::env(PLACE_EAST_CELLS) ne ""} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY)
+# Timing-driven placement buffers nets for the clock as it goes; with
+# PLACE_TIMING_DRIVEN at 0 the later repairs alone add buffers.
+set placement_options {}
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options -routability_driven -density $::env(PLACE_DENSITY)
 
 dict for {inst flag} $held {
   $inst setPlacementStatus PLACED

@@ -21,6 +21,9 @@ set ::test_controls_free 1
 set ::clock_tree_built 1
 set faults [read_constraints $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(TOOL_SETTINGS) ne ""} {
+  source $::env(TOOL_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 # Hold into the SRAMs keeps its larger margin, as in the clock tree stage.
@@ -51,6 +54,20 @@ puts [read [open $out_dir/timing_global.txt]]
 set clock_cells [fix_clock_cells]
 set hold_before [hold_cells]
 global_route -start_incremental
+
+# With CTS_REPAD_ON_ROUTES set, the subtrees below the trunk's taps are
+# padded again on the routes, where the tree's delays can part from those of
+# the placement by a tenth of a nanosecond. Pads only add delay, so the
+# latest subtree stays the target.
+if {$::env(CTS_REPAD_ON_ROUTES)} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_unit_gate.u_cell [$inst getName]] || [string match clock_free_tap* [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  puts "padding on the routes: [pad_subtrees $taps -global_routing] buffers"
+}
 repair_design -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(REPAIR_TOOL_OPTIONS)
