@@ -289,3 +289,50 @@ stand-in for the rest. Those cases showed no fault apart from the rows below.
        removed.
      - Assertions ``sample_load_check`` and ``slot_boundary_check``, bench run
        ``table_phases``.
+
+Release 1.3
+-----------
+
+The review had the requirements, the new section of the specification (Power
+recovery) and the RTL change. It traced a hit, a miss and both orders of the
+two cycle by cycle, fills that meet a read of the same word, table writes to
+the zone in use and to another zone against reads issued four cycles before
+the slot up to one cycle after it, table reads, zone changes, frames back to
+back, early frame marks, zero counts, the first position after a reset, a
+core reset with hits and fills in flight, and LANES = 1. It checked the
+section's figures and whether idle power or the share of gated flops can
+suffer, and simulated ``sample_input`` and ``cal_table`` together from random
+start values. Those cases showed no fault apart from the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S11
+     - The new gates of the position counters and of the cache's valid bits
+       did not open in reset, unlike every other gate of a register with a
+       reset value. From random start values with the reset held from time
+       zero (the simulator option that the ``both_resets`` run uses), the
+       first frame issued table address 0x50 with ``column`` at 0x161, and a
+       random valid bit and tag made the first read of word 2 hit.
+     - moderate
+     - Both enables take ``~rst_n`` as well, as the other gates of the design
+       do.
+     - Bench runs ``workload``, ``backpressure`` and ``marks`` from random
+       start values, which failed on the first layout's RTL (R11); proof and
+       equivalence start from a reset that acts.
+   * - S12
+     - The 653 flops of the cache add 43,303 um2, so the starting utilization
+       on the frozen outline is 55.78%, outside the project's check of 54%
+       +-0.5.
+     - moderate
+     - No change to the outline, which is fixed at the RTL freeze. Release
+       1.3's own checks report the figure against the outline, and the
+       specification and the run record state it.
+     - ``start-util-report`` in ``make lp-signoff-own`` (R11); placement and
+       routing of the release.
