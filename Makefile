@@ -28,6 +28,8 @@ include scripts/checks.mk
 include scripts/views.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include release_1_3/release_1_3.mk
+-include release_1_3/proof.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -81,7 +83,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks grade-bench grade-ci
+CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1
 endif
 ci: $(CI_TARGETS)
 

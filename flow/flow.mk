@@ -339,8 +339,9 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # SIGN-OFF
 # The whole sign-off of the routed block, about twenty minutes, then the
 # project's own checks of the targets that the command does not measure, and
-# the same for the functional ECO of release 1.1 (eco/eco.mk) and for the
-# 160 MHz grade (grade/grade.mk).
+# the same for the functional ECO of release 1.1 (eco/eco.mk), for the
+# 160 MHz grade (grade/grade.mk) and for release 1.3
+# (release_1_3/release_1_3.mk).
 .PHONY: signoff signoff-route
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -350,6 +351,7 @@ signoff: final views
 	$(MAKE) --no-print-directory signoff-own
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory lp-signoff
 
 # Timing and the tree alone, between layouts
 signoff-route: final

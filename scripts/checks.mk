@@ -14,10 +14,9 @@ SIM_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 NETLIST_FAULTS = $(PYTHON) scripts/netlist_faults.py --netlist $(CHECK_NETLIST)
 
 .PHONY: checks scan-sim scan-sim-fails reset-x reset-x-rtl reset-x-netlist reset-x-fails \
-  gated-share gated-share-fails start-util start-util-fails
+  gated-share gated-share-fails start-util start-util-fails start-util-report
 
-checks: scan-sim scan-sim-fails reset-x reset-x-fails gated-share gated-share-fails \
-  start-util start-util-fails
+checks: scan-sim scan-sim-fails reset-x reset-x-fails gated-share gated-share-fails $(START_UTIL_CHECKS)
 
 # SCAN SHIFT
 SCAN_SIM_DIR := $(CHECK_DIR)/scan
@@ -79,6 +78,13 @@ START_UTIL = $(PYTHON) scripts/start_util.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) 
 
 start-util: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 	$(START_UTIL) --def $(START_DEF)
+
+# A later release on the frozen outline reports its starting utilization
+# against the same outline and does not hold it to the target: the outline
+# was fixed at the RTL freeze.
+START_UTIL_CHECKS ?= start-util start-util-fails
+start-util-report: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
+	$(START_UTIL) --def $(START_DEF) --report-only
 
 # Rows in the top twentieth of the die are dropped, so that the core shrinks.
 SHRUNK_DEF := $(CHECK_DIR)/floorplan/shrunk_core.def

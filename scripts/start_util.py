@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--report-only", action="store_true",
+                        help="give the figure and its distance from the target without judging it")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
@@ -88,6 +90,10 @@ def main():
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cell_area:.0f} um2, "
           f"{len(macros)} macros {macro_area:.0f} um2")
     print(f"start_utilization_pct {utilization:.2f}")
+    if args.report_only:
+        print(f"starting utilization {utilization:.2f}%, {utilization - args.target:+.2f} points from the "
+              f"target of {args.target}% at the RTL freeze, not judged")
+        return 0
     if abs(utilization - args.target) > args.tolerance:
         print(f"FAIL starting utilization {utilization:.2f}% is outside "
               f"{args.target - args.tolerance}% to {args.target + args.tolerance}%")
