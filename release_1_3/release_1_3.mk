@@ -103,10 +103,12 @@ lp-views-update: lp-layout
 
 # SIGN-OFF
 # The own checks run on the release's views, with release 1.1's bench for
-# the idle ratio.
+# the idle ratio. The proof of the calibration table and the equivalence
+# with release 1.1 follow.
 lp-signoff: lp-views
 	$(SIGNOFF) run $(LOW_POWER_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_lp
 	$(MAKE) --no-print-directory lp-signoff-own
+	$(MAKE) --no-print-directory lp-proof lp-equiv-1-1
 
 # The outline is release 1.1's, fixed at the RTL freeze, so the starting
 # utilization is reported against it and not held to 54%.

@@ -49,3 +49,13 @@ built = "build/release_1_3/views/sagaing_pre_shift_slow.lib"
 [[rebuilt]]
 committed = "views/release_1_3/sagaing_pre_shift_fast.lib"
 built = "build/release_1_3/views/sagaing_pre_shift_fast.lib"
+
+# CACHE BENCH
+# A frame ended early in zone 8 leaves zone 8's words in the cache for the
+# next frame's zone 0, a case that the locked bench never reaches. The bench
+# runs that frame twice, the second time after a table write that clears the
+# cache, and compares the two pixel streams.
+[[extra_bench]]
+top = "sagaing_pre_cache_tb"
+files = ["tests/cache/sagaing_pre_cache_tb.sv"]
+plusargs = ["+seed=1"]
