@@ -60,6 +60,42 @@ The grade's views are built by ``make grade-views`` into build/grade/views, and
 its LEF and models are committed in views/grade_160 (``make grade-views-update``).
 Its GDS and netlist are build/grade/flow/final/sagaing_pre.gds and .v.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function at 140 MHz with less power (*sagaing_pre
+specification*, Power recovery). It replaces release 1.1 in the chip without
+other changes: the outline, the ports, every pin's layer, shape and place, the
+pin order, the supply straps and the feed points are those of release 1.1, and
+its LEF pins equal release 1.1's. Every port behaves cycle for cycle as in
+release 1.1. Figures come from run R11. For the chip:
+
+* Power in the sustained workload at typical is 25.31 mW over the whole run,
+  against 29.17 mW for release 1.1 (clock network 4.99 mW, sequential 12.23 mW,
+  combinational 7.01 mW, SRAMs 1.08 mW). Standard-cell power is 23.13 mW in
+  the busy window and 1.59 mW in idle (release 1.1: 24.52 and 1.66 mW), an idle
+  ratio of 6.9%.
+* The calibration SRAM is read only when a position needs a word that the
+  table's cache does not hold, so its current comes in bursts at zone changes
+  and after table writes, not in every busy cycle.
+* The cells and the trees are new, so the insertion delays, the Liberty tables
+  and the SPEF are the release's own. The ``clk_core`` registers are clocked at
+  1.863 to 2.092 ns at slow and 0.834 to 0.959 ns at fast, the SRAMs at 0.939
+  to 1.479 ns and 0.448 to 0.706 ns. ``clk_fabric`` reaches its registers at
+  0.556 to 0.573 ns and 0.237 to 0.252 ns. These are the own clock check's
+  figures at nominal RC.
+* Every input meets a buffer at its pin, as in the 160 MHz grade, and the
+  Liberty models carry the bounds of ``rst_core_n`` and of the functional scan
+  ports (see Liberty models).
+* The scan chains are restitched by placement: eight chains as before, seven of
+  891 to 893 flops on ``clk_core`` and one of 86 on ``clk_fabric``. The scan
+  ports and the shift mode are unchanged.
+
+The release's views are built by ``make lp-views`` into build/release_1_3/views,
+and its LEF and models are committed in views/release_1_3 (``make
+lp-views-update``). Its GDS and netlist are build/release_1_3/flow/final/
+sagaing_pre.gds and .v.
+
 Views
 -----
 
@@ -323,8 +359,8 @@ The models leave out:
   ``scan_out[0]`` to ``[6]`` about 2.3 ns pessimistic. In those releases these
   ports must be timed on the netlist and SPEF.
 
-The models of the 160 MHz grade carry these bounds. Their tables come from the
-block's own timing, without the clock insertion delay:
+The models of the 160 MHz grade and of release 1.3 carry these bounds. Their
+tables come from the block's own timing, without the clock insertion delay:
 
 * the setup check of ``rst_core_n`` against each clock, and of each ``scan_in``
   bit against the clock of its chain, is the delay from the pin to the worst
@@ -334,7 +370,8 @@ block's own timing, without the clock insertion delay:
 * the clock-to-output arcs of ``scan_out`` count from the clock pin of the last
   register of the chain and, like the other arcs, hold no derates.
 
-The chip must apply the same bound, 6.1 ns, with ``set_max_delay`` and
+The chip must apply the same bound, 6.1 ns in the grade and 7.0 ns in release
+1.3, with ``set_max_delay`` and
 ``-ignore_clock_latency`` from its source to ``rst_core_n`` or ``scan_in``, and
 through ``scan_out`` to its sink (``-through``, since a timer takes no block
 output pin as ``-from``), with hold false-pathed. The chip's own path then gets
@@ -343,7 +380,8 @@ a bound: a chip that times these pins as ordinary synchronous ports reads the
 checks pessimistic, and the ``scan_out`` arcs optimistic, by the block's
 insertion delay (about 2.1 ns on ``clk_core`` at slow). ``make view-timing``
 applies the bounds in the same way, with each of these ports a group of its own,
-and on the grade's layout finds the models within the check's 10 ps.
+and finds the models within the check's 10 ps on the layouts of the grade and
+of release 1.3.
 
 The flow and sign-off time the standard cells with the flow platform's copy of
 the kit's Liberty. The PDK's own standard-cell Liberty has other pin

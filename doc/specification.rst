@@ -759,3 +759,406 @@ these differences, set in its make include:
 No RTL change was needed. Routed, every class keeps at least 0.45 ns at the slow
 corner in the flow's timing, and sign-off reads the grade's worst path as given
 in R10.
+
+Power recovery
+--------------
+
+Release 1.3 carries the function of release 1.1 at 140 MHz on the same outline,
+ports, pins and pin order, and draws less power under the sustained workload. The
+goal is 26.25 mW at the typical corner over the whole workload run, 10% below
+release 1.1's 29.17 mW, with idle standard-cell power not above release 1.1's
+1.66 mW. Every port behaves cycle for cycle as in release 1.1.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables split sign-off's power of release 1.1's routed layout (run R09) with
+``scripts/power_split.py``, which sums sign-off's power of each instance. A cell
+without a unit in its name (synthesis flattens the logic) counts for the unit of
+the registers that its output reaches first. The clock network is its own row.
+The flops' clock pins are estimated from the flops whose output never toggles in
+the workload, which draw 43.0 fJ a clock cycle, times each flop's clock cycles.
+
+.. list-table:: Release 1.1, sustained workload at typical, by kind
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+     - Share
+   * - Flops (8.25 mW of it at their clock pins)
+     - 5,744
+     - 11.82
+     - 0.98
+     - 12.80
+     - 43.9%
+   * - Logic
+     - 19,697
+     - 1.43
+     - 3.29
+     - 4.72
+     - 16.2%
+   * - SRAMs (calibration table 2.42 mW)
+     - 8
+     - 3.47
+     - 0.01
+     - 3.48
+     - 11.9%
+   * - Leaf buffers of the clock trees
+     - 897
+     - 1.61
+     - 1.72
+     - 3.33
+     - 11.4%
+   * - Repair buffers
+     - 7,638
+     - 0.28
+     - 1.75
+     - 2.02
+     - 6.9%
+   * - Other tree buffers
+     - 286
+     - 0.66
+     - 0.88
+     - 1.55
+     - 5.3%
+   * - Fine and coarse gates
+     - 157
+     - 0.41
+     - 0.07
+     - 0.48
+     - 1.7%
+   * - Trunk, taps and subtree pads
+     - 108
+     - 0.30
+     - 0.28
+     - 0.58
+     - 2.0%
+   * - Hold and port buffers
+     - 1,861
+     - 0.15
+     - 0.07
+     - 0.22
+     - 0.8%
+
+Leakage is 0.01 mW in all. The clock is the largest item: 5.93 mW in the
+network and 8.25 mW at the flops' clock pins, 49% of the total.
+
+.. list-table:: Release 1.1, sustained workload at typical, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Total (mW)
+     - Of it at flop clock pins
+     - Largest parts
+   * - Window register file
+     - 8.96
+     - 3.04
+     - accumulators 2.67, operand registers 1.51, port registers 0.92
+   * - Clock network
+     - 5.93
+     -
+     - leaf buffers 3.33, other tree buffers 1.55, gates 0.48
+   * - Lanes
+     - 4.91
+     - 2.09
+     - products 1.05, weights 0.59
+   * - Calibration table
+     - 3.10
+     - 0.42
+     - SRAM 2.42, read capture 0.30, write data 0.20
+   * - Line buffers
+     - 2.22
+     - 0.53
+     - seven SRAMs 1.05
+   * - Crossbar
+     - 2.05
+     - 0.83
+     - port registers 0.93
+   * - Sample input
+     - 1.20
+     - 0.88
+     - position counters and frame size about 0.5, sample register 0.25
+   * - Window sequencer, pixel output, register port, ports
+     - 0.82
+     - 0.45
+     -
+
+In idle, with the clock running and no samples, release 1.1 draws 1.66 mW of
+standard cells (its own idle check, R09): 0.42 mW sequential, 0.62 mW
+combinational and 0.62 mW in the clock network. The trunk and the few ungated
+registers make most of it.
+
+The levers follow from the tables:
+
+* Calibration SRAM. The lanes read one word a cycle while busy, and the
+  SRAM's model charges 26 pJ for each read. A position reads the 16 words of its
+  zone, and the zone changes only every quarter of a line, so 15 of 16 positions
+  of the workload read the same words again. No layout change reaches this. A
+  cache of the zone's words removes the reads (RTL, below).
+* Registers clocked without a change. The position counters and the frame size
+  in the sample input load once a position or once a frame, but their clock runs
+  in every cycle of the unit (about 0.5 mW). So does the SRAM's write-data register on
+  every lane read (0.20 mW). A clock gate on each group removes it (RTL).
+* Leaf buffers. Most leaf clusters are driven by ``sg13g2_buf_4`` and
+  ``sg13g2_buf_8`` for eight flops, where ``sg13g2_buf_2`` meets the slew. Smaller
+  leaf drivers cut their internal power (layout).
+* Repair buffers and logic. Timing-driven placement adds about 10% of cell area
+  in buffers for a clock that is met with 0.6 ns to spare. Letting the repairs
+  give spare slack for power is the layout's lever here.
+* The remaining flops (accumulators, operand, product and weight registers) load
+  new data in most of their clocked cycles, and the glitches that sign-off's power
+  leaves out are not counted, so no change that only removes glitches is made.
+
+RTL changes
+~~~~~~~~~~~
+
+The release changes two units on top of release 1.1's RTL, as a patch that make
+applies to a copy (``eco/release_1_3.patch``). Every other file is release 1.1's,
+byte for byte.
+
+Calibration word cache
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 places a cache of sixteen table words in ``cal_table``, between the
+lane reads and the calibration SRAM. A position reads the words {zone, pair}
+for pair 0 to 15, so the low four address bits select the cache word and the
+zone is its tag. At LANES = 1 the address is {zone, pair/2} and the same
+indexing holds. Each word has its own valid bit and its own 4-bit tag, so a
+change of zone needs no invalidation. It only replaces the words as the new
+zone reads them.
+
+The lookup is made in the issue cycle from ``issue_address``. A read hits when
+the word is valid, its tag equals the zone of the address and no fill of that
+word is in flight. A hit leaves the SRAM disabled and loads no pin register. A
+miss reads the SRAM exactly as release 1.1 does. Register-port reads and
+writes take their slot, their SRAM cycle and their done pulse as in release 1.1,
+and ``table_read_data`` is still the SRAM capture register.
+
+The SRAM output still goes straight into the capture register at the pins,
+since its clock-to-output at the slow corner leaves no room for logic in front.
+That register now loads only when an SRAM read returns. A hit loads a register
+of its own from the cache word in the same cycle, and the lanes take a 2:1
+multiplexer of the two registers whose select is a register too. The lanes
+therefore see every word in the cycle in which release 1.1 gave it to them.
+
+In the sustained workload the lanes read 65,536 words, of which 61,440 hit
+(15 of 16). The SRAM is enabled 4,352 times where release 1.1 enabled it
+65,792 times, and ``memory_data`` loads only for the 256 table writes.
+
+Hit and miss
+""""""""""""
+
+Cycle 0 is the issue cycle. The registers named load at the end of the cycle.
+
+.. list-table:: Lane read
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Hit
+     - Miss
+   * - 0
+     - Lookup hits. ``hit_access_word`` loads the word index
+     - Lookup misses. ``memory_address`` and ``memory_enable`` load
+   * - 1
+     - ``hit_access``. The SRAM stays disabled
+     - SRAM read. ``fill_return_address`` loads ``memory_address``
+   * - 2
+     - ``hit_return``. ``hit_data`` loads the cache word and ``hit_selected``
+       is set
+     - SRAM output at the pins. ``capture_data`` loads it, ``hit_selected`` is
+       cleared and ``fill_address`` loads
+   * - 3
+     - The lanes see ``hit_data``
+     - The lanes see ``capture_data``. The fill writes the word and its tag from
+       ``capture_data`` and sets its valid bit
+   * - 4
+     -
+     - A read of the word issued now can hit
+
+A fill writes the word in the cycle after the capture, from the capture
+register and not from the SRAM pins. A read of a word whose fill is in
+cycle 2 or 3 is a miss, because the fill would replace the word before the hit
+register loads it. The pair counter never reads a word again that soon, so
+this only keeps the cache correct for any order of reads.
+
+Table writes
+""""""""""""
+
+A table write clears every valid bit in the cycle of its slot (cycle S), and
+the clear wins over a fill in the same cycle. It also cancels the fills of the
+reads issued before the slot, which are in cycles 1 and 2 of their read. Those
+reads saw the old word, since the SRAM writes in cycle S+1. The first read after
+the slot misses and reads the new word, as in release 1.1. ``table_done``
+follows in cycle S+3 as before.
+
+A table read returns through the capture register and clears
+``hit_selected``, so the lanes' word shows it exactly as release 1.1 does.
+
+Reset and clock gating
+""""""""""""""""""""""
+
+``rst_n`` clears the valid bits and the in-flight flags, and the gate of the
+valid bits stays open in reset. The cache words, tags and address registers
+take no reset, like every data register of the design.
+Each cache word has a clock gate of its own, enabled by its fill, and every new
+register is behind a gate. The unit clock runs while ``hit_access``,
+``hit_return``, ``fill_return`` or ``fill_write`` is set.
+
+.. list-table:: New registers of ``cal_table``
+   :header-rows: 1
+   :widths: 24 10 22 12 32
+
+   * - Register
+     - Width
+     - Clock gate
+     - Reset
+     - Purpose
+   * - ``g_word[i].data``
+     - 16 x 32
+     - ``g_word[i].u_word_gate``
+     - none
+     - Cache word
+   * - ``g_word[i].zone``
+     - 16 x 4
+     - ``g_word[i].u_word_gate``
+     - none
+     - Tag of the cache word
+   * - ``cache_valid``
+     - 16
+     - ``u_valid_gate``
+     - 0
+     - Valid bit of each word
+   * - ``hit_access``, ``hit_return``
+     - 1 each
+     - ``u_unit_gate``
+     - 0
+     - A hit in cycles 1 and 2
+   * - ``hit_access_word``
+     - 4
+     - ``u_hit_access_gate``
+     - none
+     - Word index of a hit in cycle 1
+   * - ``hit_return_word``
+     - 4
+     - ``u_hit_return_gate``
+     - none
+     - Word index of a hit in cycle 2
+   * - ``hit_data``
+     - 32
+     - ``u_hit_gate``
+     - none
+     - Word of a hit, for the lanes
+   * - ``hit_selected``
+     - 1
+     - ``u_unit_gate``
+     - 0
+     - Lanes take ``hit_data`` when set, else ``capture_data``
+   * - ``fill_return``, ``fill_write``
+     - 1 each
+     - ``u_unit_gate``
+     - 0
+     - A fill in cycles 2 and 3
+   * - ``fill_return_address``
+     - 8
+     - ``u_fill_return_gate``
+     - none
+     - Address of a fill in cycle 2
+   * - ``fill_address``
+     - 8
+     - ``u_fill_gate``
+     - none
+     - Address of a fill in cycle 3, which selects the word and gives its tag
+
+These are 653 flops and 23 clock gates. The capture register of release 1.1
+(``read_data``) is now ``capture_data``. ``memory_address`` loads for table
+slots and lane misses only, and ``memory_data`` has its own gate
+(``u_write_gate``) and loads for table writes only.
+
+Verification
+""""""""""""
+
+We check the cache in three ways:
+
+* The testbench of release 1.1 runs unchanged on release 1.3 and passes,
+  with the coverage and mutant checks of sign-off.
+* A simulation check in ``cal_table`` keeps a shadow of the SRAM from the
+  writes that the SRAM performs. On every hit it compares the lanes' word with
+  the shadow word at the edge where release 1.1 read the SRAM for the same read.
+  Synthesis and the mutant tool do not see it. With the clear of the valid bits
+  on table writes removed, it fires in the ``table_rewrite`` run.
+* ``make lp-proof`` runs a formal proof of release 1.1's ``cal_table``
+  against release 1.3's, driven by the same inputs from reset on. It holds
+  ``table_slot`` and ``table_done`` equal in every cycle, ``table_read_data``
+  equal with ``table_done``, and the lanes' word equal in every cycle after a
+  read of the tracked word returns, until the next read returns.
+
+The proof models every clock gate as a latch and a gate, which the tool turns
+into clock enables, so a missing enable term shows as a failure. Each copy has a
+stand-in SRAM that tracks one word at a free constant address exactly and
+returns a free value for every other word. The cache decides hits and fills
+from addresses alone, so the other words reach the tracked one only through
+tags, valid bits and index conflicts, which are modeled exactly, and the free
+address makes the result hold for every word. The one assumption is that no
+lane read is issued in a slot cycle, which the sample input ensures because
+its issue term is gated by ``table_slot``. The solver proves one bit of the
+word per task, since it did not converge on all 32 at once. The 32 tasks take
+about 2.5 minutes at four at a time, and with the clear of the valid bits
+removed the proof fails within seconds, on a trace of ten cycles.
+
+The proof covers ``cal_table`` alone. Timing of the new paths, scan and the
+netlist are left to synthesis, equivalence and sign-off.
+
+Position counters and frame size
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.1 the position counters of the sample input (``column``,
+``columns_left``, ``line``, ``lines_left``, ``running_slot`` and the zone
+counters) and the frame size (``frame_width``, ``frame_height``) sit on the
+unit clock and hold their value by a multiplexer in every cycle but the few
+that change them. Release 1.3 gives each group a clock gate of its own:
+``u_position_gate`` opens in the cycles of a frame start, a frame end, a line
+end or the finish of a position, and in reset, and ``u_size_gate`` in the
+cycle of a frame start. The gate of a group with a reset value stays open in
+reset, as every such gate of the design does, so that the reset values load
+when a simulation holds the reset from time zero (design review, S11). The
+branches of the registers are those of release 1.1, so every register holds
+the same value in every cycle. These 99 flops then take about
+one clock in sixteen while the stream is busy.
+
+This change keeps the register set of release 1.1, so it is checked by
+equivalence (``make lp-equiv-1-1``): the release's RTL with release 1.1's
+``cal_table`` is synthesized and proved equal to release 1.1's netlist from a
+reset of both clocks on, with ``scan_en`` held low. In shift mode the new gates
+are open, as every gate of the design is.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Release 1.3 takes the standard grade's floorplan, grid, trees and stages with
+these differences, set in its make include:
+
+* the pins are placed from release 1.1's committed LEF, and every input's buffer
+  stands at its pin, as in the 160 MHz grade;
+* every leaf cluster of the clock trees is driven by an ``sg13g2_buf_2``, in
+  place of the ``sg13g2_buf_4`` to ``sg13g2_buf_16`` that the tree builder
+  chooses, which cuts the leaf buffers from 3.33 to 2.52 mW;
+* a leaf net whose registers come more than 0.07 ns ahead of the mean of all
+  ``clk_core`` registers at the slow corner gets a pad of its own after the
+  subtrees are padded. The smaller leaf drivers leave an early tail of a few
+  small groups near each unit's gate (the crossbar's ``bank_valid``, the lanes'
+  valid flags), which without the pads took the routed skew to 0.35 ns against
+  the 0.3 ns limit (R11).
+
+Synthesis and the repairs keep the standard grade's margins: with the 5%
+synthesis margin removed, or with the repairs giving spare slack back for
+power, the layout drew more power or the same (R11).
+
+The added cells raise the starting utilization on the frozen outline from
+53.97% to 55.77%, which release 1.3 reports and does not hold to the 54% of the
+RTL freeze. The global route needs 72 tracks over the reserve at the channel
+mouths (release 1.1: 45), with no edge short of real tracks, and detailed
+routing is clean.
