@@ -906,8 +906,9 @@ The levers follow from the tables:
   ``sg13g2_buf_8`` for eight flops, where ``sg13g2_buf_2`` meets the slew. Smaller
   leaf drivers cut their internal power (layout).
 * Repair buffers and logic. Timing-driven placement adds about 10% of cell area
-  in buffers for a clock that is met with 0.6 ns to spare. Letting the repairs
-  give spare slack for power is the layout's lever here.
+  in buffers for a clock that is met with 0.6 ns to spare. The levers are the
+  synthesis margin and repairs that give spare slack back for power, which R11
+  tried without a gain.
 * The remaining flops (accumulators, operand, product and weight registers) load
   new data in most of their clocked cycles, and the glitches that sign-off's power
   leaves out are not counted, so no change that only removes glitches is made.
@@ -1162,3 +1163,43 @@ The added cells raise the starting utilization on the frozen outline from
 RTL freeze. The global route needs 72 tracks over the reserve at the channel
 mouths (release 1.1: 45), with no edge short of real tracks, and detailed
 routing is clean.
+
+Result
+~~~~~~
+
+Release 1.3 draws 25.31 mW in the sustained workload at typical, 13.2% below
+release 1.1 (sign-off's split, R11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Split (mW)
+     - Release 1.1 (R09)
+     - Release 1.3 (R11)
+   * - Clock network
+     - 5.93
+     - 4.99
+   * - Sequential
+     - 12.80
+     - 12.23
+   * - Combinational
+     - 6.96
+     - 7.01
+   * - SRAMs
+     - 3.48
+     - 1.08
+   * - Internal, switching, leakage
+     - 20.13, 9.04, 0.01
+     - 16.22, 9.09, 0.01
+   * - Total
+     - 29.17
+     - 25.31
+   * - Standard cells, busy and idle window (own check)
+     - 24.52, 1.66
+     - 23.13, 1.59
+
+The calibration SRAM gives 2.40 mW of the 3.86 mW, the leaf drivers of the trees
+0.81 mW and the gated counters about 0.6 mW. The figure rests on the workload's
+frames of 64 x 32, in which the zone changes every 16 positions. Narrower frames
+or frequent table writes hit the cache less: at a frame width of 16 the zone
+changes every 4 positions and 3 of 4 positions hit.
