@@ -119,3 +119,13 @@ unless the column says otherwise.
      - 0
      - 674,842 (38,531 cells)
      - `R10 <r10_grade_160.rst>`_
+   * - R11
+     - f58fa6c
+     - release 1.3, release 1.1's function at 25.31 mW, new layout on release 1.1's outline and pins, from a clean clone, SIGNOFF PASS with --release
+     - +0.883 (slow)
+     - 0
+     - +0.056 (fast)
+     - 72 tracks over the reserve, no edge short
+     - 0
+     - 711,240 (40,395 cells)
+     - `R11 <r11_release_1_3.rst>`_

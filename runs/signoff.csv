@@ -56,3 +56,22 @@ sagaing_pre_eco,setup_slack_ns,0.939598
 sagaing_pre_eco,synth_cells,28817
 sagaing_pre_eco,timed_endpoints,26312
 sagaing_pre_eco,wire_length_um,3.05736e+06
+sagaing_pre_lp,bench_busy_from_ns,51604
+sagaing_pre_lp,bench_busy_to_ns,520352
+sagaing_pre_lp,bench_cycles_per_position,16
+sagaing_pre_lp,bench_frame_gap_cycles,147
+sagaing_pre_lp,bench_idle_from_ns,521616
+sagaing_pre_lp,bench_idle_to_ns,542616
+sagaing_pre_lp,cell_area_um2,711245
+sagaing_pre_lp,core_area_um2,2.3901e+06
+sagaing_pre_lp,die_area_um2,2.45895e+06
+sagaing_pre_lp,excepted_endpoints,1160
+sagaing_pre_lp,exceptions,20
+sagaing_pre_lp,hold_slack_ns,0.056194
+sagaing_pre_lp,max_delays_ns,7
+sagaing_pre_lp,period_ns,7.1428
+sagaing_pre_lp,power_mw,25.3121
+sagaing_pre_lp,setup_slack_ns,0.882872
+sagaing_pre_lp,synth_cells,29955
+sagaing_pre_lp,timed_endpoints,28743
+sagaing_pre_lp,wire_length_um,3.15806e+06
