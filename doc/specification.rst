@@ -1085,7 +1085,12 @@ Verification
 We check the cache in three ways:
 
 * The testbench of release 1.1 runs unchanged on release 1.3 and passes,
-  with the coverage and mutant checks of sign-off.
+  with the coverage and mutant checks of sign-off. One mutant of the cache
+  survives it: a tag bit of word 6 stuck at 0, which only shows when a frame
+  ends early in zone 8 and the next frame reads zone 0 with no table write
+  between. The cache bench (tests/cache) runs that case twice, the second
+  time after a table write that clears the cache, and requires the same pixel
+  stream; it catches the mutant.
 * A simulation check in ``cal_table`` keeps a shadow of the SRAM from the
   writes that the SRAM performs. On every hit it compares the lanes' word with
   the shadow word at the edge where release 1.1 read the SRAM for the same read.
