@@ -357,6 +357,11 @@ the one built in the working tree before the run, byte for byte (DEF
      - 0, 0
      - 0, 0
 
+CI now also runs the release's bench with coverage and mutants, its placement
+with checks and early sign-off, its equivalence with synthesis and with release
+1.1. A local clean clone of 4321e91 with an empty HOME ran ``.ci/run`` in
+11 min 13 s, EXIT 0. The cache proof runs in ``make signoff`` only.
+
 The worst path at slow is the accumulate loop,
 ``g_bank[0].u_window_bank.g_port[1].port_value[1]`` to
 ``g_bank[0].u_window_bank.g_entry[15].value[30]``, +0.883 ns at sign-off.
