@@ -125,7 +125,8 @@ IDLE_POWER = $(PYTHON) scripts/idle_power.py --models $(SIM_MODELS) --bench $(OW
   $(if $(SIM_PERIOD_NS),--plusargs +period_ns=$(SIM_PERIOD_NS)) \
   --run '$(SIM_BENCH_RUN)' --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) \
   --tick-ps $(SIM_TICK_PS) --def $(OWN_DEF) --lef $(OWN_LEFS) --libs $(POWER_LIBS) --sdc "$(FUNC_SDC)" \
-  --rc-rules $(OWN_RC_RULES) --timer '$(PNR) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15
+  --rc-rules $(OWN_RC_RULES) --timer '$(PNR) -exit -no_splash -threads 4 scripts/power.tcl' --maximum 15 \
+  $(if $(IDLE_MAXIMUM_MW),--idle-maximum-mw $(IDLE_MAXIMUM_MW))
 
 idle-power: $(OWN_NETLIST) $(OWN_DEF)
 	$(IDLE_POWER) --netlist $(OWN_NETLIST) --out $(POWER_DIR)/routed
@@ -138,7 +139,7 @@ idle-power-fails: $(OWN_NETLIST) $(OWN_DEF)
 	! $(IDLE_POWER) --netlist $(POWER_DIR)/bypassed.v --out $(POWER_DIR)/bypassed > $(POWER_DIR)/bypassed.log
 	@grep "_power_" $(POWER_DIR)/bypassed.log
 	@grep "FAIL idle power ratio" $(POWER_DIR)/bypassed.log
-	@test $$(grep -c FAIL $(POWER_DIR)/bypassed.log) -eq 1
+	@test $$(grep FAIL $(POWER_DIR)/bypassed.log | grep -cv "FAIL idle power") -eq 0
 
 # CLOCK SKEW AND INSERTION DELAY
 # The bound is the tree's own skew target, 0.3 ns on both clocks, which is

@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--rc-rules", required=True)
     parser.add_argument("--timer", required=True, help="command that runs the power script")
     parser.add_argument("--maximum", type=float, required=True)
+    parser.add_argument("--idle-maximum-mw", type=float, help="bound on the idle power itself")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=400)
     args = parser.parse_args()
@@ -229,10 +230,14 @@ def main():
     print(f"idle_power_mw {power['idle'] * 1e3:.3f}")
     print(f"busy_power_mw {power['busy'] * 1e3:.3f}")
     print(f"idle_power_ratio_pct {ratio:.1f}")
+    failed = 0
     if ratio > args.maximum:
         print(f"FAIL idle power ratio {ratio:.1f}% is over {args.maximum}%")
-        return 1
-    return 0
+        failed = 1
+    if args.idle_maximum_mw is not None and power["idle"] * 1e3 > args.idle_maximum_mw:
+        print(f"FAIL idle power {power['idle'] * 1e3:.3f} mW is over {args.idle_maximum_mw} mW")
+        failed = 1
+    return failed
 
 
 if __name__ == "__main__":
