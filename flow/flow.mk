@@ -352,6 +352,8 @@ signoff: final views
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory lp-signoff
+	$(MAKE) --no-print-directory spare-signoff
+	$(MAKE) --no-print-directory trial-signoff trial-metal-fails
 
 # Timing and the tree alone, between layouts
 signoff-route: final

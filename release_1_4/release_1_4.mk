@@ -179,7 +179,7 @@ TRIAL_METAL_DIR := $(TRIAL_ROOT)/metal
 TRIAL_FINAL_DIR := $(TRIAL_ROOT)/final
 TRIAL_CONFIG := signoff/$(DESIGN_NAME)_trial.toml
 
-.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff
+.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff trial-metal-fails
 
 $(TRIAL_STAMP) $(TRIAL_DESIGN) &: $(TRIAL_PATCH) eco/design_copy.py $(LOW_POWER_STAMP)
 	rm -rf $(TRIAL_SRC)
@@ -236,3 +236,18 @@ trial-layout:
 # RTL, and timing must close in both modes.
 trial-signoff: trial-layout
 	$(SIGNOFF) run $(TRIAL_CONFIG) --only frozen,equiv,timing --out build/signoff_trial
+
+# The metal stage must fail on a fix that moves a cell, and on the trial's
+# fix held to a fanout limit of 6, which its reset and decode taps exceed.
+TRIAL_FAULTS := $(TRIAL_ROOT)/faults
+TRIAL_METAL_RUN = METAL_DIR=$(1) METAL_MAX_FANOUT=$(2) METAL_START_DB=$(SPARE_FINAL_DIR)/$(DESIGN_NAME).odb \
+  METAL_EDITS=$(3) $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(1)/metal.log flow/metal_eco.tcl
+
+trial-metal-fails: flow/metal_eco.tcl $(TRIAL_EDITS) $(SPARE_FINAL_DEF)
+	@mkdir -p $(TRIAL_FAULTS)/moved $(TRIAL_FAULTS)/fanout
+	printf 'source %s\nset cell [find_cell spare_regport0_buf_0]\n$$cell setLocation %s\n' $(TRIAL_EDITS) \
+	  '{*}[lmap value [$$cell getLocation] {expr {$$value + 480}}]' > $(TRIAL_FAULTS)/moved/edits.tcl
+	! $(call TRIAL_METAL_RUN,$(TRIAL_FAULTS)/moved,8,$(TRIAL_FAULTS)/moved/edits.tcl) > /dev/null
+	@grep "CHECK base layers: cell spare_regport0_buf_0 changed" $(TRIAL_FAULTS)/moved/metal.log
+	! $(call TRIAL_METAL_RUN,$(TRIAL_FAULTS)/fanout,6,$(TRIAL_EDITS)) > /dev/null
+	@grep -m2 "CHECK fanout: .* has [78] loads, at most 6" $(TRIAL_FAULTS)/fanout/metal.log
