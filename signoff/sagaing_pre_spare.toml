@@ -32,6 +32,25 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "release 1.4 adds spare cells with tied inputs and open outputs to release 1.3 for metal-only fixes; nothing of release 1.3 changes"
 
+# INSERTION SIZE
+# Nothing of release 1.3 moves, changes size or leaves, and the only nets
+# routed are the 75 groups' tie nets.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 75
+
 # POWER OF RELEASE 1.3
 # The spares are held in reset with their clocks tied low, so the power
 # stays within 0.05 mW of release 1.3's 25.31 mW (run record R11).
