@@ -74,7 +74,13 @@ $(SPARE_IMAGE): $(SPARE_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(SPARE_FINAL_DEF) PLACED_IMAGE=$@ \
 	  $(PICTURE) -exit -no_splash -threads $(FLOW_THREADS) -log $(SPARE_FINAL_DIR)/picture.log flow/picture.tcl
 
-spare-layout-files: $(SPARE_FINAL_GDS) $(SPARE_FINAL_NETLIST) $(SPARE_IMAGE)
+# The spare cells by unit over the block's cells and SRAMs
+SPARE_GROUPS_IMAGE := doc/images/spares_1_4.png
+
+$(SPARE_GROUPS_IMAGE): scripts/spare_picture.py scripts/spare_plan.py $(SPARE_FINAL_DEF)
+	$(PYTHON) scripts/spare_picture.py --def $(SPARE_FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out $@
+
+spare-layout-files: $(SPARE_FINAL_GDS) $(SPARE_FINAL_NETLIST) $(SPARE_IMAGE) $(SPARE_GROUPS_IMAGE)
 	@cat $(LOW_POWER_FLOW_DIR)/eco/timing_after_func.txt $(LOW_POWER_FLOW_DIR)/eco/timing_after_shift.txt \
 	  | sed 's/^after /1.3   /'
 	@cat $(SPARE_TIMING_DIR)/timing_after_func.txt $(SPARE_TIMING_DIR)/timing_after_shift.txt | sed 's/^after /1.4   /'
@@ -156,7 +162,7 @@ spare-check-fails: scripts/spare_faults.py $(SPARE_FINAL_DEF) $(SPARE_GROUPS)
 power-window-fails:
 	! $(SIGNOFF) run $(SPARE_CONFIG) --only power,goals -D final=$(ECO_FINAL_DIR) \
 	  --out $(SPARE_ROOT)/signoff_power_fault > $(SPARE_ROOT)/power_fault.log
-	@grep -i "power_mw" $(SPARE_ROOT)/power_fault.log | head -3
+	@grep "fail power_mw/max: 29.1[0-9]* (at most 25.36)" $(SPARE_ROOT)/power_fault.log
 
 # Any target of the standard rules, built for release 1.4: make spare-run-TARGET
 spare-run-%:
