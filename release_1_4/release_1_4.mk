@@ -185,7 +185,7 @@ TRIAL_METAL_DIR := $(TRIAL_ROOT)/metal
 TRIAL_FINAL_DIR := $(TRIAL_ROOT)/final
 TRIAL_CONFIG := signoff/$(DESIGN_NAME)_trial.toml
 
-.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff trial-metal-fails
+.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff trial-metal-fails trial-slack
 
 $(TRIAL_STAMP) $(TRIAL_DESIGN) &: $(TRIAL_PATCH) eco/design_copy.py $(LOW_POWER_STAMP)
 	rm -rf $(TRIAL_SRC)
@@ -257,3 +257,14 @@ trial-metal-fails: flow/metal_eco.tcl $(TRIAL_EDITS) $(SPARE_FINAL_DEF)
 	@grep "CHECK base layers: cell spare_regport0_buf_0 changed" $(TRIAL_FAULTS)/moved/metal.log
 	! $(call TRIAL_METAL_RUN,$(TRIAL_FAULTS)/fanout,6,$(TRIAL_EDITS)) > /dev/null
 	@grep -m2 "CHECK fanout: .* has [78] loads, at most 6" $(TRIAL_FAULTS)/fanout/metal.log
+
+# Slack at the registers that the trial's fix feeds, on the parasitics of
+# the trial's sign-off run (make trial-signoff first).
+TRIAL_SLACK_PINS := spare_regport0_flop_0/D {u_core_registers.xfer_rdata[4]$$_DFF_P_/D} \
+  {u_core_registers.xfer_rdata[8]$$_DFF_P_/D} {u_core_registers.xfer_rdata[9]$$_DFF_P_/D}
+
+trial-slack: flow/endpoint_slack.tcl $(TRIAL_METAL_DIR)/$(DESIGN_NAME).odb
+	@SLACK_DB=$(TRIAL_METAL_DIR)/$(DESIGN_NAME).odb SLACK_PINS='$(TRIAL_SLACK_PINS)' \
+	  SLACK_SLOW_SPEF=build/signoff_trial/parasitics/slow_1p08V_125C.spef \
+	  SLACK_FAST_SPEF=build/signoff_trial/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR_RUN) -log $(TRIAL_ROOT)/slack.log flow/endpoint_slack.tcl | grep -A4 "^pin "
