@@ -353,7 +353,7 @@ signoff: final views
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory spare-signoff
-	$(MAKE) --no-print-directory trial-signoff trial-slack trial-metal-fails trial-bench
+	$(MAKE) --no-print-directory trial-signoff trial-slack trial-scan trial-metal-fails trial-bench
 
 # Timing and the tree alone, between layouts
 signoff-route: final

@@ -185,7 +185,7 @@ TRIAL_METAL_DIR := $(TRIAL_ROOT)/metal
 TRIAL_FINAL_DIR := $(TRIAL_ROOT)/final
 TRIAL_CONFIG := signoff/$(DESIGN_NAME)_trial.toml
 
-.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff trial-metal-fails trial-slack
+.PHONY: trial-source trial-bench trial-layout trial-layout-files trial-signoff trial-metal-fails trial-slack trial-scan
 
 $(TRIAL_STAMP) $(TRIAL_DESIGN) &: $(TRIAL_PATCH) eco/design_copy.py $(LOW_POWER_STAMP)
 	rm -rf $(TRIAL_SRC)
@@ -268,3 +268,19 @@ trial-slack: flow/endpoint_slack.tcl $(TRIAL_METAL_DIR)/$(DESIGN_NAME).odb
 	  SLACK_SLOW_SPEF=build/signoff_trial/parasitics/slow_1p08V_125C.spef \
 	  SLACK_FAST_SPEF=build/signoff_trial/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) -log $(TRIAL_ROOT)/slack.log flow/endpoint_slack.tcl | grep -A4 "^pin "
+
+# The trial's flag joins chain 3 after bit 4 of the answer register; the
+# scan shift check runs on the trial's netlist with that chain list.
+TRIAL_CHAINS := $(TRIAL_ROOT)/scan_chains.txt
+
+$(TRIAL_CHAINS): $(LOW_POWER_FLOW_DIR)/scan/scan_chains.txt $(TRIAL_EDITS)
+	@mkdir -p $(@D)
+	LINK='  u_core_registers.xfer_rdata\[4\]$$_DFF_P_' awk 'FNR == NR { if ($$1 == "chain") chain = $$2; \
+	  if ($$0 == ENVIRON["LINK"]) found = chain; next } \
+	  $$1 == "chain" && $$2 == found { $$4 = $$4 + 1 } { print } \
+	  $$0 == ENVIRON["LINK"] { print "  spare_regport0_flop_0" }' $< $< > $@
+	@grep -c "spare_regport0_flop_0" $@ | grep -qx 1
+
+trial-scan: $(TRIAL_CHAINS) $(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v
+	$(MAKE) --no-print-directory CHECK_NETLIST=$(TRIAL_FINAL_DIR)/$(DESIGN_NAME).v CHECK_CHAINS=$(TRIAL_CHAINS) \
+	  CHECK_DIR=$(TRIAL_ROOT)/checks scan-sim
