@@ -45,7 +45,7 @@ move_pin spare_regport0_inv_0 A $hold_n
 # and joins the chain between bits 4 and 9 of the answer register.
 move_pin $flag D $next
 move_pin $flag CLK [pin_net $answer_error CLK]
-move_pin $flag RESET_B [least_loaded {u_core_registers.*_PP0_} RESET_B]
+move_pin $flag RESET_B [least_loaded {u_core_registers.*$_DFF_PP0_} RESET_B]
 move_pin $flag SCE [pin_net $read9 SCE]
 move_pin $flag SCD [pin_net $read9 SCD]
 move_pin $read9 SCD $flag_net
