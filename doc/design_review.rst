@@ -336,3 +336,138 @@ start values. Those cases showed no fault apart from the rows below.
        specification and the run record state it.
      - ``start-util-report`` in ``make lp-signoff-own`` (R11); placement and
        routing of the release.
+
+Release 1.4
+-----------
+
+The review had the requirements and the new section of the specification (Spare
+cells), with the plan file, release 1.4's final netlist, DEF and groups file,
+the RTL and the kit's Liberty. It worked three fixes through the plan with real
+instances, distances and fanouts: a sticky bit in the register port (the
+trial's fix), a one-bit change in the crossbar on
+``u_product_crossbar.g_bank[2].g_port[1].port_value[1]`` (invert it from
+``window12``'s inverter 125 um away, select another product bit by four pin
+moves, invert a bank select by swapping decode copies, retime it on
+``window12``'s flop 109 um away), and a stall flag in the output stage on
+``spare_output4_flop_0`` from an existing ``m_axis_tvalid & ~m_axis_tready``
+net. It recomputed the reach, the counts, the areas, the inventory, the ties
+and the ID term. The estimates of clock shift and leg delay are Liberty slopes;
+it ran no timing, routing or simulation of its own. The plan held for all three
+fixes apart from the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S13
+     - The reach assumes two gate stages, but the trial's read path takes four
+       and its set path three. A three-stage fix in the window register file
+       leaves 0.26 ns for both legs (165 um at 1.57 ps/um), and the nearest
+       XOR2 then MUX2 lies farther than that from 1,039 of its 2,480
+       registers; a four-stage fix leaves 0.01 ns there.
+     - moderate
+     - The specification gives the reach of three- and four-stage fixes per
+       unit (window 80 and 0 um) and sends such fixes to a nearer group or
+       through a register stage.
+     - The fix's own timing run, as ``make trial-slack`` does for the trial
+       (3.03 ns setup slack at slow on its worst register, R12).
+   * - S14
+     - A retimed datapath bit takes "an existing leaf whose enable is its
+       valid", but every leaf of the line buffers' capture and address gates
+       (504 of 872 registers, for example ``clknet_leaf_0__00536_`` to
+       ``clknet_leaf_7__00536_`` of ``g_buffer[2].u_capture_gate``) and of four
+       gates of the calibration table already has 8 loads, and datapath groups
+       hold no clock gate.
+     - moderate
+     - The specification names the fallback: a leaf of the unit's clock with
+       room and a MUX2 hold on the gate's enable, or the control group's
+       clock gate.
+     - The metal stage's fanout check, seen to fail at a limit of 6
+       (``make trial-metal-fails``); equivalence of the fix.
+   * - S15
+     - The plan said one more load shifts a leaf by a few picoseconds. On a
+       ``sg13g2_buf_2`` leaf the trial's leg of at least 79 um adds about 36 ps
+       at slow and 15 ps at fast to six answer-register flops, and a leg at
+       the 300 um reach about 119 and 49 ps, against 0.056 ns of hold slack at
+       fast.
+     - moderate
+     - The specification gives the estimate and has the fix take the spare
+       flop nearest the leaf, time hold at fast in both modes on every sink of
+       the leaf and run the port-skew check where a port register shares it;
+       a miss is padded with the group's buffers.
+     - Sign-off's slack and clocks checks on the fix's layout; the trial's
+       run holds hold at fast at 0.056 ns (R12).
+   * - S16
+     - "Every version that differs from 1 in at most three bits fits" fails:
+       the shared ID term ``_02688_`` already drives 6 gates, so three new 1
+       bits (version 0x0F) put 9 loads on it, against the limit of 8.
+     - minor
+     - Up to two new 1 bits fit as they are; more take one of the group's
+       buffers on the term.
+     - The metal stage's fanout check on the fix's edit list.
+   * - S17
+     - The leg rate takes the NOR2's rise (9.1 ps/fF), but the O21AI rises at
+       10.6 ps/fF (1.83 ps/um) and drives 2,149 of the window's 2,480
+       next-state nets; at that rate 10 window, 19 line-buffer and 1 output
+       registers lie beyond the reach.
+     - minor
+     - No change to the groups: a leg that starts at such a cell or runs near
+       the reach is driven through the group's buffer, which the
+       specification now says. With each driver's own rate, no register failed
+       an XOR2 insertion.
+     - The fix's own timing run.
+   * - S18
+     - The trial took its reset net from all core-register flops whose name
+       ends in ``_PP0_``, which includes flops with a synchronous reset whose
+       ``RESET_B`` sits on a tie-high net; the least loaded net won only by
+       the order of the search.
+     - minor
+     - The edit list takes asynchronous-reset flops (``$_DFF_PP0_``) alone. It
+       picks the same net (``net8999``, rooted at the engine reset), and the
+       trial's layout is unchanged byte for byte. The specification forbids a
+       tie-high ``RESET_B``.
+     - Equivalence of the trial from reset (R12); four-state reset
+       simulation of a released fix.
+   * - S19
+     - The chain rule did not require chain flop A to share the new flop's
+       clock; the five chain flops nearest ``spare_regport0_flop_0`` are on
+       ``clk_fabric``.
+     - minor
+     - The specification requires A on the same clock.
+     - Scan shift through every chain of the fix's netlist (``make
+       trial-scan``: chain 3 of 894 flops, 0 mismatches, R12).
+   * - S20
+     - The reach bounds register-to-spare distance only. The pixel stream's
+       ``m_axis_tvalid`` and ``m_axis_tlast`` lie 975 um apart, and reading the
+       stall flag into ``ERRORS`` takes 626 um to ``xfer_rdata[5]``.
+     - minor
+     - The specification has such a fix relay through buffers and be budgeted
+       on the distance between its registers.
+     - The fix's own timing run.
+   * - S21
+     - After the trial, group ``regport0`` has no NAND3 left, and a second
+       sticky bit would put 9 loads on ``select_errors``.
+     - minor
+     - The specification sends a second bit to ``sample1``'s NAND3 (100 to
+       130 um) with a buffer on ``select_errors``.
+     - The metal stage's fanout check.
+   * - S22
+     - The budget's worst slacks (lanes 0.761 ns, output 0.861 ns) lie below
+       release 1.3's sign-off setup slack of 0.883 ns.
+     - minor
+     - Both stand: the budget uses the flow's timer on the flow's extraction,
+       which reads the worst path 0.12 ns tighter than sign-off, so the reach
+       errs on the short side. The specification says so.
+     - ``flow/spare_budget.tcl`` and sign-off's slack on release 1.3 (R11,
+       R12).
+   * - S23
+     - A control group holds 27 cells, not 29, and the groups' areas are
+       366.5 and 225.0 um2, not 366.3 and 224.9.
+     - minor
+     - Corrected in the specification.
+     - The spare check's inventory and area (R12).

@@ -96,6 +96,48 @@ and its LEF and models are committed in views/release_1_3 (``make
 lp-views-update``). Its GDS and netlist are build/release_1_3/flow/final/
 sagaing_pre.gds and .v.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells for metal-only fixes (*sagaing_pre
+specification*, Spare cells). The RTL, function, clock trees, outline, ports,
+pins, pin order, supply straps and feed points are release 1.3's, and every cell
+of release 1.3 keeps its place and size. Its LEF pins equal release 1.1's and
+release 1.3's. Figures come from run R12. For the chip:
+
+* 75 groups of spare cells stand beside the registers of every unit: 1,539
+  cells of 19,846 um2 (2.79% of the standard cells), 96 flops, 21 clock gates,
+  246 inverters, 171 NAND2, 117 NAND3, 171 NOR2, 96 AOI21, 96 OAI21, 129 MUX2,
+  75 XOR2, 75 XNOR2, 96 buffers and one low and one high tie per group. Every
+  register lies within its unit's reach of a spare of each kind that its unit's
+  mix holds: 160 um in the window register file, 290 um in the lanes and the
+  crossbar, 300 um elsewhere.
+* Every spare input is on its group's low tie, clock and reset pins included,
+  so the spares are off the clock trees, out of the scan chains and draw
+  leakage alone. Outputs are open.
+* A metal-only fix may use any spare cell and the ties, move pins of any cell
+  between nets and add nets. It changes Metal1 to Metal5 and Via1 to Via4 and
+  no cell, fill included, so the base layers stay as released. A tapped net must
+  keep at most 8 loads. A flop of a fix takes a leaf net of the tree, a reset
+  net and, if it joins a chain, a place between two chain flops (the chain then
+  grows by one flop and the chain list changes).
+* Power in the sustained workload at typical is 25.32 mW (release 1.3:
+  25.31 mW), and standard-cell power is 23.14 mW busy and 1.59 mW idle
+  (release 1.3: 23.13 and 1.59 mW).
+* Timing is release 1.3's within a few picoseconds: setup slack at slow in
+  ``func`` is 0.880 ns (release 1.3: 0.883 ns) and hold slack at fast 0.056 ns
+  (0.056 ns). The insertion delays are release 1.3's to the picosecond. The
+  tie wires add a little coupling to neighbouring wires, so the Liberty tables
+  and the SPEF are rebuilt; their port figures move by under 5 ps.
+* The 96 spare flops are not behind a clock gate, so the share of flops behind
+  gates reads 98.2% over all flops (release 1.3: 99.7%); the functional flops
+  keep release 1.3's gates.
+
+The release's views are built by ``make spare-views`` into build/release_1_4/
+views, and its LEF and models are committed in views/release_1_4 (``make
+spare-views-update``). Its GDS and netlist are build/release_1_4/final/
+sagaing_pre.gds and .v. The scan chains are release 1.3's.
+
 Views
 -----
 

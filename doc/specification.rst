@@ -1208,3 +1208,427 @@ The calibration SRAM gives 2.40 mW of the 3.86 mW, the leaf drivers of the trees
 frames of 64 x 32, in which the zone changes every 16 positions. Narrower frames
 or frequent table writes hit the cache less: at a frame width of 16 the zone
 changes every 4 positions and 3 of 4 positions hit.
+
+Spare cells
+-----------
+
+Release 1.3 goes into the chip's base layers, so a fault found after that can
+only be mended in metal. Release 1.4 is release 1.3 with spare cells: the same
+RTL, function, clock tree, outline, pins and power, with groups of unused cells
+in free sites beside every unit's registers. A later fix connects them by wires
+and vias alone. The plan stands in ``release_1_4/spare_plan.txt`` and the
+insertion is a scripted stage on release 1.3's saved final database.
+
+Fixes to serve
+~~~~~~~~~~~~~~
+
+The mix follows from the fixes that a metal change must be able to make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it takes
+   * - Sticky status bit with its clear and read path (register port, core
+       registers)
+     - 1 flop, 1 NAND3 for the clear, 1 AOI21 and 1 INV for hold-or-set, and
+       for the read path 1 NAND2, 1 INV and 2 NAND3 (the trial below)
+   * - New value of a field such as the ID's version
+     - a bit from 1 to 0 moves one gate input to a tie, a bit from 0 to 1
+       takes 1 NOR2 and 1 INV
+   * - Stream control (sample input, window sequencer, output stage), for
+       example one more condition in a ready or valid
+     - 1 or 2 AOI21/OAI21, 1 or 2 NAND or NOR, 1 or 2 INV, 1 flop for a new
+       state bit, and a clock gate where that flop needs an enable of its own
+   * - One-bit change in a datapath unit (lanes, crossbar, window register
+       file, line-buffer logic, output)
+     - 1 XOR2 or XNOR2 to invert or compare a bit, 1 MUX2 to select, 1 flop to
+       retime a bit, 1 buffer to drive a long leg or to pad a hold path, and
+       1 or 2 simple gates
+
+Control units get the first mix and datapath units the second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Control group
+     - Datapath group
+     - Reason
+   * - Flop with reset and scan
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 1
+     - a sticky bit or a new state bit, and its pipeline partner; a datapath
+       fix retimes one bit
+   * - Clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 0
+     - a new control register whose load condition no existing gate covers;
+       datapath registers take an existing leaf whose enable is their valid
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 4
+     - 3
+     - polarity of a term, about one per gate of a fix
+   * - NAND2, NAND3
+     - ``sg13g2_nand2_1``, ``sg13g2_nand3_1``
+     - 3, 3
+     - 2, 1
+     - the terms of a set, clear or select; the sticky bit takes three NAND3
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 3
+     - 2
+     - OR of a new term into a next-state net, with an inverter
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 2
+     - 1, 1
+     - hold-or-set and hold-or-clear loops, and-or terms of a condition
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 2
+     - select between two values, or hold a flop on a free-running clock
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+     - 1, 1
+     - invert, compare or count one bit
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - 1
+     - drive a leg near the reach, or pad a hold path that a fix shortens
+   * - Ties
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1, 1
+     - 1, 1
+     - the group's inputs, and the constants that a fix needs
+   * - Area
+     -
+     - 366.5 um2
+     - 225.0 um2
+     -
+
+Reach
+~~~~~
+
+A fix adds two wire legs to a path of its unit, from a register out to a group
+and back, and about two gate stages. The legs may take what is left of the
+unit's 10th percentile setup slack at the slow corner after two stages of
+0.25 ns and a margin of 0.1 ns, so that nine in ten of the unit's registers can
+take a fix. A leg is driven by an x1 spare, taken at the NOR2's rise of 9.1 ps/fF at
+slow; with 0.173 fF/um of signal wire a leg costs 1.57 ps/um. The wire's own
+resistance adds under 20 ps at 300 um, inside the margin. Past 300 um the NOR2's
+rising edge exceeds 0.7 ns and slows the next stage, so the reach stops there.
+The O21AI rises slower, at 10.6 ps/fF (1.83 ps/um), and NAND3 falls at 9.9
+ps/fF, and most next-state nets of the window register file come from an O21AI,
+so a leg that starts at such a cell or runs near the reach is driven through
+the group's ``sg13g2_buf_2``. The slacks come from release 1.3's final database
+with the flow's slow parasitics (``flow/spare_budget.tcl``). The flow's timer
+reads the worst path 0.12 ns tighter than sign-off (0.761 against 0.883 ns), so
+the reach errs on the short side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Timed data pins
+     - Worst slack (ns)
+     - 10th percentile (ns)
+     - Reach (um)
+   * - Register port and core registers
+     - 266
+     - 1.047
+     - 3.956
+     - 300
+   * - Calibration table
+     - 666
+     - 1.667
+     - 4.530
+     - 300
+   * - Sample input
+     - 433
+     - 1.483
+     - 2.281
+     - 300
+   * - Window sequencer
+     - 363
+     - 1.676
+     - 2.355
+     - 300
+   * - Pixel output
+     - 676
+     - 0.861
+     - 1.883
+     - 300
+   * - Element lanes
+     - 406
+     - 0.761
+     - 1.528
+     - 290
+   * - Crossbar
+     - 188
+     - 0.840
+     - 1.529
+     - 290
+   * - Window register file
+     - 2,480
+     - 0.833
+     - 1.110
+     - 160
+   * - Line-buffer logic
+     - 872
+     - 1.302
+     - 1.580
+     - 300
+
+Reach is measured from the centre of a register to the centre of the nearest
+spare of each kind of its unit's mix, along x plus y. A neighbouring unit's
+group counts.
+
+The reach holds for a fix of two gate stages. Each stage more takes 0.25 ns from
+the legs: a three-stage fix reaches 80 um in the window register file, 210 um
+in the lanes and the crossbar and 230 um in the line-buffer logic, and a
+four-stage fix 0, 130 and 150 um. Such a fix takes a nearer group or adds a
+register stage. The reach bounds the distance from a register to a spare, not
+between the registers that a fix joins: a fix between registers far apart (the
+pixel stream's ``m_axis_tvalid`` and ``m_axis_tlast`` lie 975 um apart) relays
+through buffers and is budgeted on that distance.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+``scripts/spare_groups.py`` finds each unit's registers by instance name and
+places groups by a greedy cover: each group sits at the register that brings the
+most registers not yet served within reach. Each cell of a group then takes the
+free site nearest that register, in a stretch of filler cells, where no wire of
+release 1.3 lies on Metal1 between the cell's rails and none lies on Metal2 over
+one of its signal pins, with 0.3 um of clearance. The router then reaches the
+new pins without moving a wire of release 1.3. Where the free sites of a dense
+region put a kind out of reach of some registers, a second round adds groups for
+those registers. The window register file needs 33 groups because its reach is
+the shortest and its rows are the fullest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Mix
+     - Groups
+     - Farthest spare of a required kind (um)
+   * - Register port and core registers
+     - control
+     - 1
+     - 208
+   * - Calibration table
+     - control
+     - 4
+     - 243
+   * - Sample input
+     - control
+     - 5
+     - 227
+   * - Window sequencer
+     - control
+     - 3
+     - 234
+   * - Pixel output
+     - control
+     - 8
+     - 298
+   * - Element lanes
+     - datapath
+     - 3
+     - 217
+   * - Crossbar
+     - datapath
+     - 4
+     - 140
+   * - Window register file
+     - datapath
+     - 33
+     - 160
+   * - Line-buffer logic
+     - datapath
+     - 14
+     - 283
+   * - Total
+     -
+     - 75
+     -
+
+The 75 groups hold 1,539 cells of 19,846 um2, 2.79% of release 1.3's 711,245
+um2 of standard cells. The starting utilization on the frozen outline rises from
+55.77% to 56.60%; it is reported and not held to 54%, since the outline was
+fixed at the RTL freeze.
+
+A group is named after its unit and number (``window12``). Its cells are
+``spare_GROUP_KIND_N`` (``spare_window12_mux2_1``) and its low tie net is
+``spare_GROUP_low``; the stage's groups file (``build/release_1_4/spare/
+groups.txt``) lists every group with its register and every cell with its site,
+so that a fix script finds the nearest group by query.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a group's cells goes to the group's ``sg13g2_tielo``: the data,
+select, clock, reset, scan-in, scan-enable and gate-enable pins alike. A spare
+flop is then held in reset with its clock pin off the tree, so no spare toggles
+and the spares draw leakage alone. No spare is on a clock, reset or scan net,
+and the scan chains of release 1.3 are unchanged. The group's ``sg13g2_tiehi``
+drives nothing until a fix needs a constant one, and every output stays open.
+
+A flop that a fix uses gets its connections by metal:
+
+- Clock: its clock pin moves onto a leaf net of the tree that already clocks a
+  neighbouring register whose load condition covers the new flop's, as the
+  trial's flag takes the answer register's leaf. Where no such gate exists, the
+  control group's clock gate takes a leaf net of the unit's branch on ``CLK``,
+  the fix's enable on ``GATE`` and the scan-enable net on ``SCE``, and drives
+  the flop. Where every leaf of the fitting gate already has 8 loads (the line
+  buffers' capture and address gates, four gates of the calibration table),
+  the flop takes a leaf of the unit's clock with room and holds its value
+  through a MUX2 whose select is that gate's enable.
+- The new load delays every sink of the leaf. A ``sg13g2_buf_2`` leaf driver
+  takes about 2.2 ps/fF at slow and 0.9 ps/fF at fast, so 80 um of wire and a
+  clock pin add about 35 ps at slow and 15 ps at fast, and 300 um about 120 and
+  50 ps, against release 1.3's 0.056 ns of hold slack at fast. The fix takes
+  the spare flop nearest the leaf, times hold at fast in both modes on every
+  sink of the touched leaf, and runs the port-skew check where the leaf clocks
+  a port register; a hold miss is padded with the group's buffers.
+- Reset: its ``RESET_B`` moves onto the net of a neighbouring register with the
+  same asynchronous reset, chosen with a free fanout slot. A register without a
+  reset has its ``RESET_B`` on a tie-high net, which a fix must not take.
+- Scan: its ``SCD`` moves onto the output net of chain flop A, which is on the
+  same clock, its ``SCE`` onto A's scan-enable net, and the ``SCD`` of A's
+  successor onto the new flop's output. The chain grows by one flop, so the
+  chain list of the scan check grows too. A flop left out of the chains keeps
+  ``SCD`` and ``SCE`` on the tie and is not covered by scan, which the fix must
+  say.
+
+Every net that a fix taps must stay within the cells' fanout limit of 8 loads;
+tie nets carry a constant and have none. The first cut of the trial put a ninth
+load on a reset buffer and on the table-wait decode, which sign-off's electrical
+check failed, so the plan takes each tapped net with a free slot, and the
+metal stage checks every routed net against the limit.
+
+The ID's version field
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x5052_0100 plus LANES, with the version in bits 15:8. Synthesis
+builds the read path of each bit that reads 1 from one shared term (``ID``
+selected, no other register selected, and no table access waiting) that enters
+that bit's next-state gate of the answer register. A metal fix changes a 1 to 0
+by moving that gate input onto its inactive level (a tie net of the register
+port's group), and a 0 to 1 by a NOR2 and an INV of the group that add the term
+to the bit's next-state net. Version 2 takes one tie move and two spares. The
+shared term already drives 6 gates, so a version with up to two new 1 bits fits
+as it is, and one with more bits drives the new gates through one of the
+group's buffers.
+
+What a metal fix changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix moves pins between nets and adds nets, so it changes Metal1 to Metal5 and
+Via1 to Via4 only. No cell is added, removed, moved or swapped, fill included:
+an antenna diode or a hold buffer would be a new cell, so an antenna violation
+fails the stage and hold is padded with the group's buffers. The stage
+(``flow/metal_eco.tcl``) reads an edit list of pin moves, routes again only the
+nets whose pins moved, and checks the base layers, routing, antennas, supplies
+and fanout. Sign-off's ``[frozen]`` table with ``base_layers`` against release
+1.4's final layout holds the same cells in the same places.
+
+Trial fix
+~~~~~~~~~
+
+The trial maps a representative change onto release 1.4 and is not released:
+a sticky flag in bit 4 of ``ERRORS``, set by every answer of the engine with an
+ERROR response and cleared by writing 1 to that bit, and version 2 in ``ID``.
+The RTL and bench change is ``eco/trial_error_flag.patch`` on release 1.3's
+sources, and ``eco/trial_error_flag.tcl`` is the edit list for the metal stage
+(``make trial-layout``). The flag loads with the answer register, so it takes
+that register's leaf of the tree, and its next state is the answer's error bit
+or its old value without a clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares of group ``regport0``
+     - Existing nets
+   * - Flag register
+     - ``flop_0``
+     - the answer register's clock leaf, the engine reset with the most room,
+       the chain between bits 4 and 9 of the answer register
+   * - Clear and hold or set
+     - ``nand3_0``, ``aoi21_0``, ``inv_0``
+     - ``command_write``, ``select_errors``, ``command_data[4]``, the next
+       state of ``xfer_error``
+   * - Read path of bit 4
+     - ``nand2_0``, ``inv_2``, ``nand3_1``, ``nand3_2``
+     - the inverse of the table-wait decode, the inverse of
+       ``select_dropped``, the two terms of the bit's old next state
+   * - ID bit 8 from 1 to 0
+     - the group's low tie
+     - input C1 of the bit's A221OI
+   * - ID bit 9 from 0 to 1
+     - ``nor2_1``, ``inv_1``
+     - the shared ID term and the bit's old next state
+
+It uses 10 of the group's 27 cells and moves 38 pins, and 26 nets are routed
+again. Every cell of release 1.4 stays in its place, fill included. The first
+cut tapped the reset net of ``errors[0]`` and the table-wait decode itself,
+each already at 8 loads, and sign-off's electrical check failed both at 9; the
+edit list now takes the reset net with the most room and the inverse of the
+decode, and the stage checks fanout (see Tie-offs). The trial bears out the
+rest of the plan: the register port's group held every kind the fix needed,
+with all three of its NAND3 used, so a second sticky bit after it takes NAND3
+from group ``sample1``, 100 to 130 um away, and a buffer on ``select_errors``,
+which the trial leaves at 7 loads. The scan shift check passes on the trial's
+netlist with the flag in chain 3 (894 flops, 0 mismatches), and the registers
+that the fix feeds keep 3.03 to 3.97 ns of setup slack at slow and 0.24 to
+0.38 ns of hold slack at fast (``make trial-slack``: the router's timer on
+sign-off's parasitics of the trial, without sign-off's derates).
+
+Result
+~~~~~~
+
+Release 1.4 and the trial, from run R12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Trial fix on release 1.4
+   * - Power, sustained workload at typical (mW)
+     - 25.31
+     - 25.32
+     -
+   * - Standard cells busy, idle (mW), idle ratio
+     - 23.13, 1.59, 6.9%
+     - 23.14, 1.59, 6.9%
+     -
+   * - Setup slack, func at slow (ns)
+     - 0.883
+     - 0.880
+     - 0.880
+   * - Hold slack at fast (ns)
+     - 0.056
+     - 0.056
+     - 0.056
+   * - Cells added, removed, moved, resized
+     -
+     - 1,539 placed (sign-off counts 1,464, the 75 high ties that have no net
+       being the difference), 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets routed
+     -
+     - 75 tie nets
+     - 26
