@@ -133,6 +133,13 @@ release 1.3's. Figures come from run R12. For the chip:
   gates reads 98.2% over all flops (release 1.3: 99.7%); the functional flops
   keep release 1.3's gates.
 
+.. image:: images/spares_1_4.png
+   :width: 480
+
+The picture shows each unit's spare cells in its own colour over the block's
+cells (dark) and SRAMs (grey), from release 1.4's final DEF
+(``scripts/spare_picture.py``, ``make spare-layout``, R12).
+
 The release's views are built by ``make spare-views`` into build/release_1_4/
 views, and its LEF and models are committed in views/release_1_4 (``make
 spare-views-update``). Its GDS and netlist are build/release_1_4/final/

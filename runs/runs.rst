@@ -129,3 +129,13 @@ unless the column says otherwise.
      - 0
      - 711,240 (40,395 cells)
      - `R11 <r11_release_1_3.rst>`_
+   * - R12
+     - 0fbad13
+     - release 1.4, release 1.3 with 1,539 spare cells by a stage on its final database, and a trial metal fix, from a clean clone, SIGNOFF PASS with --release
+     - +0.880 (slow)
+     - 0
+     - +0.056 (fast)
+     - as R11; 75 tie nets routed
+     - 0
+     - 731,091 (41,934 cells)
+     - `R12 <r12_release_1_4.rst>`_

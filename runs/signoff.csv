@@ -75,3 +75,22 @@ sagaing_pre_lp,setup_slack_ns,0.882872
 sagaing_pre_lp,synth_cells,29955
 sagaing_pre_lp,timed_endpoints,28743
 sagaing_pre_lp,wire_length_um,3.15806e+06
+sagaing_pre_spare,bench_busy_from_ns,51604
+sagaing_pre_spare,bench_busy_to_ns,520352
+sagaing_pre_spare,bench_cycles_per_position,16
+sagaing_pre_spare,bench_frame_gap_cycles,147
+sagaing_pre_spare,bench_idle_from_ns,521616
+sagaing_pre_spare,bench_idle_to_ns,542616
+sagaing_pre_spare,cell_area_um2,731091
+sagaing_pre_spare,core_area_um2,2.3901e+06
+sagaing_pre_spare,die_area_um2,2.45895e+06
+sagaing_pre_spare,excepted_endpoints,1160
+sagaing_pre_spare,exceptions,20
+sagaing_pre_spare,hold_slack_ns,0.056411
+sagaing_pre_spare,max_delays_ns,7
+sagaing_pre_spare,period_ns,7.1428
+sagaing_pre_spare,power_mw,25.3162
+sagaing_pre_spare,setup_slack_ns,0.879718
+sagaing_pre_spare,synth_cells,29955
+sagaing_pre_spare,timed_endpoints,28743
+sagaing_pre_spare,wire_length_um,3.17022e+06
