@@ -221,6 +221,9 @@ query came after 0fbad13. ``make trial-signoff trial-slack trial-scan`` ran
 again in the same clone at commit b67f163: the trial's DEF kept its SHA-256,
 and the verdict, slack and scan lines above are that run's.
 
+The CI command (.ci/run) from a clean clone of 2aff9e7 with an empty HOME
+took 11 minutes 11 seconds and ended with exit 0.
+
 Sign-off 1.6d times shift setup on the unchanged layouts at +2.532 ns (release
 1.1), +1.654 ns (grade) and +2.824 ns (release 1.3), where the README quoted
 +1.680, +1.377 and +2.395 ns from earlier records. The layouts are the same
