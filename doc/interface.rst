@@ -246,8 +246,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x5052_0102
-     - [31:16] 0x5052, [15:8] version 1, [7:0] LANES
+     - 0x5052_0202
+     - [31:16] 0x5052, [15:8] version, [7:0] LANES. Version 2 from release 1.5,
+       1 in releases 1.0 to 1.4
    * - 0x004
      - ``WIDTH``
      - RW
@@ -268,7 +269,8 @@ Register map
      - RW1C
      - 0
      - Sticky: [0] ``line_missing``, [1] ``line_early``, [2] ``frame_early``,
-       [3] ``dropped``. Writing 1 clears a bit
+       [3] ``dropped``, [4] ``error_response``, [5] ``output_stall``. Writing 1
+       clears a bit. Bits 4 and 5 from release 1.5; earlier releases read 0
    * - 0x014
      - ``DROPPED``
      - RW
@@ -279,6 +281,30 @@ Register map
      - RW
      - not reset
      - Calibration word n = (offset - 0x400) / 4, n = 0 to 255
+
+``ERRORS`` bits 4 and 5 are diagnostic flags, reset by ``rst_core_n`` alone:
+
+- ``error_response`` is set when the engine answers a transfer with ERROR: a
+  word transfer to an address outside the register map, or a refused write (a
+  read-only register, a setting out of range, a table word with an offset out of
+  range). A transfer that the register port refuses by itself (not a word,
+  misaligned, or the engine in reset) never reaches the engine and leaves the
+  bit as it is. The bit reads 1 in every read of ``ERRORS`` that starts after
+  the ERROR transfer has ended.
+- ``output_stall`` is set in every ``clk_core`` cycle in which
+  ``s_axis_tvalid`` is high, ``s_axis_tready`` is low, a frame is open, no
+  position and no padding is being issued, the sample register is empty or
+  holds a beat that starts a position (no frame mark, and a line mark only at
+  column 0), and the output stage has no room for the pixel that the next
+  position will evict. Only a pixel sink that holds ``m_axis_tready`` low takes
+  that room away, so with ``m_axis_tready`` high the bit is never set. A low
+  ``s_axis_tready`` during reset, padding, a table slot, the issue of a beat,
+  the cycle after a dropped beat or the drain at the end of a frame does not set
+  it.
+
+A read of ``ERRORS`` returns every bit as it stood at the start of the
+``clk_core`` cycle in which the engine takes the read, so a stall in that cycle
+shows in the next read.
 
 ``WIDTH`` and ``HEIGHT`` are read by the engine only when a frame opens, so a write
 during a frame takes effect at the next frame. A write that lands in the same
@@ -339,7 +365,14 @@ Where requests meet
    * - Two lanes on one pixel in one cycle
      - The crossbar adds the two products and the bank makes one update
    * - ``ERRORS`` write-1-to-clear and a new error in the same cycle
-     - The new error wins and the bit stays set
+     - The new error wins and the bit stays set. For ``output_stall`` this holds
+       in every cycle of a stall, so a clear during a stall leaves the bit set
+   * - ``ERRORS`` write-1-to-clear of ``error_response`` and an ERROR answer
+     - They never meet: a write of ``ERRORS`` is always answered OKAY, and the
+       register port carries one transfer at a time
+   * - ``ERRORS`` read and a flag set in the same cycle
+     - The read returns the bit as it stood before that cycle; the next read
+       returns it set
    * - ``DROPPED`` write and a dropped beat in the same cycle
      - The write wins and the counter reads 0
    * - ``rst_core_n`` and a transfer in progress
