@@ -116,6 +116,55 @@ proc move_pin {cell pin net} {
   lappend ::moves "$cell/$pin [expr {$old eq "NULL" ? "(open)" : [$old getName]}] -> [$net getName]"
 }
 
+proc nearest_reset {cell pattern} {
+  # The RESET_B net of the matching asynchronous-reset flop nearest to the
+  # cell, among those with room for one more load
+  set target [find_cell $cell]
+  lassign [$target getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL" || [loads $net] >= $::env(METAL_MAX_FANOUT)} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "metal fix: no reset net with room near $cell"
+  }
+  return $best
+}
+
+proc chain_insert {cell after} {
+  # The new flop follows chain flop $after, and $after's successor follows
+  # the new flop.
+  set after_q [pin_net $after Q]
+  set next {}
+  foreach iterm [$after_q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend next [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $next] != 1} {
+    error "metal fix: $after has [llength $next] scan successors"
+  }
+  set next [lindex $next 0]
+  move_pin $cell SCE [pin_net $after SCE]
+  move_pin $cell SCD $after_q
+  move_pin $next SCD [pin_net $cell Q]
+  lappend ::chain_moves "$cell after $after"
+}
+
+set ::chain_moves {}
 global_route -start_incremental
 source $::env(METAL_EDITS)
 
@@ -180,12 +229,30 @@ foreach move $::moves {
 }
 puts $report "nets routed: [dict size $::touched]"
 foreach name [lsort [dict keys $::touched]] {
-  puts $report "  $name"
+  set net [$block findNet $name]
+  set length 0.0
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+  }
+  puts $report [format "  %-40s %3d loads %7.1f um" $name [expr {$net eq "NULL" ? 0 : [loads $net]}] $length]
 }
 puts $report "cells changed: $changed"
+puts $report "chain inserts: [llength $::chain_moves]"
+foreach move $::chain_moves {
+  puts $report "  $move"
+}
 puts $report "router violations: $markers"
 puts $report "antenna violations: $antennas"
 close $report
+
+# Spare cells with a pin on a new net, for the inventory
+set used [open $out_dir/used.txt w]
+foreach cell [lsort -unique [lmap move $::moves {lindex [split $move /] 0}]] {
+  if {[string match spare_* $cell]} {
+    puts $used $cell
+  }
+}
+close $used
 
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
