@@ -31,6 +31,7 @@ include scripts/views.mk
 -include release_1_3/release_1_3.mk
 -include release_1_3/proof.mk
 -include release_1_4/release_1_4.mk
+-include release_1_5/release_1_5.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
