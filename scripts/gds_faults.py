@@ -34,6 +34,26 @@ def antenna_wire(layout, top, args):
     print(f"{args.cell} with a Metal2 wire of {0.37 * args.length:.1f} um2 on its input")
 
 
+def base_shape(layout, top, args):
+    # One box of a base layer in the middle of the block
+    layer = layout.layer(args.layer, args.datatype)
+    centre = top.bbox().center()
+    half = round(args.size / layout.dbu / 2)
+    top.shapes(layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    print(f"a box of {args.size} um on {args.layer}/{args.datatype} at {centre.x * layout.dbu:.3f} "
+          f"{centre.y * layout.dbu:.3f}")
+
+
+def move_instance(layout, top, args):
+    # The instance that carries the name as its GDS property, shifted in x
+    for instance in top.each_inst():
+        if instance.prop_id and dict(layout.properties(instance.prop_id)).get(1) == args.name:
+            instance.transform(db.Trans(db.Vector(round(args.dx / layout.dbu), 0)))
+            print(f"{args.name} ({instance.cell.name}) moved by {args.dx} um")
+            return
+    raise SystemExit(f"FAIL no instance {args.name} in {top.name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a GDS with one fault put in")
     parser.add_argument("--gds")
@@ -49,6 +69,13 @@ def main():
     wire.add_argument("--cells", required=True, help="standard-cell GDS of the kit")
     wire.add_argument("--cell", default="sg13g2_inv_1")
     wire.add_argument("--length", type=float, default=300.0)
+    shape = faults.add_parser("base-shape")
+    shape.add_argument("--layer", type=int, default=1)
+    shape.add_argument("--datatype", type=int, default=0)
+    shape.add_argument("--size", type=float, default=1.0)
+    moved = faults.add_parser("move-instance")
+    moved.add_argument("--name", required=True)
+    moved.add_argument("--dx", type=float, default=0.48)
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -58,7 +85,8 @@ def main():
     else:
         layout.read(args.gds)
         top = layout.top_cell()
-    {"topmetal2-strips": topmetal2_strips, "antenna-wire": antenna_wire}[args.fault](layout, top, args)
+    {"topmetal2-strips": topmetal2_strips, "antenna-wire": antenna_wire, "base-shape": base_shape,
+     "move-instance": move_instance}[args.fault](layout, top, args)
     layout.write(args.out)
     return 0
 
