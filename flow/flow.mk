@@ -337,23 +337,41 @@ $(ROUTED_IMAGE): $(FINAL_DEF) flow/picture.tcl
 final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 
 # SIGN-OFF
-# The whole sign-off of the routed block, about twenty minutes, then the
-# project's own checks of the targets that the command does not measure, and
-# the same for the functional ECO of release 1.1 (eco/eco.mk), for the
-# 160 MHz grade (grade/grade.mk) and for release 1.3
-# (release_1_3/release_1_3.mk).
-.PHONY: signoff signoff-route
+# Every release is built from this checkout. Release 1.4, which release 1.5
+# keeps as its base layers, and release 1.5 are signed off with the
+# project's own checks; the layouts of releases 1.0, 1.1 and 1.3 and of the
+# 160 MHz grade, each signed off before, must keep the SHA-256 of their
+# records (runs/layouts.sha256). make signoff-every signs off every
+# configuration again, in about three and a half hours.
+.PHONY: signoff signoff-every signoff-route layout-hashes
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
 SIGNOFF_ARGS ?=
-signoff: final views
+LAYOUT_HASHES := runs/layouts.sha256
+
+signoff: final
+	$(MAKE) --no-print-directory eco-layout grade-layout lp-layout
+	sha256sum -c $(LAYOUT_HASHES)
+	$(MAKE) --no-print-directory spare-signoff
+	$(MAKE) --no-print-directory metal-signoff metal-reason metal-mutants
+
+signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
 	$(MAKE) --no-print-directory signoff-own
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory spare-signoff
-	$(MAKE) --no-print-directory trial-signoff trial-slack trial-scan trial-metal-fails trial-bench
+	$(MAKE) --no-print-directory metal-signoff metal-reason metal-mutants
+	sha256sum -c $(LAYOUT_HASHES)
+
+# Writes the hash list from the layouts just built, after a run that signed
+# them off.
+layout-hashes:
+	sha256sum $(FINAL_DEF) $(FINAL_GDS) build/eco/final/$(DESIGN_NAME).def build/eco/final/$(DESIGN_NAME).gds \
+	  build/grade/flow/final/$(DESIGN_NAME).def build/grade/flow/final/$(DESIGN_NAME).gds \
+	  build/release_1_3/flow/final/$(DESIGN_NAME).def build/release_1_3/flow/final/$(DESIGN_NAME).gds \
+	  build/release_1_4/final/$(DESIGN_NAME).def build/release_1_4/final/$(DESIGN_NAME).gds > $(LAYOUT_HASHES)
 
 # Timing and the tree alone, between layouts
 signoff-route: final
