@@ -145,6 +145,19 @@ metal-equiv-fails: $(METAL_FINAL_NETLIST) $(EQUIV_SCRIPTS)
 	  --out $(METAL_ROOT)/equiv/old_rtl > $(METAL_ROOT)/equiv_old_rtl.log
 	@grep -m1 "Verdict: NOT EQUIVALENT" $(METAL_ROOT)/equiv_old_rtl.log
 
+# GLOBAL-ROUTE DEMAND
+# A fresh global route of every net on the finished layouts of releases 1.4
+# and 1.5, with the flow's reserves, for the run record.
+METAL_DEMAND = @mkdir -p $(METAL_ROOT)/demand/$(1); DEMAND_DB=$(2) DEMAND_DIR=$(METAL_ROOT)/demand/$(1) \
+  $(PNR_RUN) -log $(METAL_ROOT)/demand/$(1)/demand.log flow/route_demand.tcl > /dev/null; \
+  sed 's/^/$(1) /' $(METAL_ROOT)/demand/$(1)/demand.txt
+
+.PHONY: metal-demand
+
+metal-demand: flow/route_demand.tcl flow/figures.tcl $(METAL_DB)
+	$(call METAL_DEMAND,1.4,$(SPARE_FINAL_DIR)/$(DESIGN_NAME).odb)
+	$(call METAL_DEMAND,1.5,$(METAL_DB))
+
 # HAND-OFF VIEWS
 # Release 1.3's rules, pointed at release 1.5's layout.
 METAL_CHAINS := $(METAL_ROOT)/scan_chains.txt
@@ -185,7 +198,7 @@ metal-signoff-own: metal-views $(METAL_CHAINS)
 	$(LOW_POWER_MAKE) -j1 $(METAL_VARIABLES) OWN_BENCH=$(METAL_SRC)/tb/$(DESIGN_NAME)_tb.sv \
 	  RESET_X_RTL="$(METAL_RTL_FILES)" START_UTIL_CHECKS=start-util-report \
 	  IDLE_MAXIMUM_MW=$(METAL_IDLE_MAXIMUM_MW) signoff-own idle-power-bound-fails
-	$(MAKE) --no-print-directory metal-equiv metal-equiv-fails metal-slack metal-layers metal-layers-fails metal-spares metal-spares-fails \
+	$(MAKE) --no-print-directory metal-equiv metal-equiv-fails metal-slack metal-demand metal-layers metal-layers-fails metal-spares metal-spares-fails \
 	  metal-stage-fails
 
 # Any target of the standard rules, built for release 1.5: make metal-run-TARGET
