@@ -143,7 +143,7 @@ metal-equiv: $(METAL_NETLIST) $(METAL_FINAL_NETLIST) $(EQUIV_SCRIPTS)
 metal-equiv-fails: $(METAL_FINAL_NETLIST) $(EQUIV_SCRIPTS)
 	! $(EQUIV_RUN) --files "$(LOW_POWER_RTL_FILES)" --netlist $(METAL_FINAL_NETLIST) --scan \
 	  --out $(METAL_ROOT)/equiv/old_rtl > $(METAL_ROOT)/equiv_old_rtl.log
-	@grep -m1 "Verdict: NOT EQUIVALENT" $(METAL_ROOT)/equiv_old_rtl.log
+	@grep -m1 "Verdict: NOT-EQUIVALENT" $(METAL_ROOT)/equiv_old_rtl.log
 
 # GLOBAL-ROUTE DEMAND
 # A fresh global route of every net on the finished layouts of releases 1.4
