@@ -289,22 +289,29 @@ Register map
   read-only register, a setting out of range, a table word with an offset out of
   range). A transfer that the register port refuses by itself (not a word,
   misaligned, or the engine in reset) never reaches the engine and leaves the
-  bit as it is. The bit reads 1 in every read of ``ERRORS`` that starts after
-  the ERROR transfer has ended.
+  bit as it is. A refused write whose request reached the engine before
+  ``rst_fabric_n`` cut it sets the bit, although the bus sees no response.
 - ``output_stall`` is set in every ``clk_core`` cycle in which
-  ``s_axis_tvalid`` is high, ``s_axis_tready`` is low, a frame is open, no
-  position and no padding is being issued, the sample register is empty or
-  holds a beat that starts a position (no frame mark, and a line mark only at
-  column 0), and the output stage has no room for the pixel that the next
-  position will evict. Only a pixel sink that holds ``m_axis_tready`` low takes
-  that room away, so with ``m_axis_tready`` high the bit is never set. A low
-  ``s_axis_tready`` during reset, padding, a table slot, the issue of a beat,
-  the cycle after a dropped beat or the drain at the end of a frame does not set
-  it.
+  ``s_axis_tvalid`` is high and ``s_axis_tready`` is low for want of output
+  room, which is either of:
 
-A read of ``ERRORS`` returns every bit as it stood at the start of the
-``clk_core`` cycle in which the engine takes the read, so a stall in that cycle
-shows in the next read.
+  - ``s_axis_tready`` was predicted low in the cycle before only because the
+    output stage had no room for the pixel that the next position will evict.
+    This is the case when a frame is open and the sample register is empty or
+    issues the last pair of a position that is not the frame's last.
+  - The sample register holds a beat that waits for that room to start its
+    position.
+
+  Only a pixel sink that holds ``m_axis_tready`` low takes the room away, so
+  with ``m_axis_tready`` high the bit is never set. A low ``s_axis_tready``
+  caused only by reset, padding, a table slot, the issue of a beat, the cycle
+  after a dropped beat or the drain at the end of a frame does not set it.
+  While padding is issued with the sample register empty, ``s_axis_tready``
+  follows the output room, and a low one sets the bit.
+
+A read of ``ERRORS`` shows every flag that was set before the read's address
+phase and none that is set after its data phase. A stall or an ERROR answer in
+between may or may not show, and then shows in the next read.
 
 ``WIDTH`` and ``HEIGHT`` are read by the engine only when a frame opens, so a write
 during a frame takes effect at the next frame. A write that lands in the same
@@ -370,9 +377,8 @@ Where requests meet
    * - ``ERRORS`` write-1-to-clear of ``error_response`` and an ERROR answer
      - They never meet: a write of ``ERRORS`` is always answered OKAY, and the
        register port carries one transfer at a time
-   * - ``ERRORS`` read and a flag set in the same cycle
-     - The read returns the bit as it stood before that cycle; the next read
-       returns it set
+   * - ``ERRORS`` read and a flag set during the read
+     - The read may return the bit clear or set; the next read returns it set
    * - ``DROPPED`` write and a dropped beat in the same cycle
      - The write wins and the counter reads 0
    * - ``rst_core_n`` and a transfer in progress

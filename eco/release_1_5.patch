@@ -35,20 +35,22 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
      if (select_dropped)
        read_value = dropped;
    end
-@@ -243,6 +248,31 @@
+@@ -243,6 +248,33 @@
      end
    end
  
 +  // ERROR RESPONSE FLAG
 +  // Set by every answer with an ERROR response and cleared by writing 1 to
-+  // bit 4 of ERRORS. It loads with the answer register, and no ERRORS write
-+  // is ever answered with ERROR.
++  // bit 4 of ERRORS; no ERRORS write is ever answered with ERROR. It loads
++  // with the answer register but runs on the free clock, because the answer
++  // gate stays shut in reset and the flag must take its reset value even
++  // when reset is held from time zero.
 +  assign response_clear = command_write & select_errors & command_data[4];
 +
-+  always_ff @(posedge answer_clk or negedge rst_n) begin
++  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      error_response <= 1'b0;
-+    else
++    else if (answer_load)
 +      error_response <= (error_response & ~response_clear) | ((state != TABLE_WAIT) & access_error);
 +  end
 +
@@ -107,15 +109,16 @@ diff -ru a/rtl/sample_input.sv b/rtl/sample_input.sv
  
    output logic [9:0]             position_column,
    output logic [12:0]            position_line
-@@ -158,6 +159,12 @@
+@@ -158,6 +159,13 @@
    assign start_pad = ~active & frame_open & pad_mode & admit_ok;
    assign start = start_open | start_position | start_pad;
  
 +  // OUTPUT STALL
-+  // A beat is offered and held off while the next position waits for
-+  // output room, with the sample register empty or holding that position's
-+  // beat. Padding and the positions of a frame mark are left out.
-+  assign output_stall = s_axis_tvalid & ~s_axis_tready & ~admit_ok & ~active & frame_open & ~pad_mode & (~held | (~beat_frame_mark & (~beat_line_mark | line_start)));
++  // A beat is offered and held off for output room: the ready register was
++  // refused by the admission check alone in the cycle before, which needs a
++  // frame open and the sample register empty or issuing its last pair, or a
++  // held beat waits for room to start its position.
++  assign output_stall = s_axis_tvalid & ~s_axis_tready & ((frame_open & (~held | (consume & ~frame_end))) | (~admit_ok & ~active & held & frame_open & ~pad_mode & ~beat_frame_mark & (~beat_line_mark | line_start)));
 +
    // PAIR ISSUE
    // A table slot, granted one cycle ahead, delays the first pair of a position.

@@ -9,6 +9,8 @@ set read5 {u_core_registers.xfer_rdata[5]$_DFF_P_}
 set read8 {u_core_registers.xfer_rdata[8]$_DFF_P_}
 set read9 {u_core_registers.xfer_rdata[9]$_DFF_P_}
 set table_request {u_core_registers.table_request$_DFF_PP0_}
+set acknowledge {u_core_registers.xfer_ack$_DFF_PP0_}
+set answer_gate u_core_registers.u_answer_gate.u_cell
 set ready {u_sample_input.s_axis_tready$_DFF_PP0_}
 set held {u_sample_input.held$_DFFE_PP0P_}
 
@@ -20,9 +22,8 @@ set read8_gate _26125_
 set not_table_wait _00867_
 set not_dropped _02635_
 set not_errors_write _00883_
-set not_frame_open _00762_
-set not_padding _01168_
-set not_active net9299
+set not_frame_end _00759_
+set held_kept _23977_
 set admit net5985
 set beat_waiting _01178_
 set line_mark_ok _01176_
@@ -55,9 +56,8 @@ proc expect_gate {name master inputs} {
 }
 
 expect_gate $not_errors_write sg13g2_nand2_1 [list B [pin_net $select_errors Q]]
-expect_gate $not_frame_open sg13g2_inv_1 [list A [pin_net {u_sample_input.frame_open$_DFFE_PP0P_} Q]]
-expect_gate $not_padding sg13g2_nor2_1 [list A [pin_net {u_sample_input.pad_line$_DFFE_PP0P_} Q] \
-  B [pin_net {u_sample_input.pad_frame$_DFFE_PP0P_} Q]]
+expect_gate $held_kept sg13g2_a21oi_1 [list A2 [find_net _01189_]]
+expect_gate $not_frame_end sg13g2_or2_1 [list B [find_net _00758_]]
 expect_gate $beat_waiting sg13g2_nor2_1 [list A [pin_net {u_sample_input.sample_user[0]$_DFF_P_} Q]]
 expect_gate $line_mark_ok sg13g2_nand2_1 [list B [pin_net {u_sample_input.sample_user[1]$_DFF_P_} Q]]
 set id_term [pin_net $read8_gate C1]
@@ -72,24 +72,32 @@ set valid [[[lindex $valid_iterms 0] getInst] findITerm X]
 set valid [$valid getNet]
 
 # ERROR RESPONSE FLAG
-# next = (flag & ~(write & select_errors & data[4])) | the answer's error bit
-set flag spare_regport0_flop_0
+# next = (flag & ~(write & select_errors & data[4])) | the answer's error bit,
+# taken when the answer register loads. The flag runs on a free leaf of
+# clk_core and holds through the MUX2 otherwise, so that its reset value
+# also loads while the answer gate is shut.
+set flag spare_regport0_flop_1
 set flag_net [output_to $flag Q error_response]
 set keep_n [output_to spare_regport0_nand3_0 Y error_response_clear_n]
 move_pin spare_regport0_nand3_0 A [pin_net $command_write Q]
 move_pin spare_regport0_nand3_0 B [pin_net $select_errors Q]
 move_pin spare_regport0_nand3_0 C [pin_net $command_bit4 Q]
-set hold_n [output_to spare_regport0_aoi21_0 Y error_response_next_n]
+set hold_n [output_to spare_regport0_aoi21_0 Y error_response_set_n]
 move_pin spare_regport0_aoi21_0 A1 $flag_net
 move_pin spare_regport0_aoi21_0 A2 $keep_n
 move_pin spare_regport0_aoi21_0 B1 [pin_net $answer_error D]
-set next [output_to spare_regport0_inv_0 Y error_response_next]
+set update [output_to spare_regport0_inv_0 Y error_response_update]
 move_pin spare_regport0_inv_0 A $hold_n
+set next [output_to spare_regport0_mux2_0 X error_response_next]
+move_pin spare_regport0_mux2_0 A0 $flag_net
+move_pin spare_regport0_mux2_0 A1 $update
+move_pin spare_regport0_mux2_0 S [pin_net $answer_gate GATE]
 
-# The flag loads with the answer register, is cleared by the engine reset
-# and joins the chain after bit 4 of the answer register.
+# The flag takes the free leaf of the register port's acknowledge, which
+# the spare is nearest to, is cleared by the engine reset and joins the
+# chain after bit 4 of the answer register.
 move_pin $flag D $next
-move_pin $flag CLK [pin_net $answer_error CLK]
+move_pin $flag CLK [pin_net $acknowledge CLK]
 move_pin $flag RESET_B [nearest_reset $flag {u_core_registers.*$_DFF_PP0_}]
 chain_insert $flag $read4
 
@@ -122,28 +130,32 @@ move_pin spare_regport0_inv_1 A $read9_n
 move_pin $read9 D $read9_next
 
 # OUTPUT STALL CONDITION
-# stall = valid & ~ready & ~admit & (empty & frame_open & ~padding & ~active
-#         | beat_waiting & line_mark_ok), built in group sample1 beside the
-# sample unit's ready logic.
-set empty_open [output_to spare_sample1_nor2_0 Y stall_empty_open]
-move_pin spare_sample1_nor2_0 A [pin_net $held Q]
-move_pin spare_sample1_nor2_0 B [find_net $not_frame_open]
-set idle_n [output_to spare_sample1_nand3_0 Y stall_idle_n]
-move_pin spare_sample1_nand3_0 A $empty_open
-move_pin spare_sample1_nand3_0 B [find_net $not_padding]
-move_pin spare_sample1_nand3_0 C [find_net $not_active]
+# stall = valid & ~ready & (frame_open & (empty | last pair & ~frame_end)
+#                          | ~admit & beat_waiting & line_mark_ok),
+# built in group sample1 beside the sample unit's ready logic. The held
+# register's next state without an accept is held & ~consume, and the
+# frame-end decode is low exactly at a frame's last pair.
+set frame_end [output_to spare_sample1_inv_2 Y stall_frame_end]
+move_pin spare_sample1_inv_2 A [find_net $not_frame_end]
+set register_free [output_to spare_sample1_aoi21_0 Y stall_register_free]
+move_pin spare_sample1_aoi21_0 A1 [pin_net $held Q]
+move_pin spare_sample1_aoi21_0 A2 $frame_end
+move_pin spare_sample1_aoi21_0 B1 [find_net $held_kept]
+set refused_n [output_to spare_sample1_nand2_1 Y stall_refused_n]
+move_pin spare_sample1_nand2_1 A $register_free
+move_pin spare_sample1_nand2_1 B [pin_net {u_sample_input.frame_open$_DFFE_PP0P_} Q]
 set waiting_n [output_to spare_sample1_nand2_0 Y stall_waiting_n]
 move_pin spare_sample1_nand2_0 A [find_net $beat_waiting]
 move_pin spare_sample1_nand2_0 B [find_net $line_mark_ok]
-set waiting [output_to spare_sample1_nand2_1 Y stall_position_waiting]
-move_pin spare_sample1_nand2_1 A $idle_n
-move_pin spare_sample1_nand2_1 B $waiting_n
-set refused [output_to spare_sample1_nor2_1 Y stall_not_admitted]
-move_pin spare_sample1_nor2_1 A [find_net $admit]
-move_pin spare_sample1_nor2_1 B [pin_net $ready Q]
+set held_off [output_to spare_sample1_oai21_1 Y stall_held_off]
+move_pin spare_sample1_oai21_1 A1 [find_net $admit]
+move_pin spare_sample1_oai21_1 A2 $waiting_n
+move_pin spare_sample1_oai21_1 B1 $refused_n
+set not_ready [output_to spare_sample1_inv_3 Y stall_not_ready]
+move_pin spare_sample1_inv_3 A [pin_net $ready Q]
 set stall_n [output_to spare_sample1_nand3_1 Y output_stall_n]
-move_pin spare_sample1_nand3_1 A $waiting
-move_pin spare_sample1_nand3_1 B $refused
+move_pin spare_sample1_nand3_1 A $held_off
+move_pin spare_sample1_nand3_1 B $not_ready
 move_pin spare_sample1_nand3_1 C $valid
 
 # OUTPUT STALL FLAG
@@ -168,8 +180,8 @@ chain_insert $stall $table_request
 
 # READ PATH, ERRORS BIT 5
 # bit5 = old | (~table_wait & ~select_dropped & select_errors & flag), as
-# the NAND of the old state's inverse and the new term's. The O21AI has A2
-# on the group's low tie, so it acts as a NAND2. Both legs between the
+# the NAND of the old state's inverse and the new term's, with two inputs of
+# a NAND3 on the new term. Both legs between the
 # groups run over 200 um, so each is driven through a buffer of its group.
 set errors_relay [output_to spare_regport0_buf_0 X errors_selected_relay]
 move_pin spare_regport0_buf_0 A $errors_ready
@@ -179,9 +191,10 @@ move_pin spare_sample1_nand3_2 B [pin_net $select_errors Q]
 move_pin spare_sample1_nand3_2 C $stall_net
 set old5_n [output_to spare_sample1_inv_1 Y read5_old_n]
 move_pin spare_sample1_inv_1 A [pin_net $read5 D]
-set read5_term [output_to spare_sample1_oai21_1 Y read5_term]
-move_pin spare_sample1_oai21_1 A1 $old5_n
-move_pin spare_sample1_oai21_1 B1 $term5_n
+set read5_term [output_to spare_sample1_nand3_0 Y read5_term]
+move_pin spare_sample1_nand3_0 A $old5_n
+move_pin spare_sample1_nand3_0 B $term5_n
+move_pin spare_sample1_nand3_0 C $term5_n
 set read5_next [output_to spare_sample1_buf_1 X read5_next]
 move_pin spare_sample1_buf_1 A $read5_term
 move_pin $read5 D $read5_next

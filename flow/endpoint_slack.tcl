@@ -49,7 +49,7 @@ if {[info exists ::env(SLACK_LEAVES_OF)]} {
   }
 }
 puts "mode $mode"
-puts [format "%-45s %9s %9s" pin "setup" "hold"]
+puts [format "%-56s %9s %9s" pin "setup" "hold"]
 foreach pin [lsort -unique [lmap pin $pins {string map {\\ ""} $pin}]] {
   set slacks {}
   foreach {corner delay} {slow max fast min} {
@@ -60,5 +60,5 @@ foreach pin [lsort -unique [lmap pin $pins {string map {\\ ""} $pin}]] {
       lappend slacks [format %.3f [sta::time_sta_ui [$path slack]]]
     }
   }
-  puts [format "%-45s %9s %9s" $pin {*}$slacks]
+  puts [format "%-56s %9s %9s" $pin {*}$slacks]
 }

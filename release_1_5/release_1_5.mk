@@ -111,12 +111,14 @@ metal-layout:
 # SLACK AT THE NEW REGISTERS
 # Setup at slow and hold at fast in both modes, on the parasitics of the
 # sign-off run (make metal-signoff first): the registers that the fix feeds,
-# and every register on the two clock leaves that gained a flag.
-METAL_SLACK_PINS := spare_regport0_flop_0/D spare_sample1_flop_0/D {u_core_registers.xfer_rdata[4]$$_DFF_P_/D} \
+# the chain successors of the two flags, and every register on the two
+# clock leaves that gained a flag.
+METAL_SLACK_PINS := spare_regport0_flop_1/D spare_sample1_flop_0/D {u_core_registers.xfer_rdata[4]$$_DFF_P_/D} \
   {u_core_registers.xfer_rdata[5]$$_DFF_P_/D} {u_core_registers.xfer_rdata[8]$$_DFF_P_/D} \
-  {u_core_registers.xfer_rdata[9]$$_DFF_P_/D}
+  {u_core_registers.xfer_rdata[9]$$_DFF_P_/D} {u_core_registers.xfer_rdata[9]$$_DFF_P_/SCD} \
+  {u_sample_input.event_line_early$$_DFF_PP0_/SCD}
 METAL_SLACK = SHIFT_SDC="$(SHIFT_SDC)" SLACK_DB=$(METAL_DB) SLACK_PINS='$(METAL_SLACK_PINS)' SLACK_MODE=$(1) \
-  SLACK_LEAVES_OF='spare_regport0_flop_0 spare_sample1_flop_0' \
+  SLACK_LEAVES_OF='spare_regport0_flop_1 spare_sample1_flop_0' \
   SLACK_SLOW_SPEF=$(METAL_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
   SLACK_FAST_SPEF=$(METAL_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
   $(PNR_RUN) -log $(METAL_ROOT)/slack_$(1).log flow/endpoint_slack.tcl | grep -A40 "^leaf"
@@ -169,7 +171,7 @@ METAL_VARIABLES = VIEWS_DIR=$(METAL_ROOT)/views VIEWS_SOURCE_DB=$(METAL_FINAL_DI
   OWN_DEF=$(METAL_FINAL_DEF) OWN_GDS=$(METAL_FINAL_GDS) OWN_NETLIST=$(METAL_FINAL_NETLIST) \
   OWN_DIR=$(METAL_ROOT)/own CHECK_DIR=$(METAL_ROOT)/checks CHECK_CHAINS=$(METAL_CHAINS)
 
-.PHONY: metal-views metal-views-update metal-signoff metal-signoff-own metal-scan metal-run-%
+.PHONY: metal-views metal-views-update metal-signoff metal-signoff-own metal-power-window-fails metal-run-%
 
 metal-views: metal-layout
 	$(LOW_POWER_MAKE) $(METAL_VARIABLES) views
@@ -199,7 +201,16 @@ metal-signoff-own: metal-views $(METAL_CHAINS)
 	  RESET_X_RTL="$(METAL_RTL_FILES)" START_UTIL_CHECKS=start-util-report \
 	  IDLE_MAXIMUM_MW=$(METAL_IDLE_MAXIMUM_MW) signoff-own idle-power-bound-fails
 	$(MAKE) --no-print-directory metal-equiv metal-equiv-fails metal-slack metal-demand metal-layers metal-layers-fails metal-spares metal-spares-fails \
-	  metal-stage-fails
+	  metal-stage-fails metal-power-window-fails
+
+# POWER AGAINST RELEASE 1.4
+# The configuration holds sign-off's power within 0.05 mW of release 1.4's.
+# Release 1.1's layout, at 29.17 mW with release 1.4's bench, must fail
+# that goal.
+metal-power-window-fails:
+	! $(SIGNOFF) run $(METAL_CONFIG) --only power,goals -D final=$(ECO_FINAL_DIR) -D design=$(LOW_POWER_DESIGN) \
+	  --out $(METAL_ROOT)/signoff_power_fault > $(METAL_ROOT)/power_fault.log
+	@grep "fail power_mw/max: 29.1[0-9]* (at most 25.37)" $(METAL_ROOT)/power_fault.log
 
 # Any target of the standard rules, built for release 1.5: make metal-run-TARGET
 metal-run-%:
