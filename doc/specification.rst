@@ -1549,9 +1549,9 @@ Trial fix
 The trial maps a representative change onto release 1.4 and is not released:
 a sticky flag in bit 4 of ``ERRORS``, set by every answer of the engine with an
 ERROR response and cleared by writing 1 to that bit, and version 2 in ``ID``.
-The RTL and bench change is ``eco/trial_error_flag.patch`` on release 1.3's
-sources, and ``eco/trial_error_flag.tcl`` is the edit list for the metal stage
-(``make trial-layout``). The flag loads with the answer register, so it takes
+Its patch and edit list stood in eco/ until release 1.5 took its place (see
+Release 1.5, whose bit 4 and version are the trial's); run record R12 gives
+its results. The flag loads with the answer register, so it takes
 that register's leaf of the tree, and its next state is the answer's error bit
 or its old value without a clear:
 
@@ -1592,8 +1592,10 @@ from group ``sample1``, 100 to 130 um away, and a buffer on ``select_errors``,
 which the trial leaves at 7 loads. The scan shift check passes on the trial's
 netlist with the flag in chain 3 (894 flops, 0 mismatches), and the registers
 that the fix feeds keep 3.03 to 3.97 ns of setup slack at slow and 0.24 to
-0.38 ns of hold slack at fast (``make trial-slack``: the router's timer on
-sign-off's parasitics of the trial, without sign-off's derates).
+0.38 ns of hold slack at fast (the router's timer on sign-off's parasitics of
+the trial, without sign-off's derates, R12). Release 1.5 shares the read
+decode between its two bits, so ``select_errors`` reaches 8 loads without a
+buffer.
 
 Result
 ~~~~~~
@@ -1632,3 +1634,235 @@ Release 1.4 and the trial, from run R12:
      -
      - 75 tie nets
      - 26
+
+Release 1.5
+-----------
+
+Release 1.5 is a functional change made in metal alone on release 1.4. It adds
+two sticky diagnostic flags to ``ERRORS`` and moves ``ID`` to version 2; the
+interface gives the register map, the resets and the collisions. The base
+layers are release 1.4's as made: every cell, fill and spares included, keeps
+its master, place and orientation, and only Metal1 to Metal5 and Via1 to Via4
+change. The RTL change is ``eco/release_1_5.patch`` on release 1.4's sources
+(release 1.3's), the bench change is ``eco/release_1_5_bench.patch``, and
+``eco/release_1_5.tcl`` is the edit list that the metal stage applies to
+release 1.4's final database (``make metal-layout``). The release replaces the
+trial fix of release 1.4, whose bit 4 and version it keeps.
+
+The flags
+~~~~~~~~~
+
+- ``error_response`` (bit 4) is set by every answer of the engine with an
+  ERROR response and cleared by writing 1 to it. It loads with the answer
+  register, and a write of ``ERRORS`` is never refused, so its set and its
+  clear never meet. It runs on a free ``clk_core`` leaf and holds its value
+  through a MUX2 between answers: the answer register's gate stays shut in
+  reset, and a flag behind it keeps a random start value in simulation while
+  reset is held from time zero, which the trial's flag did.
+- ``output_stall`` (bit 5) is set in every ``clk_core`` cycle in which a beat
+  is offered and held off for want of output room, and cleared by writing 1
+  to it. A stall in the cycle of a clearing write wins. It runs on a free
+  ``clk_core`` leaf, since a stall can come in any cycle.
+- ``ID`` reads 0x5052_0202. Bit 8 of the version loses the ID term and bit 9
+  gains it, as in the trial.
+
+Both flags are cleared by the engine reset alone. A fabric reset leaves them,
+as it leaves the rest of ``ERRORS``.
+
+Bit 5's condition
+~~~~~~~~~~~~~~~~~
+
+The ready register predicts ``s_axis_tready`` a cycle ahead, so "held low
+because the output has no room" means that the prediction of the cycle before
+was refused by the admission check alone. The netlist has no net for that
+refusal: synthesis merged ``admit_ok`` into six gates of the start decode and
+the prediction (two A22OI, two NAND3, a NAND2 and a NAND4). The flag instead
+reads the states in which the prediction is the admission check itself. With a
+frame open, the sample register empty or issuing the last pair of a position
+that is not the frame's last, the prediction of the cycle before was exactly
+``admit_ok``, so a low ``s_axis_tready`` then had no other cause. To that the
+flag adds the cycles in which a held beat waits for room to start its position
+(``~admit_ok & ~active`` with a plain beat), because the held beat then holds
+the stream off for the frame writer alone. In RTL terms:
+
+::
+
+    output_stall = s_axis_tvalid & ~s_axis_tready &
+                   (frame_open & (~held | consume & ~frame_end) |
+                    ~admit_ok & ~active & held & frame_open & ~pad_mode &
+                    ~beat_frame_mark & (~beat_line_mark | line_start))
+
+Padding issued with the sample register empty leaves ``s_axis_tready`` on
+``admit_ok``, so a refusal there sets the flag. A beat held behind padding,
+a table slot, a dropped beat, the last position of a frame and its drain
+never do, since the prediction then has another cause or the frame is closed.
+The first cut of the fix read ``admit_ok`` of the present cycle in place of
+the prediction, and missed a hold-off of one or two cycles that began at a
+last pair (design review, row S24); the present condition is the
+prediction's own.
+
+Why bit 4 counts the engine's answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request names the trial's flag, which the engine sets on its own ERROR
+answers. The register port also refuses a transfer by itself (not a word,
+misaligned, or the engine in reset) without a request to the engine, and those
+do not set the flag; a write refused by the engine after ``rst_fabric_n`` has
+cut its transfer does. Counting the port's own refusals would take a second
+sticky register on ``clk_fabric``, a decode of the ``ERRORS`` address on the
+fabric side and an OR into ``hrdata[4]``, with a clear and a reset on both
+sides of the crossing. We keep the trial's flag, which the request names, and
+the interface states which ERROR responses set it.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+Bit 4 and the version take group ``regport0``, as the trial did. Bit 5 takes
+group ``sample1``, which stands between the sample unit's ready logic and the
+register port, 60 to 130 um from the nets it taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Existing nets
+   * - Bit 4 register and hold
+     - ``regport0_flop_1``, ``mux2_0``
+     - the free leaf of the acknowledge register, the nearest engine reset
+       with room, the answer gate's enable, chain 3 after bit 4 of the answer
+       register
+   * - Bit 4 clear and set
+     - ``regport0_nand3_0``, ``aoi21_0``, ``inv_0``
+     - ``command_write``, ``select_errors``, ``command_data[4]``, the next
+       state of ``xfer_error``
+   * - ``ERRORS`` read decode
+     - ``regport0_nand2_0``, ``inv_2``, ``buf_0``
+     - the inverse of the table-wait decode, the inverse of
+       ``select_dropped``
+   * - Read path of bit 4
+     - ``regport0_nand3_1``, ``nand3_2``
+     - ``select_errors``, the two terms of the bit's old next state
+   * - ``ID`` version 2
+     - ``regport0_nor2_1``, ``inv_1``, the group's low tie
+     - the shared ID term, input C1 of bit 8's A221OI, bit 9's old next state
+   * - Stall condition
+     - ``sample1_inv_2``, ``inv_3``, ``aoi21_0``, ``nand2_0``, ``nand2_1``,
+       ``oai21_1``, ``nand3_1``
+     - ``s_axis_tvalid`` after its input buffer, ``s_axis_tready``,
+       ``admit_ok``, ``held``, ``frame_open``, the held register's next state
+       without an accept (``held & ~consume``), the frame-end decode, the
+       waiting-beat and line-mark terms of the start decode
+   * - Bit 5 register, clear and hold or set
+     - ``sample1_flop_0``, ``inv_0``, ``oai21_0``, ``nand2_2``
+     - the free leaf of the register port's state, the nearest engine reset
+       with room, chain 3 after ``table_request``, the inverse of the
+       ``ERRORS`` write decode, ``command_data[5]``
+   * - Read path of bit 5
+     - ``sample1_nand3_2``, ``inv_1``, ``nand3_0`` (two inputs on one net),
+       ``buf_1``
+     - ``select_errors``, the old next state of bit 5
+
+The fix uses 27 spares (12 of ``regport0``, 15 of ``sample1``), moves 95 pins
+and routes 61 nets again (``make metal-spares`` gives the inventory after the
+fix). Every part of the change was made from the spares. No tie-high cell is
+used: one that drives nothing in release 1.4 has no net, and sign-off counts
+it as added once it gets one (run record R13).
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Spare
+     - Clock
+     - Reset
+     - Chain
+   * - ``error_response``
+     - ``spare_regport0_flop_1``
+     - ``clknet_leaf_5_clock_free13884``, the free leaf of ``xfer_ack``, now
+       3 loads
+     - ``rst_core_n`` through ``reset_sync`` (``net14670``)
+     - chain 3, after ``xfer_rdata[4]``, before ``xfer_rdata[9]``
+   * - ``output_stall``
+     - ``spare_sample1_flop_0``
+     - ``clknet_leaf_3_clock_free13884``, the free leaf of the register
+       port's state, now 4 loads
+     - ``rst_core_n`` through ``reset_sync`` (``net8649``)
+     - chain 3, after ``table_request``, before ``event_line_early``
+
+Each flag takes the spare flop nearest its leaf (147 and 114 um), and the two
+leaves grow by 137 and 56 um of wire. Chain 3 grows from 893 to 895 flops, and
+``scripts/chain_inserts.py`` writes the chain list of the scan check from the
+metal stage's report.
+
+Legs and relays
+~~~~~~~~~~~~~~~
+
+Each register-to-register path of the fix is budgeted on the distance between
+its registers, at the leg rate of the spare plan (1.57 ps/um, 1.83 ps/um from
+an O21AI). The register port's and the sample unit's reach is 300 um. A new
+net over 200 um, two thirds of the reach, is driven through a buffer of its
+group, so the x1 gates drive short stubs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Routed length
+     - Driver
+   * - ``ERRORS`` read decode to group ``sample1``
+     - 228 um
+     - ``regport0_buf_0`` (relay)
+   * - Bit 5's next read state to ``xfer_rdata[5]``
+     - 200 um
+     - ``sample1_buf_1`` (relay)
+   * - ``error_response`` to its read gate, hold gates and chain successor
+     - 164 um
+     - the flag's register
+   * - Bit 4's and bit 9's next read states
+     - 151 and 152 um
+     - ``regport0_nand3_2``, ``regport0_inv_1``
+
+The longest register-to-register path is ``s_axis_tvalid`` through the stall
+condition to the stall flag: the input net from the west edge, 1,027 um long
+with its new load, then three spare gates within 30 um of each other.
+
+Timing at the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-slack`` times the registers that the fix feeds, the flags' chain
+successors and every register on the two leaves that gained a flag, in both
+modes, with setup at slow and hold at fast on sign-off's parasitics and
+without its derates. From run R13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup, func at slow (ns)
+     - Hold at fast (ns)
+   * - ``error_response`` (D, SCD)
+     - 2.612
+     - 0.315, 0.153
+   * - ``output_stall`` (D, SCD)
+     - 2.662
+     - 0.162, 0.243
+   * - ``xfer_rdata[4]``, ``[5]``, ``[8]``, ``[9]`` (D)
+     - 3.367, 3.258, 3.809, 3.322
+     - 0.303, 0.304, 0.248, 0.370
+   * - Chain successors ``xfer_rdata[9]``, ``event_line_early`` (SCD)
+     - 5.894, 5.939
+     - 0.158, 0.201
+   * - Other sinks of the acknowledge's free leaf (D, SCD)
+     - 5.685 or more
+     - 0.128 or more
+   * - Other sinks of the state's free leaf (D, SCD)
+     - 2.953 or more
+     - 0.124 or more
+
+Hold is the same in ``func`` and ``shift``. The state flops lost 13 ps of hold
+at fast to the longer leaf (``state[0]`` from 0.281 to 0.268 ns at D). Neither
+leaf clocks a port register, so port skew is unchanged.

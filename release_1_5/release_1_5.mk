@@ -187,10 +187,12 @@ $(METAL_CHAINS): $(LOW_POWER_FLOW_DIR)/scan/scan_chains.txt $(METAL_DIR)/metal.t
 	$(PYTHON) scripts/chain_inserts.py --chains $< --report $(METAL_DIR)/metal.txt --out $@
 
 # SIGN-OFF
-# Release 1.4's own checks on release 1.5, with the patched bench. The idle
-# bound is release 1.4's 1.587 mW plus the stall flag's clock pin and leaf
-# wire on the free clock, 0.006 mW, rounded up to 1.60 mW.
-METAL_IDLE_MAXIMUM_MW := 1.60
+# Release 1.4's own checks on release 1.5, with the patched bench. Both
+# flags run on free clk_core leaves, so the idle bound is release 1.4's
+# 1.59 mW plus their clock pins: 2.9 uW of internal power each (typical
+# Liberty, 0.021 pJ a cycle at 140 MHz) and 44 fF of pins and new leaf wire
+# (192 um) switched at 1.2 V, 8.9 uW, so 0.015 mW in all.
+METAL_IDLE_MAXIMUM_MW := 1.605
 
 metal-signoff: metal-views $(METAL_CHAINS)
 	$(SIGNOFF) run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_DIR)
