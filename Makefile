@@ -85,7 +85,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1
+CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason
 endif
 ci: $(CI_TARGETS)
 

@@ -15,7 +15,7 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
  
    typedef enum logic [2:0] {
      IDLE,
-@@ -70,6 +71,10 @@
+@@ -70,6 +71,11 @@
    logic [3:0]  errors;
    logic [3:0]  errors_set;
    logic [3:0]  errors_clear;
@@ -23,10 +23,11 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
 +  logic        response_clear;
 +  logic        stall_seen;
 +  logic        stall_clear;
++  logic        stall_next;
    logic [31:0] dropped;
    logic        event_any;
  
-@@ -213,7 +218,7 @@
+@@ -213,7 +219,7 @@
      if (select_status)
        read_value = {29'd0, status_output_pending, status_draining, status_frame_open};
      if (select_errors)
@@ -35,7 +36,7 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
      if (select_dropped)
        read_value = dropped;
    end
-@@ -243,6 +248,33 @@
+@@ -243,6 +249,42 @@
      end
    end
  
@@ -58,12 +59,21 @@ diff -ru a/rtl/core_registers.sv b/rtl/core_registers.sv
 +  // Runs on the free clock, since a stall can come in any cycle. A stall in
 +  // the cycle of a clearing write keeps the bit set.
 +  assign stall_clear = access & command_write & select_errors & command_data[5];
++  assign stall_next = (stall_seen & ~stall_clear) | output_stall;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      stall_seen <= 1'b0;
 +    else
-+      stall_seen <= (stall_seen & ~stall_clear) | output_stall;
++      stall_seen <= stall_next;
++  end
++
++  // CHECKS
++  // The ports cannot place a clearing write in the last cycle of a stall, so
++  // the rule that the stall wins is held here, in every cycle.
++  always_ff @(posedge clk) begin
++    if (rst_n)
++      stall_wins_check : assert (~output_stall | stall_next);
 +  end
 +
    // FRAME SETTINGS
