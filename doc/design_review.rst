@@ -374,8 +374,8 @@ fixes apart from the rows below.
      - The specification gives the reach of three- and four-stage fixes per
        unit (window 80 and 0 um) and sends such fixes to a nearer group or
        through a register stage.
-     - The fix's own timing run, as ``make trial-slack`` does for the trial
-       (3.03 ns setup slack at slow on its worst register, R12).
+     - The fix's own timing run: the trial's (3.03 ns setup slack at slow on
+       its worst register, R12) and release 1.5's ``make metal-slack`` (R13).
    * - S14
      - A retimed datapath bit takes "an existing leaf whose enable is its
        valid", but every leaf of the line buffers' capture and address gates
@@ -387,8 +387,9 @@ fixes apart from the rows below.
      - The specification names the fallback: a leaf of the unit's clock with
        room and a MUX2 hold on the gate's enable, or the control group's
        clock gate.
-     - The metal stage's fanout check, seen to fail at a limit of 6
-       (``make trial-metal-fails``); equivalence of the fix.
+     - The metal stage's fanout check, seen to fail at a limit of 6 on the
+       trial (R12) and at 7 on release 1.5 (``make metal-stage-fails``, R13);
+       equivalence of the fix.
    * - S15
      - The plan said one more load shifts a leaf by a few picoseconds. On a
        ``sg13g2_buf_2`` leaf the trial's leg of at least 79 um adds about 36 ps
@@ -439,8 +440,8 @@ fixes apart from the rows below.
        ``clk_fabric``.
      - minor
      - The specification requires A on the same clock.
-     - Scan shift through every chain of the fix's netlist (``make
-       trial-scan``: chain 3 of 894 flops, 0 mismatches, R12).
+     - Scan shift through every chain of the fix's netlist (the trial's chain
+       3 of 894 flops, 0 mismatches, R12; release 1.5's 895, R13).
    * - S20
      - The reach bounds register-to-spare distance only. The pixel stream's
        ``m_axis_tvalid`` and ``m_axis_tlast`` lie 975 um apart, and reading the
@@ -471,3 +472,100 @@ fixes apart from the rows below.
      - minor
      - Corrected in the specification.
      - The spare check's inventory and area (R12).
+
+Release 1.5
+-----------
+
+The review had the requirements, the interface's change (register map, the
+paragraphs on bits 4 and 5, the rows where requests meet, the resets) and the
+specification's section on release 1.5, with the RTL patch, the edit list, the
+metal stage and its report. It hunted at the edges: each reset alone, scan
+shift and the return to ``func``, a flag read as it is set, the crossing of
+each flag to the register port and a frame end with the output stage full. It
+ran short simulations of its own on the patched RTL and the final netlist,
+among them a shift of chain 3 (895 flops, 0 mismatches) and a 200,000-cycle
+run with a random pixel sink. It found nothing at the crossing (both flags
+reach the port only through the held answer word), in the write-1-to-clear,
+in the drain after a frame end with the output full (the frame closes at the
+last pair, so the drain never sets bit 5), in the scan order or in the edit
+list's clocks, resets and relays. The rows below are its findings on the first
+cut of the fix; the specification and the interface describe the release after
+the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S24
+     - Bit 5 read ``admit_ok`` of the present cycle and required ``~active``.
+       A position takes the last credit, so the ready prediction in the
+       cycle of its pair 14 is low; the sink takes one beat in the cycle of
+       pair 13, so in the cycle of pair 15 the check passes again. A beat
+       offered then meets ``s_axis_tready`` low for output room alone, but
+       ``active`` is high and the flag stays clear, on RTL and netlist. In
+       the random run 19 of 977 hold-offs left no trace.
+     - minor
+     - The condition takes the prediction's own case: a frame open and the
+       sample register empty or issuing the last pair of a position that is
+       not the frame's last. Four more spares of group ``sample1``; the
+       held-beat case stays.
+     - The bench's short hold-off at a last pair with the accept-gap rule,
+       and the mutant that drops the case (``make metal-mutants``);
+       equivalence of the layout with the patched RTL (R13).
+   * - S25
+     - Bit 4 counts the engine's ERROR answers, while the request says the
+       register port's. A halfword read gets ERROR on the bus and leaves the
+       bit clear; so does a read whose address phase falls in the last
+       ``clk_fabric`` cycle before the port sees ``rst_core_n`` released. A
+       refused write cut by ``rst_fabric_n`` after it reached the engine sets
+       the bit with no ERROR on the bus.
+     - moderate
+     - No change: the request names the trial's flag, which counts the
+       engine's answers. The specification (Why bit 4 counts the engine's
+       answers) and the interface now state which responses set it and what
+       a port-side flag would take.
+     - The bench's registers run: each engine refusal sets the bit, halfword
+       and misaligned refusals leave it.
+   * - S26
+     - The answer gate stays shut in reset, so a flag behind it keeps a
+       random start value in simulation while reset is held from time zero
+       (the mechanism of row S11). The bench's ``both_resets`` run with
+       seeds 1 to 40 fails on five of them with ERRORS reading 0x10.
+     - moderate
+     - The flag runs on the acknowledge register's free ``clk_core`` leaf and
+       holds through a MUX2 on the answer gate's enable. A clock gate of its
+       own, as proposed, would have clocked it two buffer stages ahead of the
+       answer register's leaf.
+     - The seed sweep of ``both_resets`` (R13), the mutant of a lost reset,
+       hold at the flag in both modes (``make metal-slack``).
+   * - S27
+     - The interface said that a table slot never sets bit 5, but a slot
+       granted during a stall leaves the stall condition true.
+     - minor
+     - The interface now says that a low ``s_axis_tready`` caused only by a
+       table slot does not set it.
+     - The interface text.
+   * - S28
+     - The read-versus-set rule was given for the ``clk_core`` cycle in which
+       the engine takes the read, which a bench cannot see.
+     - minor
+     - The interface states it at the ports: a flag set before the read's
+       address phase shows, one set after its data phase does not, one set in
+       between may.
+     - The bench's register model, which checks bit 5 only outside that
+       window.
+   * - S29
+     - The locked bench's ``both_resets`` run fails on some random seeds with
+       ``s_axis_tready`` or ``m_axis_tvalid`` not low during ``rst_core_n``,
+       on release 1.4's RTL as on release 1.5's: a register whose reset net
+       starts low in a random start state sees no edge and keeps its start
+       value until its clock ticks.
+     - minor
+     - No change in a metal-only release; the bench's own seed passes, and
+       the silicon's reset acts on level. Listed as open.
+     - The seed sweep of ``both_resets`` on both releases (R13).
