@@ -353,7 +353,8 @@ signoff: final
 	$(MAKE) --no-print-directory eco-layout grade-layout lp-layout
 	sha256sum -c $(LAYOUT_HASHES)
 	$(MAKE) --no-print-directory spare-signoff
-	$(MAKE) --no-print-directory metal-signoff metal-reason metal-mutants
+	$(MAKE) --no-print-directory metal-signoff metal-reason
+	$(MAKE) --no-print-directory -j2 metal-mutants
 
 signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
@@ -362,7 +363,8 @@ signoff-every: final views
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory lp-signoff
 	$(MAKE) --no-print-directory spare-signoff
-	$(MAKE) --no-print-directory metal-signoff metal-reason metal-mutants
+	$(MAKE) --no-print-directory metal-signoff metal-reason
+	$(MAKE) --no-print-directory -j2 metal-mutants
 	sha256sum -c $(LAYOUT_HASHES)
 
 # Writes the hash list from the layouts just built, after a run that signed
