@@ -40,7 +40,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
    longint       accepted_total = 0;
    longint       last_accept_cycle = 0;
    int           sink_ready_percent = 100;
-@@ -437,6 +442,20 @@
+@@ -437,6 +442,24 @@
    int             zone_writes = 0;     // writes to the zone of the position they delayed
    int             slots_within = 0;    // accesses whose slot fell within a position
  
@@ -57,11 +57,15 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +  bit             stall_sustained = 1'b0;   // every cycle is a stall until the sink or the source moves
 +  int             stall_predicted = 2;      // bit 5 of the last ERRORS read: 0, 1, or 2 where either is allowed
 +  int             stall_reads [3] = '{0, 0, 0};   // ERRORS reads by that prediction
++  bit             offered_since_accept = 1'b0;   // s_axis_tvalid high at every edge since the last accept
++  longint         table_at_accept = -1;     // table transfers started by then, -1 if one was open
++  int             stall_gaps = 0;           // accept-to-accept gaps that must hold a stall
++  longint         stall_gap_longest = 0;    // longest of them since a sequence last zeroed it
 +
    assign hready = owner_foreign ? foreign_ready : (owner_dut ? hreadyout : 1'b1);
  
    // REPORTING
-@@ -707,7 +726,7 @@
+@@ -707,7 +730,7 @@
        ID_ADDR: return id_value;
        WIDTH_ADDR: return width_reg;
        HEIGHT_ADDR: return height_reg;
@@ -70,7 +74,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        DROPPED_ADDR: return engine.dropped;
        default: return 32'h0;
      endcase
-@@ -739,6 +758,136 @@
+@@ -739,6 +762,138 @@
      height_reg = 32'd512;
    endfunction
  
@@ -174,6 +178,8 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +  function automatic void stall_watch();
 +    bit sink_low;
 +    bit certain;
++    if (s_axis_tvalid !== 1'b1 || rst_core_n !== 1'b1 || rst_fabric_n !== 1'b1)
++      offered_since_accept = 1'b0;
 +    if (rst_core_n !== 1'b1) begin
 +      sink_low_from = -1;
 +      held_off_from = -1;
@@ -207,10 +213,38 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
    // SAMPLE SOURCE
  
    function automatic void reference_accept(sample_record_t sample);
-@@ -827,6 +976,11 @@
+@@ -825,8 +980,39 @@
+     end
+   endfunction
  
++  // Within a frame whose marks are clean, with the stream offered in every
++  // cycle and no table access or reset, the next beat is taken exactly
++  // 32/LANES cycles after the one before. A longer gap means that the stream
++  // was held off for output room in one of its cycles at least, so it sets
++  // bit 5. The gap after a frame's first beat is left out, because that beat
++  // waits for room before the frame opens.
++  function automatic bit stall_gap(logic [1:0] user);
++    if (!offered_since_accept || settle_at_boundaries || core_cycle - last_accept_cycle <= position_cycles)
++      return 1'b0;
++    if (!engine.open || engine.record.positions < 2 || !engine.record.marks_clean)
++      return 1'b0;
++    if (user[0] || (user[1] && engine.x != 0))
++      return 1'b0;
++    return table_at_accept == table_started && table_ended == table_started;
++  endfunction
++
    function automatic void sample_accepted(logic [1:0] user, logic [255:0] data);
      sample_record_t sample;
++    if (stall_gap(user)) begin
++      stall_gaps++;
++      if (core_cycle - last_accept_cycle > stall_gap_longest)
++        stall_gap_longest = core_cycle - last_accept_cycle;
++      if (stall_pending_cycle < core_cycle - 1)
++        stall_pending_cycle = core_cycle - 1;
++      if (stall_set_cycle < 0 && last_accept_cycle > stall_clear_cycle)
++        stall_set_cycle = core_cycle;
++    end
++
 +    // A beat taken exactly 32/LANES cycles after the one before shows that
 +    // its position issued in every cycle between, so none was a stall.
 +    if (core_cycle - last_accept_cycle != position_cycles && stall_pending_cycle > stall_possible_cycle)
@@ -219,7 +253,16 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
      sample = '{user, data, width_reg, height_reg, core_cycle, now_ps(), table_started, table_ended};
      if (settle_at_boundaries) begin
        if (deferred)
-@@ -851,7 +1005,8 @@
+@@ -838,6 +1024,8 @@
+     end
+     accepted_total++;
+     last_accept_cycle = core_cycle;
++    offered_since_accept = 1'b1;
++    table_at_accept = (table_ended == table_started) ? table_started : -1;
+   endfunction
+ 
+   task automatic source_step();
+@@ -851,7 +1039,8 @@
          sample_accepted(s_axis_tuser, s_axis_tdata);
      end
      if (!s_axis_tvalid || taken) begin
@@ -229,7 +272,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
          beat = source_queue.pop_front();
          s_axis_tvalid <= #500ps 1'b1;
          s_axis_tuser <= #500ps beat[257:256];
-@@ -1016,6 +1171,7 @@
+@@ -1016,6 +1205,7 @@
    always @(posedge clk_core) begin
      if (!finished) begin
        settle_overdue();
@@ -237,7 +280,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        core_checks();
        source_step();
      end
-@@ -1076,6 +1232,8 @@
+@@ -1076,6 +1266,8 @@
      bus_finished[tag] = 1'b1;
      if (counts_as_table(data_request))
        table_ended++;
@@ -246,7 +289,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
      if (!aborted && data_owner == OWNER_DUT && data_request.trans[1]) begin
        if (error) begin
          error_transfers++;
-@@ -1308,6 +1466,8 @@
+@@ -1308,6 +1500,8 @@
        end else if (!result.error) begin
          if (write) begin
            apply_write(addr, data);
@@ -255,7 +298,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
          end else if (compare && predictable(addr) && result.rdata !== expected) begin
            fail($sformatf("read of 0x%03h: expected %h, got %h", addr, expected, result.rdata));
          end else if (is_table(addr) && !table_known[addr[9:2]]) begin
-@@ -1346,6 +1506,23 @@
+@@ -1346,6 +1540,23 @@
        check_status(3'b000, 3'b111);
      endtask
  
@@ -279,7 +322,43 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
      task automatic program_size(int width, int height);
        reg_write(WIDTH_ADDR, width);
        reg_write(HEIGHT_ADDR, height);
-@@ -1485,12 +1662,15 @@
+@@ -1420,6 +1631,35 @@
+         fail($sformatf("frame %0d never opened", index));
+     endtask
+ 
++    // The sink is low and no beat has been taken for three positions.
++    task automatic wait_blocked();
++      longint last;
++      int quiet;
++      int guard;
++      last = accepted_total;
++      quiet = 0;
++      guard = 0;
++      while (quiet < 3 * position_cycles && guard < 20000) begin
++        @(posedge clk_core);
++        quiet = (accepted_total == last) ? quiet + 1 : 0;
++        last = accepted_total;
++        guard++;
++      end
++      if (guard >= 20000)
++        fail("stream not blocked 20000 cycles into a low sink");
++    endtask
++
++    task automatic wait_accepted(longint total);
++      int guard;
++      guard = 0;
++      while (accepted_total < total && guard < 20000) begin
++        @(posedge clk_core);
++        guard++;
++      end
++      if (guard >= 20000)
++        fail($sformatf("beat %0d not taken after 20000 cycles", total));
++    endtask
++
+     task automatic wait_line(int line, int limit);
+       int guard;
+       guard = 0;
+@@ -1485,12 +1725,15 @@
        out_row = 0;
        out_pair = 0;
        output_held = 1'b0;
@@ -295,7 +374,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
          -> levels_changed;
          core_reset_seen();
        end
-@@ -1509,6 +1689,7 @@
+@@ -1509,6 +1752,7 @@
        end
        wait_until_ps(at_ps);
        core_reset_level = 1'b1;
@@ -303,7 +382,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        -> levels_changed;
        core_release_edges = 0;
      endtask
-@@ -1588,8 +1769,8 @@
+@@ -1588,8 +1832,8 @@
        end
        id_value = result.rdata;
        lanes = int'(result.rdata[7:0]);
@@ -314,7 +393,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        if (lanes != 1 && lanes != 2) begin
          fail($sformatf("ID gives LANES = %0d", lanes));
          lanes = 2;
-@@ -1688,6 +1869,7 @@
+@@ -1688,6 +1932,7 @@
  
        // line counters past bit 11, at the largest height
        phase = "tallest frame 16x4096";
@@ -322,16 +401,19 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        program_size(16, 4096);
        stimulus::queue_frame(16, 4096, 0);
        wait_drained(1100000);
-@@ -1733,6 +1915,8 @@
+@@ -1733,6 +1978,11 @@
      task automatic test_backpressure();
        int guard;
        longint stalled_since;
 +      longint frame_from;
 +      int held_count;
++      longint blocked_total;
++      longint beats_before;
++      int single_holds;
        phase = "bring-up";
        bring_up();
        load_random_table();
-@@ -1761,6 +1945,7 @@
+@@ -1761,6 +2011,7 @@
        source_gap_percent = 0;
        sink_ready_percent = 100;
        sink_forced_low = 1'b1;
@@ -339,7 +421,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        stimulus::queue_frame(40, 8, 0);
        guard = 0;
        stalled_since = accepted_total;
-@@ -1772,26 +1957,105 @@
+@@ -1772,11 +2023,110 @@
        if (accepted_total != stalled_since)
          fail("samples still accepted 3000 cycles into a blocked sink");
        check_status(3'b101, 3'b111);
@@ -354,8 +436,8 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +      expect_stall_bit(1);
 +      // the stall goes on past the clear with no other transfer after it
 +      reg_write(ERRORS_ADDR, 32'h20);
-+      sink_forced_low = 1'b0;
-+      wait_drained(100000);
+       sink_forced_low = 1'b0;
+       wait_drained(100000);
 +      expect_stall_bit(1);
 +      reg_write(WIDTH_ADDR, 40);
 +      reg_write(ERRORS_ADDR, 32'h1F);
@@ -381,7 +463,8 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +        queue_beat((n % 40 == 0) ? 2'b10 : 2'b00, stimulus::random_counts(0));
 +      wait_drained(100000);
 +      reg_write(ERRORS_ADDR, 32'h20);
-+
+ 
+-      // drain stalled by the sink
 +      // Beats offered half a position apart meet the same blocked sink, which
 +      // is released while the last position that fits issues. The room comes
 +      // back before that position ends, so no cycle is a stall.
@@ -396,19 +479,61 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +        guard++;
 +      end
 +      wait_core(position_cycles / 2);
-       sink_forced_low = 1'b0;
-       wait_drained(100000);
++      sink_forced_low = 1'b0;
++      wait_drained(100000);
 +      source_spacing = 0;
 +      expect_stall_bit(0);
- 
--      // drain stalled by the sink
++
++      // Four beats leave a full output stage and let eight positions in, the
++      // last of which takes the last of the room. On each try the sink turns
++      // ready one cycle later, so that one try gives the room back just in
++      // time to hold the next beat off for a single cycle at the last pair.
++      // The gap rule predicts bit 5 exactly after every try.
++      phase = "room regained at a last pair";
++      program_size(48, 24);
++      stimulus::queue_frame(48, 24, 0);
++      wait_line(4, 100000);
++      single_holds = 0;
++      for (int offset = 0; offset < position_cycles + 4; offset++) begin
++        sink_forced_low = 1'b1;
++        wait_blocked();
++        blocked_total = accepted_total;
++        beats_before = beats_out;
++        sink_forced_low = 1'b0;
++        wait_core(4);
++        sink_forced_low = 1'b1;
++        wait_accepted(blocked_total + 1);
++        reg_write(ERRORS_ADDR, 32'h20);
++        stall_gap_longest = 0;
++        wait_accepted(blocked_total + 8);
++        if (beats_out != beats_before + 4)
++          fail($sformatf("bench: the sink took %0d beats in four ready cycles", beats_out - beats_before));
++        wait_core(offset);
++        sink_forced_low = 1'b0;
++        wait_core(SINK_MARGIN + 2 * position_cycles);
++        reg_check(ERRORS_ADDR);
++        if (stall_predicted == 2)
++          fail($sformatf("bench: ERRORS bit 5 left free after the try at offset %0d", offset));
++        if (stall_gap_longest == position_cycles + 1)
++          single_holds++;
++        outcomes[$sformatf("last pair try with the stream held off %0d cycles",
++                           (stall_gap_longest == 0) ? 0 : stall_gap_longest - position_cycles)]++;
++      end
++      if (!engine.open || engine.y >= 23)
++        fail("bench: the frame ended before the last try");
++      if (single_holds == 0)
++        fail("bench: no try held the stream off for exactly one cycle");
++      wait_drained(100000);
++      reg_write(ERRORS_ADDR, 32'h20);
++
 +      // drain stalled by the sink, with the next frame offered
        phase = "blocked drain";
-       stimulus::queue_frame(40, 8, 0);
++      program_size(40, 8);
 +      stimulus::queue_frame(40, 8, 0);
+       stimulus::queue_frame(40, 8, 0);
        wait_frame_open(engine.frames_opened + 1, 10000);
        guard = 0;
-       while (engine.open && guard < 100000) begin
+@@ -1784,14 +2134,37 @@
          @(posedge clk_core);
          guard++;
        end
@@ -446,7 +571,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        check_idle_registers();
      endtask
  
-@@ -2169,11 +2433,37 @@
+@@ -2169,11 +2542,37 @@
        bus_result_t result;
        phase = "reset values";
        bring_up();
@@ -486,7 +611,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        phase = "settings in range";
        reg_write(WIDTH_ADDR, 16);
        reg_check(WIDTH_ADDR);
-@@ -2561,12 +2851,30 @@
+@@ -2561,12 +2960,30 @@
        pulse_core_reset();
        restart_stream(20, 8);
  
@@ -518,7 +643,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        wait_core(100);
        if (m_axis_tvalid)
          fail("pixel beat offered after rst_core_n");
-@@ -2678,6 +2986,11 @@
+@@ -2678,6 +3095,11 @@
  
      task automatic test_fabric_reset();
        frame_record_t clean;
@@ -530,7 +655,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        phase = "bring-up";
        bring_up();
        load_random_table();
-@@ -2706,6 +3019,50 @@
+@@ -2706,6 +3128,50 @@
                         duration(last_record()), duration(clean)));
        check_all_settings();
  
@@ -581,7 +706,7 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        phase = "final";
        check_idle_registers();
      endtask
-@@ -3011,6 +3368,14 @@
+@@ -3011,6 +3477,14 @@
        default: fail({"unknown test ", test_name});
      endcase
  
@@ -591,8 +716,8 @@ diff -ru a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +    if (test_name inside {"workload", "collision", "wide", "frames", "backpressure", "table_phases", "registers",
 +                          "fabric_reset"})
 +      sequences.expect_stall_bit(0);
-+    $display("ERRORS bit 5 held to 0 in %0d reads, to 1 in %0d, free in %0d",
-+             stall_reads[0], stall_reads[1], stall_reads[2]);
++    $display("ERRORS bit 5 held to 0 in %0d reads, to 1 in %0d, free in %0d; %0d gaps in the stream held a stall",
++             stall_reads[0], stall_reads[1], stall_reads[2], stall_gaps);
      foreach (outcomes[key])
        $display("outcome: %0s: %0d", key, outcomes[key]);
  

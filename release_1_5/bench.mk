@@ -24,7 +24,8 @@ metal-reason: $(METAL_STAMP) $(LOW_POWER_STAMP) eco/design_copy.py
 # MUTANTS OF THE NEW LOGIC
 # Each mutant is one edit of one line of release 1.5's RTL, and the bench of
 # release 1.5 must fail on it. caught.txt keeps the failing runs and the
-# first error of each.
+# first error of each, a failed RTL assertion included.
+METAL_MUTANT_ERROR := ^ERROR |%Error: .*Assertion failed
 METAL_MUTANT_ROOT := $(METAL_ROOT)/mutants
 METAL_MUTANTS :=
 
@@ -42,22 +43,21 @@ $(eval $(call METAL_MUTANT,response_not_reset,core_registers.sv,s/error_response
 $(eval $(call METAL_MUTANT,response_cleared_anywhere,core_registers.sv,s/command_write \& select_errors \& command_data\[4\]/command_write \& command_data[4]/))
 
 # ERRORS bit 5
-# Four mutants are left out, because no input that the bench can time tells
-# them from the design. In an open frame admit_ok falls only when a position
-# is set up, so a held beat that starts no position never waits for room
-# while nothing issues, and the padding and sample terms can go without
-# effect. Dropping the stall in the cycle of a last pair, or letting a clear
-# win over a stall in its own cycle, changes the bit only when room comes back
-# in one given clk_core cycle, which the ports can't place.
+# The held-beat case without its padding, frame mark or line mark term is
+# left out, because each is equivalent from reset. While padding runs the
+# held beat is the marked beat that started it, and outside padding a marked
+# beat is held only in the cycle after its accept, when admit_ok is still high.
 $(eval $(call METAL_MUTANT,stall_never_set,core_registers.sv,s/ | output_stall;/;/))
 $(eval $(call METAL_MUTANT,stall_never_cleared,core_registers.sv,s/(stall_seen \& ~stall_clear)/stall_seen/))
 $(eval $(call METAL_MUTANT,stall_not_reset,core_registers.sv,s/stall_seen <= 1'b0;/stall_seen <= stall_seen;/))
 $(eval $(call METAL_MUTANT,stall_cleared_anywhere,core_registers.sv,s/command_write \& select_errors \& command_data\[5\]/command_write \& command_data[5]/))
 $(eval $(call METAL_MUTANT,stall_cleared_while_held,core_registers.sv,s/stall_clear = access \& /stall_clear = /))
+$(eval $(call METAL_MUTANT,stall_lost_to_clear,core_registers.sv,s/(stall_seen \& ~stall_clear) | output_stall;/(stall_seen | output_stall) \& ~stall_clear;/))
 $(eval $(call METAL_MUTANT,stall_without_ready,sample_input.sv,/assign output_stall/s/s_axis_tvalid \& ~s_axis_tready \&/s_axis_tvalid \&/))
 $(eval $(call METAL_MUTANT,stall_without_room,sample_input.sv,/assign output_stall/s/~admit_ok \& //))
 $(eval $(call METAL_MUTANT,stall_without_beat,sample_input.sv,/assign output_stall/s/= s_axis_tvalid \& /= /))
 $(eval $(call METAL_MUTANT,stall_at_frame_end,sample_input.sv,/assign output_stall/s/(consume \& ~frame_end)/consume/))
+$(eval $(call METAL_MUTANT,stall_missed_at_last_pair,sample_input.sv,/assign output_stall/s/(frame_open \& (~held | (consume \& ~frame_end)))/(frame_open \& ~held)/))
 $(eval $(call METAL_MUTANT,stall_in_drain,sample_input.sv,/assign output_stall/s/(frame_open \& (~held | (consume \& ~frame_end)))/(~held | (consume \& ~frame_end))/))
 $(eval $(call METAL_MUTANT,stall_while_issuing,sample_input.sv,/assign output_stall/s/~admit_ok \& ~active \& held/~admit_ok \& held/))
 
@@ -75,11 +75,11 @@ $(METAL_MUTANT_ROOT)/%/caught.txt: $(METAL_STAMP) eco/design_copy.py release_1_5
 	! $(SIGNOFF) run $(METAL_CONFIG) --only design,bench -D design=$(@D)/design.json --out $(@D)/signoff \
 	  > $(@D)/signoff.log
 	grep -o "fail run/[^:]*" $(@D)/signoff.log > $(@D)/caught.tmp
-	grep -h -m1 "^ERROR " $(@D)/signoff/bench/run.*.log >> $(@D)/caught.tmp
+	grep -h -m1 -E "$(METAL_MUTANT_ERROR)" $(@D)/signoff/bench/run.*.log >> $(@D)/caught.tmp
 	mv $(@D)/caught.tmp $@
 
 metal-mutants: $(foreach name,$(METAL_MUTANTS),$(METAL_MUTANT_ROOT)/$(name)/caught.txt)
 	@for name in $(METAL_MUTANTS); do \
 	  echo "$$name: $$(grep -c 'fail run/' $(METAL_MUTANT_ROOT)/$$name/caught.txt) runs failed"; \
-	  grep -m1 "^ERROR " $(METAL_MUTANT_ROOT)/$$name/caught.txt | cut -c1-160; \
+	  grep -m1 -E "$(METAL_MUTANT_ERROR)" $(METAL_MUTANT_ROOT)/$$name/caught.txt | cut -c1-160; \
 	done
