@@ -350,7 +350,7 @@ SIGNOFF_ARGS ?=
 LAYOUT_HASHES := runs/layouts.sha256
 
 signoff: final
-	$(MAKE) --no-print-directory eco-layout grade-layout lp-layout
+	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout
 	sha256sum -c $(LAYOUT_HASHES)
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
