@@ -4,7 +4,8 @@ sagaing_pre integration notes
 These notes are for the SoC integrator who places ``sagaing_pre`` in the chip. The
 block is one flat hard macro of 1913.28 x 1285.20 um with one supply, two clocks
 and three interfaces. What is seen at its ports is given in the interface note.
-These notes describe release 1.1 and its 160 MHz grade. Figures come from run
+These notes describe release 1.1 and its 160 MHz grade, and what releases 1.3
+to 1.5 change. Figures come from run
 R09 where release 1.1 changed them and from R07 where the ECO left them as they
 were, unless another run is named.
 
@@ -144,6 +145,76 @@ The release's views are built by ``make spare-views`` into build/release_1_4/
 views, and its LEF and models are committed in views/release_1_4 (``make
 spare-views-update``). Its GDS and netlist are build/release_1_4/final/
 sagaing_pre.gds and .v. The scan chains are release 1.3's.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 changed in metal alone (*sagaing_pre
+specification*, Release 1.5). Every cell of release 1.4, fill and spares
+included, keeps its master, place and orientation, so the base layers are
+release 1.4's as made; the outline, ports, pins, pin order, supply straps and
+feed points are those of release 1.4, and its LEF pins equal release 1.1's.
+Figures come from run R13. For the chip:
+
+* ``ERRORS`` gains two sticky bits, reset by ``rst_core_n`` alone and cleared
+  by writing 1 (interface, Register map): bit 4 ``error_response``, set when
+  the engine answers a transfer with ERROR, and bit 5 ``output_stall``, set
+  while the sample stream is held off because the pixel sink has left the
+  output stage without room. Software that wrote 1 to bits 4 and 5 of
+  ``ERRORS`` before reads them now and must clear them on purpose.
+* ``ID`` reads as follows:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Release
+       - ``ID``
+     * - 1.0, 1.1, the 160 MHz grade, 1.3, 1.4
+       - 0x5052_0102
+     * - 1.5
+       - 0x5052_0202
+
+* Masks: the GDS differs from release 1.4's on Metal1 to Metal5 and Via1 to
+  Via4 alone, nine layers (``make metal-layers``); Metal1 changes only in the
+  via cells. Every base layer, Activ, GatPoly, Cont, the implants and the wells
+  among them, and TopVia1, TopMetal1 and TopMetal2 are unchanged.
+* The fix uses 27 of the 1,539 spares, 12 of group ``regport0`` and 15 of group
+  ``sample1``, and 1,512 stay for later fixes: 94 flops, 21 clock gates, 239
+  inverters, 167 NAND2, 111 NAND3, 170 NOR2, 94 AOI21, 94 OAI21, 128 MUX2, 75
+  XOR2, 75 XNOR2, 94 buffers and the 150 ties. Group ``regport0`` keeps 15 of its
+  27 cells and no NAND3 or MUX2, and ``sample1`` keeps 12 and no inverter, NAND2, NAND3
+  or OAI21.
+* The two flags run on free ``clk_core`` leaves and join scan chain 3, which
+  grows from 893 to 895 flops; the chain list changes, the scan ports do not.
+* Power and timing against release 1.4 (R13):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Release 1.4
+       - Release 1.5
+     * - Power, sustained workload at typical
+       - 25.32 mW
+       - 25.33 mW
+     * - Standard cells busy, idle, idle ratio
+       - 23.14 mW, 1.587 mW, 6.9%
+       - 23.15 mW, 1.598 mW, 6.9%
+     * - Setup slack, func at slow
+       - +0.880 ns
+       - +0.880 ns
+     * - Hold slack at fast
+       - +0.056 ns
+       - +0.056 ns
+
+  The Liberty tables and the SPEF are rebuilt: ``s_axis_tvalid`` carries one
+  more gate input, and the insertion delays are release 1.4's within a few
+  picoseconds.
+
+The release's views are built by ``make metal-views`` into build/release_1_5/
+views, and its LEF and models are committed in views/release_1_5 (``make
+metal-views-update``). Its GDS and netlist are build/release_1_5/final/
+sagaing_pre.gds and .v, and build/release_1_5/scan_chains.txt lists its chains.
 
 Views
 -----

@@ -1865,4 +1865,5 @@ without its derates. From run R13:
 
 Hold is the same in ``func`` and ``shift``. The state flops lost 13 ps of hold
 at fast to the longer leaf (``state[0]`` from 0.281 to 0.268 ns at D). Neither
-leaf clocks a port register, so port skew is unchanged.
+leaf clocks a port register; sign-off's port skew reads 0.084 ns against
+release 1.4's 0.086 ns.

@@ -139,3 +139,13 @@ unless the column says otherwise.
      - 0
      - 731,091 (41,934 cells)
      - `R12 <r12_release_1_4.rst>`_
+   * - R13
+     - 9bc9f82
+     - release 1.5, a metal-only fix of two ERRORS flags and ID version 2 on 27 spares of release 1.4, from a clean clone; releases 1.4 and 1.5 SIGNOFF PASS with --release, older layouts held by SHA-256
+     - +0.880 (slow)
+     - 0
+     - +0.056 (fast)
+     - 47 tracks over the reserve in a fresh route (release 1.4: 51); 62 nets routed again
+     - 0
+     - 731,091 (41,934 cells)
+     - `R13 <r13_release_1_5.rst>`_

@@ -75,6 +75,25 @@ sagaing_pre_lp,setup_slack_ns,0.882872
 sagaing_pre_lp,synth_cells,29955
 sagaing_pre_lp,timed_endpoints,28743
 sagaing_pre_lp,wire_length_um,3.15806e+06
+sagaing_pre_metal,bench_busy_from_ns,51604
+sagaing_pre_metal,bench_busy_to_ns,520352
+sagaing_pre_metal,bench_cycles_per_position,16
+sagaing_pre_metal,bench_frame_gap_cycles,147
+sagaing_pre_metal,bench_idle_from_ns,521616
+sagaing_pre_metal,bench_idle_to_ns,542616
+sagaing_pre_metal,cell_area_um2,731091
+sagaing_pre_metal,core_area_um2,2.3901e+06
+sagaing_pre_metal,die_area_um2,2.45895e+06
+sagaing_pre_metal,excepted_endpoints,1164
+sagaing_pre_metal,exceptions,20
+sagaing_pre_metal,hold_slack_ns,0.056352
+sagaing_pre_metal,max_delays_ns,7
+sagaing_pre_metal,period_ns,7.1428
+sagaing_pre_metal,power_mw,25.3277
+sagaing_pre_metal,setup_slack_ns,0.879717
+sagaing_pre_metal,synth_cells,41859
+sagaing_pre_metal,timed_endpoints,28755
+sagaing_pre_metal,wire_length_um,3.17458e+06
 sagaing_pre_spare,bench_busy_from_ns,51604
 sagaing_pre_spare,bench_busy_to_ns,520352
 sagaing_pre_spare,bench_cycles_per_position,16
