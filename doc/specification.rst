@@ -1714,6 +1714,32 @@ fabric side and an OR into ``hrdata[4]``, with a clear and a reset on both
 sides of the crossing. We keep the trial's flag, which the request names, and
 the interface states which ERROR responses set it.
 
+Verification
+~~~~~~~~~~~~
+
+- The bench of release 1.5 sets, holds and clears each flag, meets a clear
+  with a stall, runs each reset alone in mid-traffic with an access in the
+  first cycle after it, and reads the new ``ID``. Bit 5 is checked against an
+  exact rule where the ports allow one: 0 where no cycle since the last clear
+  could have been a stall, 1 where a beat was taken more than 32/LANES cycles
+  after the one before it with ``s_axis_tvalid`` high throughout, and free in
+  between. ``make metal-reason`` runs it on release 1.4's RTL, where it fails.
+- The ports cannot place a clearing write in the last cycle of a stall, so the
+  RTL holds the rule that the stall wins by an assertion
+  (``stall_wins_check``) in every cycle.
+- ``make metal-mutants`` runs 18 mutants of the new logic, each of which the
+  bench or the assertion catches. Three more, each dropping one term of the
+  held-beat case (padding, frame mark, line mark), are equivalent from reset:
+  while padding runs, the held beat is the marked beat that started it, and
+  outside padding a marked beat is held only in the cycle after its accept,
+  with ``admit_ok`` still high.
+- A metal fix has no synthesis of its own, so sign-off's ``equiv`` compares
+  the layout with its own netlist and ``rtl`` compares it with the patched
+  RTL. ``make metal-equiv`` proves the patched RTL equal to the layout's
+  netlist, and a synthesis of the patched RTL equal to it register by
+  register, which sign-off's ``equiv`` leaves undecided on nine lane product
+  bits because that synthesis builds the multipliers differently.
+
 Spare cells and nets
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1764,8 +1790,8 @@ register port, 60 to 130 um from the nets it taps.
      - ``select_errors``, the old next state of bit 5
 
 The fix uses 27 spares (12 of ``regport0``, 15 of ``sample1``), moves 95 pins
-and routes 61 nets again (``make metal-spares`` gives the inventory after the
-fix). Every part of the change was made from the spares. No tie-high cell is
+and routes the 61 nets it touches again, which sign-off counts as 62 nets
+rerouted (``make metal-spares`` gives the inventory after the fix). Every part of the change was made from the spares. No tie-high cell is
 used: one that drives nothing in release 1.4 has no net, and sign-off counts
 it as added once it gets one (run record R13).
 
