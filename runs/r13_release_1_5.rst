@@ -221,9 +221,9 @@ RTL, and the same 7 on release 1.4's with its own bench, each with
 first ``clk_core`` edge (design review, S29). No seed fails on ``ERRORS``, so
 bit 4 takes its reset value from a random start.
 
-The CI command (.ci/run) from a clean clone of 1907d69 with an empty HOME took
-14 minutes 55 seconds and ended with exit 0, while the release run shared the
-machine.
+The CI command (.ci/run) from a clean clone with an empty HOME ended with exit
+0 at 1907d69 (14 minutes 55 seconds, while the release run shared the machine)
+and at 1a9114f, which adds this record (14 minutes 17 seconds).
 
 Before and after
 ----------------
