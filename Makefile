@@ -32,6 +32,7 @@ include scripts/views.mk
 -include release_1_3/proof.mk
 -include release_1_4/release_1_4.mk
 -include release_1_5/release_1_5.mk
+-include release_2_0/release_2_0.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml

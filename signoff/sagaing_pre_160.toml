@@ -1,4 +1,4 @@
-include = ["signoff/sagaing_pre_160.limits.toml", "signoff/sagaing_pre.common.toml"]
+include = ["signoff/sagaing_pre_160.limits.toml", "signoff/sagaing_pre.common.toml", "signoff/sagaing_pre.rtl.toml"]
 design = "build/grade/design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/sagaing_pre_metal.limits.toml", "signoff/sagaing_pre.common.toml"]
+include = ["signoff/sagaing_pre_metal.limits.toml", "signoff/sagaing_pre.common.toml", "signoff/sagaing_pre.rtl.toml"]
 design = "$design"
 
 # The RTL and bench are release 1.4's with the patches of release 1.5; the

@@ -1,4 +1,4 @@
-include = ["signoff/sagaing_pre_spare.limits.toml", "signoff/sagaing_pre.common.toml"]
+include = ["signoff/sagaing_pre_spare.limits.toml", "signoff/sagaing_pre.common.toml", "signoff/sagaing_pre.rtl.toml"]
 design = "$design"
 
 # The RTL and bench are release 1.3's; the layout is release 1.3's with the
