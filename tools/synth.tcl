@@ -89,7 +89,7 @@ report_cell_usage > $out/cells_by_module.txt
 # Each module's own cells count for its unit, once for each place in the
 # design. Variants of a module ($1, __hash) belong to its unit, and the
 # wrappers of kit cells and macros form one unit.
-set wrappers {sram_256x64 sram_256x32 clock_gate sync_cell reset_sync}
+set wrappers {sram_256x64 sram_512x64 sram_256x32 clock_gate sync_cell reset_sync}
 set usage_file [open $out/cells_by_module.txt]
 set module ""
 foreach line [split [read $usage_file] \n] {
