@@ -429,3 +429,51 @@ port can raise a new request. A shorter reset could let the old acknowledge comp
 a new transfer with the old data. The minimum of ``rst_core_n`` lets the register
 port see the reset and drop its request before the engine leaves reset, so that the
 engine cannot serve a request that the port has already ended with ERROR.
+
+Wide-line derivative (release 2.0)
+----------------------------------
+
+Release 2.0 takes frames up to 1024 pixels wide and is otherwise release 1.5.
+Everything in this note holds for it, apart from the rows and rules below.
+
+.. list-table:: Registers that differ in release 2.0
+   :header-rows: 1
+   :widths: 12 14 8 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5052_0302
+     - [31:16] 0x5052, [15:8] version 3 (the wide-line derivative), [7:0]
+       LANES
+   * - 0x004
+     - ``WIDTH``
+     - RW
+     - 1024
+     - [10:0] frame width W, even, 16 to 1024; other bits read 0
+
+A ``WIDTH`` write is checked on its whole 32-bit value. A value outside the
+range (1026, 1023 or 14, for example) is refused with ERROR, changes nothing
+and sets ``ERRORS.error_response``, as in release 1.5. Even widths from 514 to
+1024, which release 1.5 refuses, are taken.
+
+Lines hold up to 1024 positions, and a row leaves as up to 512 beats. The line
+buffers hold 512 words of two pixels, which sets that limit. The zone formula
+is unchanged. At W = 1024 the zone columns are x = 0..255, 256..511, 512..767
+and 768..1023, and at W = 1022 they are x = 0..255, 256..510, 511..766 and
+767..1021.
+
+The frame gap keeps its formula, 32/LANES + 3W/2 + 35 cycles with the sink
+always ready, which is 1,587 cycles (11.3 us at 140 MHz) at W = 1024 and
+LANES = 2. ``s_axis_tready`` stays low for the whole drain.
+
+No rule of *Where requests meet* changes. A ``WIDTH`` write in the same
+``clk_core`` cycle as a frame start still applies to the following frame, and a
+refused write leaves the width of the next frame as it was. The resets keep
+their minimum lengths and what they clear, and a core reset sets ``WIDTH`` to
+1024.

@@ -1893,3 +1893,495 @@ Hold is the same in ``func`` and ``shift``. The state flops lost 13 ps of hold
 at fast to the longer leaf (``state[0]`` from 0.281 to 0.268 ns at D). Neither
 leaf clocks a port register; sign-off's port skew reads 0.084 ns against
 release 1.4's 0.086 ns.
+
+Wide-line derivative (release 2.0)
+----------------------------------
+
+Release 2.0 is a derivative of release 1.5 for frames up to 1024 pixels wide.
+It keeps release 1.5's function (the table slots of release 1.1, the
+calibration cache of release 1.3 and bits 4 and 5 of ``ERRORS``), runs at
+LANES = 2 and 16 cycles a position, and holds its lines in seven 512-word line
+buffers on an outline of its own. It is a separate hard macro and does not
+replace release 1.5 in the chip.
+
+What changes
+~~~~~~~~~~~~
+
+``WIDTH`` grows to 11 bits and takes even widths from 16 to 1024, with 1024 as
+its reset value. A write outside that range is refused with ERROR and changes
+nothing, as before. ``ID`` reads 0x5052_0302, version 3, so that software can
+tell the derivative from release 1.5 (version 2). The register rows and the
+rules where requests meet are in the interface note (*sagaing_pre interface*,
+Wide-line derivative (release 2.0)). Zones keep their formula and their
+counters. The column accumulator now subtracts a W of up to 1024, and one
+subtraction per step is still enough because W is at least 16.
+
+A line of 1024 pixels takes 512 words of two pixels. Each line buffer is
+therefore the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
+behind a new wrapper, ``sram_512x64``. We take the shallowest kit macro of the
+256x64's width that holds such a line, because it keeps the 256x64's data pins,
+bit masks and read port, so the line-buffer logic only gains an address bit.
+Row r still lives in line buffer (r mod 7) at word column/2, now 9 bits
+(``A_ADDR[8:0]``), in the half given by column bit 0, with masked writes. The
+macro has its pins on Metal2 along its bottom edge, ``A_CLK`` at x = 386.4 um,
+and blocks Metal1 to Metal4. The calibration SRAM stays the 256x32
+(416.64 x 118.78 um).
+
+Everything else is release 1.5's:
+
+* the ports and their budgets, the streams, ``HEIGHT``, ``STATUS``, ``ERRORS``
+  bits 0 to 5, ``DROPPED``, ``TABLE`` and the register port;
+* the pipeline, the window, the line-buffer schedule, the table slot and the
+  calibration cache;
+* the clocks and constraints, the resets and their minimum lengths, the
+  crossing and the clock gating;
+* the specification's limits, which stand in the derivative's own sign-off
+  configuration (``signoff/sagaing_pre_wide.toml``). Its outline joins them at
+  the derivative's RTL freeze.
+
+The RTL change is ``eco/release_2_0.patch`` and the bench change
+``eco/release_2_0_bench.patch``. ``make wide-source`` copies release 1.5's
+sources to build/release_2_0 and applies both with ``patch -p1``, the RTL
+first. No committed source file changes, so every earlier release still rebuilds
+byte for byte. Release 1.5 was made in metal on spares, while the derivative is
+synthesized afresh, so its ``ERRORS`` bits 4 and 5 come from the RTL.
+
+The drain between frames reads rows H-3 to H-1 at one word a cycle, so the gap
+grows with W. It takes about 3W/2 + 40 cycles, 1,576 at W = 1024. With the
+sink always ready the gap from the last beat of a frame to the first of the
+next stays 32/LANES + 3W/2 + 35 cycles, which is 1,587 cycles or 11.3 us at
+W = 1024. It must fall in the scanner's frame flyback, as before (design
+review, R3).
+
+Read path
+~~~~~~~~~
+
+The 512x64 reads more slowly than the 256x64. The kit's slow model gives 6.42
+to 6.59 ns from ``A_CLK`` to ``A_DOUT`` (rising output at a light load, over
+the clock transitions of the table), against 5.15 ns at best for the 256x64.
+A one-cycle read into the capture flop at the pins then has this budget at the
+slow corner with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Period
+     - 7.143
+   * - Setup uncertainty
+     - -0.21
+   * - Access with 5% OCV (6.42 to 6.59 x 1.05)
+     - -6.74 to -6.92
+   * - Setup of the capture flop (``sg13g2_sdfrbpq_1``)
+     - -0.22 to -0.30
+   * - Wire at the pins
+     - -0.02
+   * - Slack
+     - -0.05 to -0.31
+
+The flop's setup is the kit's Liberty at the slow corner, for an input
+transition of about 0.07 ns (the SRAM output at a light load) and clock
+transitions of 0.2 to 0.45 ns. The access grows and the setup shrinks as the
+clock transition grows, and at the transitions of the tree the slack is about
+-0.15 ns.
+
+The read therefore stays one cycle, with the block's two measures. The capture
+registers stand at the SRAM pins with no logic in front of them, and the SRAM
+clock pins are fed early. The SRAM clock must arrive at least 0.4 ns before the
+clock of its capture registers, counted after 5% OCV on the parts of the two
+clock paths that they do not share. That covers the worst end of the table
+(-0.31 ns) and keeps about 0.1 ns for extraction and the place of the flops. We
+aim at 0.5 ns, which is what the early SRAM branch gave back on the 160 MHz
+grade's read capture (160 MHz grade, Where the time goes).
+
+A two-cycle read was not taken. It would forbid an access to a line buffer in
+the cycle after a read. Positions use each buffer for one read and one write in
+16 cycles, but the drain reads one word a cycle from one buffer. Under that rule
+the drain would run at half rate and the frame gap would grow to about
+3W + 40 cycles (3,112 at W = 1024). It would also move the frame gap that the
+locked bench measures, and the read path would need a multicycle exception with
+an assertion that holds the rule.
+
+SRAM inputs
+^^^^^^^^^^^
+
+The early SRAM clock takes its advance from the setup of the SRAM inputs and
+gives it to their hold. The 512x64's input tables equal the 256x64's within
+15 ps. At the transitions of the tree (clock 0.06 to 0.19 ns, data 0.03 to
+0.19 ns) the kit's Liberty gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - ``A_DIN``, ``A_BM``
+     - -0.97 to -0.67
+     - 0.78 to 1.09
+     - 0.28 to 0.42
+   * - ``A_ADDR``
+     - -0.89 to -0.47
+     - 0.58 to 1.00
+     - 0.22 to 0.42
+   * - ``A_MEN``, ``A_WEN``
+     - 0.16 to 0.56
+     - 0.24 to 0.53
+     - 0.10 to 0.26
+   * - ``A_REN``
+     - -0.23 to 0.24
+     - 0.28 to 0.56
+     - 0.11 to 0.27
+
+These are the block's figures of about 1.0 ns of hold at slow and 0.4 ns at
+fast. The pin registers launch with about 0.35 to 0.40 ns of clock-to-output at
+slow and 0.17 to 0.19 ns at fast. The 0.5 ns advance shrinks to about 0.22 ns
+at fast, where the tree is 0.44 times as deep (the block's mean latencies are
+0.941 and 2.148 ns). With 0.05 ns of hold uncertainty the data and mask pins
+then miss about 0.3 ns at slow and 0.1 ns at fast. Each pin register therefore
+gets about one delay cell in the corridor (``sg13g2_dlygate4sd3_1``, about
+0.6 ns at slow and 0.27 ns at fast), as in the block. That is about 45 delay
+cells a line buffer (32 data, 2 mask, 9 address and 2 control registers).
+
+On setup the launch at slow takes the 0.21 ns uncertainty, the 0.5 ns advance,
+0.42 ns of clock-to-output, 0.63 ns for the delay cell and at most 0.56 ns of
+SRAM setup, which leaves about 4.8 ns. The 160 MHz grade's SRAM launch paths
+kept 2.79 ns at 6.25 ns with their pads.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data. Samples enter at the west and go to the lanes
+beside the calibration SRAM, the products go east to the banks in the centre,
+the line buffers stand around the centre with their pins in two corridors, the
+finished rows leave east through the lower corridor, and the register port
+comes from the north. The eight SRAMs form a grid of two columns and four
+rows, and the logic fills the H-shaped area between them: the centre gap
+between the columns and the two corridors across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West slot
+     - East slot
+     - Orientation
+     - Pin edge faces
+   * - N, at the core's top
+     - NW, line buffer
+     - NE, line buffer
+     - R0
+     - down, corridor B
+   * - M2
+     - M2W, calibration SRAM at the slot's east and top end
+     - M2E, line buffer
+     - MX
+     - up, corridor B
+   * - M1
+     - M1W, line buffer
+     - M1E, line buffer
+     - R0
+     - down, corridor A
+   * - S, at the core's bottom
+     - SW, line buffer
+     - SE, line buffer
+     - MX
+     - up, corridor A
+
+* The columns stand at the west and east core edges. Each is moved in by less
+  than a gcell so that its inner face lies on the global routing grid (7.2 um),
+  as the block's column did, because the corridors open into the centre gap
+  there. Flush columns would leave 2205.60 - 2 x 784.48 = 636.64 um between
+  them, and on the grid the faces are 626.4 um apart (606.4 um between the
+  10 um halos).
+* Rows M1 and M2 stand back to back at the middle, 20 um apart, so that their
+  pin edges face away from each other. Rows S and N lie on the core's edges.
+  The corridors take the rest, (1470.42 - 4 x 191.34 - 20) / 2 = 342.5 um
+  each, about 322 um between the halos. Every SRAM's pin edge faces a
+  corridor, so every pin register stands beside its pin and no pin edge faces
+  a core edge or another SRAM.
+* The calibration SRAM, the shortest macro, takes the east and top end of slot
+  M2W. Its pins then face corridor B level with M2E's, beside the lanes, and
+  the west edge is free from the top of M1W to the bottom of NW, about 555 um
+  (535 um between the halos). The 262 pins of the sample stream, ``clk_core``
+  and ``rst_core_n`` stand there four Metal3 tracks (1.68 um) apart, about
+  440 um. The sample register and the lanes fill the space between those pins
+  and the calibration SRAM.
+* The pixel stream's pins lie on the east edge at corridor A's height, beside
+  the output FIFO. The register port's pins (``h*``, ``clk_fabric``,
+  ``rst_fabric_n``) lie on the north edge over the centre gap, with the
+  register port and the core registers below them, and the test pins on the
+  south edge over the centre gap. Pins use Metal3 at west and east and Metal2
+  at north and south, as before.
+* The centre gap holds the crossbar, the four window banks, the sequencer and
+  the read multiplexer, centred on the spine of rows M1 and M2. These units
+  took about 0.32 mm2 in the first synthesis (R01), about 0.36 mm2 after the
+  scan swap, in the 0.89 mm2 of the gap between the halos.
+* The line-buffer logic (pin registers, half selection, mask decode and hold
+  pads) stands in the corridors at the pins.
+
+Corridor mouths
+^^^^^^^^^^^^^^^
+
+The centre gap splits each corridor into a west and an east half, and each
+half opens on the gap at a mouth as high as the corridor. Everything that
+leaves a half runs through its mouth. Metal5 crosses the SRAMs, but only
+horizontally, so a net changes rows only in the centre gap or beside the
+calibration SRAM. A line buffer sends 64 read bits, 9 address bits and about 6
+controls through its mouth, and the 64 bits of write data are shared by the
+buffers of one mouth. That is about 145 nets for one buffer and 222 for two,
+before buffers. The released layouts routed 280 to 380 nets through mouths
+planned at about 220, with the buffers, the copies of shared nets and the
+pixel stream, so we allow 1.7 times the count before buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mouth
+     - SRAMs
+     - Other nets
+     - Nets before buffers
+     - Allowance
+     - Mouth needed (um)
+   * - A west
+     - SW, M1W
+     -
+     - 222
+     - 380
+     - 119
+   * - A east
+     - SE, M1E
+     - pixel stream to the output FIFO, about 70
+     - 292
+     - 500
+     - 156
+   * - B west
+     - NW
+     - table accesses from the core registers, about 76, and the lanes'
+       products, about 190
+     - 411
+     - 700
+     - 219
+   * - B east
+     - M2E, NE
+     -
+     - 222
+     - 380
+     - 119
+
+Global routing leaves 0.5 of Metal3 and 0.85 of Metal5 after its reserves, about
+3.2 horizontal tracks per micron of mouth at the 0.42 um track pitch. With the
+two 10 um halos the worst mouth needs a corridor of about 240 um, against the
+342 um that the corridors get, and the rest holds the corridor's own logic.
+The lanes' products also have a way east below the calibration SRAM, between
+its halo and that of M1W (about 73 um), and on Metal5 over it.
+
+In the centre gap Metal2 (0.35 after the reserve) and Metal4 (0.85) give about
+2.5 vertical tracks per micron, about 1,500 across the 606 um between the
+halos. The nets from corridor A's mouths that turn north into the spine cross
+its south edge, at most about 880, and those from corridor B cross its north
+edge, at most about 1,080. Both stay under three quarters of the tracks.
+
+Every release so far showed global-route demand over the reserve at the middle
+channel mouth of the east column, where the seven read buses met the
+multiplexer that joins them (47 tracks in release 1.5, R13, and a band of 393
+crossings of ``captured`` bits in the 160 MHz grade, R10). The grid removes
+that meeting point. No mouth carries more than two SRAMs' interfaces, and the
+read buses reach the multiplexer in the spine from four sides (two from the
+south-west, two from the south-east, one from the north-west and two from the
+north-east), about 128 bits from each.
+
+The flow's global route must end with no overflow, and a fresh route of every
+net must show no demand over the reserve. The first full pass measures both
+(first full pass: overflow, and tracks over the reserve at each mouth).
+
+The farthest pin register, at the outer end of a pin edge, lies about 1.2 mm
+from the spine. The request stage beside the sequencer and the capture at the
+pins keep a full cycle for that wire on each side, as in the block.
+
+Outline
+~~~~~~~
+
+The specification's floorplan rule sizes the core: 54% starting utilization
+(standard cells after the scan swap, plus macros, over the core) and 1.5:1. We
+count the spare cells of release 1.4's plan as cells, because the derivative
+carries them from its first layout. Until the derivative's own netlist exists,
+the cell figures are release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after the scan swap (release 1.4)
+     - 631,141
+   * - Spare cells (release 1.4's plan)
+     - 19,846
+   * - Seven line buffers, 784.48 x 191.34 um
+     - 1,050,717
+   * - Calibration SRAM, 416.64 x 118.78 um
+     - 49,489
+   * - Total
+     - 1,751,192
+   * - Core at 54%
+     - 3,242,948
+
+At 1.5:1 that is about 2205.6 x 1470.4 um. On whole sites (0.48 um) and rows
+(3.78 um) the core is 2205.60 x 1470.42 um, 4,595 sites by 389 rows, at 54.00%.
+With a margin of about 10 um on each side (21 sites and 3 rows) the die is
+2225.76 x 1493.10 um, 3.323 mm2, against the block's 2.459 mm2. The
+derivative's own netlist fixes the outline at its RTL freeze.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The block's grid carries over. It has Metal1 rails, Metal5 horizontal straps,
+TopMetal1 vertical straps that are also the supply pins (4.0 um wide, 75.6 um
+apart for each net, VDD 37.8 um east of VSS), and the SRAM macro grid of Metal5
+stripes at a 20 um pitch across each SRAM's upright Metal4 supply pins. Over the
+2205.6 um core that is 29 TopMetal1 straps a net (25 in the block). Over a
+191.34 um line buffer the macro grid has about nine stripes a net, where the
+118.78 um SRAMs had six. Nothing is drawn on TopMetal2.
+
+The chip feeds the grid where its TopMetal2 straps, 100 um apart for each net
+with VDD and VSS alternating every 50 um (*sagaing_pre integration notes*,
+Power), cross the TopMetal1 straps of the same net. Over the core height that
+gives 15 feed points a VDD strap and 14 a VSS strap, 435 on VDD and 406 on VSS.
+
+The specification's 3% a rail covers the whole supply path, and the drops of
+chip and block add. We keep the block's split: 1% (12 mV at 1.2 V) for the block
+from its TopMetal1 pins to the cell rails, and 2% for the chip above them.
+
+The current is an estimate until the first full pass:
+
+* Release 1.5 draws 25.33 mW in the sustained workload at typical (R13).
+* The 512x64 takes 68.9 pJ a read and 80.0 pJ a write at typical, against
+  49.6 and 63.4 pJ for the 256x64 (the kit's Liberty). Each line buffer makes
+  one read and one write per position, which costs 1.32 times as much, so the
+  seven line buffers' 1.06 mW (R11) become about 1.40 mW.
+* The longer trunk and branches add about a tenth to the clock network's
+  5.0 mW.
+
+The derivative then draws about 26.2 mW at typical, 21.8 mA a rail, and about
+24.5 mA at fast with the block's ratio of fast to typical current (1.12). One
+feed point carries about 0.056 mA on VDD and 0.060 mA on VSS at fast, against
+the block's 0.084 and 0.091 mA.
+
+The block's drop lies mostly in the rail stacks and the Metal1 rails, so it
+follows the local draw of the cells. The derivative spreads about the same
+cells over 2.14 mm2 of core outside the SRAMs, where the block had 1.69 mm2.
+Scaled from release 1.5's measured 0.131% on VDD, the drop is about
+0.131% x (1.69 / 2.14) x (26.2 / 25.33) = 0.107% at typical and 0.12% at fast
+(estimate). The window banks in the centre gap draw more than the average, and
+even at twice the estimate the drop stays under a quarter of the block's 1%.
+The line buffers draw 1.32 times the current through 1.5 times as many stripes,
+so each stripe carries less than in the block (first full pass: static drop on
+VDD and VSS).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in the block (Floorplan, Clock trees). Every coarse gate
+is a tap of one ungated ``clk_core`` trunk. The subtrees below the taps are
+built first, the trunk is then rebuilt over the taps alone, and each subtree is
+padded below its tap until its mean latency matches the latest one.
+
+* ``clk_core`` enters on the west edge between M1W and NW, and the trunk runs
+  east into the centre gap. The taps stand with their units: the sample input
+  at the west pins, the calibration table and the lanes beside the calibration
+  SRAM, the crossbar, banks and sequencer in the centre gap, the pixel output in
+  corridor A's east half and the core registers under the north pins.
+* The line-buffer unit's gate stands in the centre gap, and its subtree reaches
+  all four corridor halves, up to about 1.2 mm away. We expect it to set the
+  latest mean latency, and the other subtrees are padded to it.
+* The eight SRAM clock pins lie at the middle of each SRAM's pin edge. A line
+  buffer's ``A_CLK`` is 386.4 um from its west edge, at about x = 401 um in the
+  west column and 1812 um in the east column (die coordinates), and the
+  calibration SRAM's is at about 585 um. In each corridor half the two
+  line-buffer clock pins therefore face each other across the corridor at the
+  same x, about 342 um apart.
+* Each SRAM clock pin is a branch of its own from its unit's coarse gate, built
+  after the subtrees. The gate is a trunk tap, so the branch leaves at the
+  trunk's depth and skips the subtree below the gate. It must arrive at least
+  0.4 ns before its capture registers after OCV, aiming at 0.5 ns (Read path),
+  and it stays ahead of the pads below the gate.
+* The sample registers at the west pins and the pixel registers at the east
+  pins lie about 2.1 mm apart, against 1.8 mm in the block. Both hang from
+  trunk taps at equal depth, and sign-off holds every port register within
+  300 ps of the mean arrival (release 1.5: 0.084 ns).
+* ``clk_fabric`` keeps its small tree under the north pins.
+
+The first full pass measures the trees at both corners (first full pass:
+insertion delays, the SRAM branches' early arrival and the port skew at slow
+and fast).
+
+Scan chains
+~~~~~~~~~~~
+
+Scan follows the block's Test section. Every flop is a ``sg13g2_sdfrbpq_1``,
+swapped in after the floorplan and stitched by location after global placement
+into eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+``clk_fabric``, balanced within each clock, and no chain ends on a
+synchronizer's first stage. The scan ports stand on the south edge over the
+centre gap. The wider column, word and width registers add about 30 flops to
+release 1.5's count (first full pass: flops per chain).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries release 1.4's plan (Spare cells): the control and
+datapath mixes (366.5 and 225.0 um2 a group), groups placed by a greedy cover
+within each unit's reach, and every input on the group's low tie. Their area
+is counted in the outline at release 1.4's 19,846 um2. The reach is recomputed
+from the derivative's own 10th percentile setup slack at slow, since the
+longer wires change it (first full pass: reach and groups per unit).
+
+The layout moves some units apart. The line-buffer logic now lies along seven
+pin edges of 784 um, where a reach of at most 300 um takes about two groups an
+edge. The sample input and the output stage stand about 2 mm apart, so a fix
+between them relays through buffers and is budgeted on that distance (Spare
+cells, Reach).
+
+Verification
+~~~~~~~~~~~~
+
+Release 1.5's twelve bench runs stay as they are, except where the register
+map differs: the ``ID`` value, ``WIDTH``'s reset value and its range. The
+``registers`` run moves 514 and 1022 from the refused widths to the taken ones,
+and every run's check of the reset values expects 1024. New runs cover the
+wider lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``wide_frames``
+     - Frames of 1024 pixels and at least 14 lines, bit-exact, so that every
+       line buffer is written and read over its full depth of 512 words for
+       two rows in turn. Prints ``frame_gap_cycles``, which must be 1,587 with
+       the sink always ready
+   * - ``wide_zones``
+     - Zone boundaries at W = 1024 and W = 1022, with a table that gives each
+       zone its own offsets
+   * - ``wide_registers``
+     - ``WIDTH`` writes of 1024 taken and read back, writes of 1026, 1023 and
+       14 refused with ERROR, setting ``error_response`` and leaving the width
+       as it was. ``ID`` reads 0x5052_0302 and ``WIDTH`` resets to 1024
+   * - ``wide_collision``
+     - The collision-heavy calibration at W = 1024, bit-exact. Prints
+       ``cycles_per_position``, which must not exceed 16
+   * - ``wide_resets``
+     - Each reset alone in mid-line past column 512, and an access in the
+       first cycle after each reset ends. The next 1024-pixel frame is
+       bit-exact
+
+* A reason run applies the new runs to release 1.5's RTL, where each must fail.
+* Mutants of the new logic (the range compare of ``WIDTH``, its reset value,
+  the version in ``ID``, the ninth address bit of each line buffer and the top
+  bits of the column, zone and word counters) must each be caught by the bench.
+* Coverage must reach at least release 1.5's, 99.73% of lines and 99.32% of
+  branches (R13).
