@@ -81,9 +81,12 @@ PLACED_IMAGE := doc/images/placed.png
 .PHONY: floorplan scan-swap pdn global-place scan-stitch detail-place place-report \
   place-picture check-floorplan check-floorplan-fails signoff-early ci-place
 
-$(FLOORPLAN_DB): flow/floorplan.tcl $(SYNTH_NETLIST) $(FUNC_SDC) $(PINS_LEF)
+# A layout with a floorplan of its own names its script here.
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+
+$(FLOORPLAN_DB): $(FLOORPLAN_TCL) $(SYNTH_NETLIST) $(FUNC_SDC) $(PINS_LEF)
 	@mkdir -p $(@D)
-	$(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl
+	$(PNR_RUN) -log $(@D)/floorplan.log $(FLOORPLAN_TCL)
 
 $(SWAP_DB) $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.def &: flow/scan_swap.tcl $(FLOORPLAN_DB)
 	@mkdir -p $(@D)

@@ -26,3 +26,96 @@ $(WIDE_STAMP) $(WIDE_DESIGN) &: $(WIDE_PATCH) $(WIDE_BENCH_PATCH) eco/design_cop
 	sha256sum $(WIDE_PATCH) $(WIDE_BENCH_PATCH) > $(WIDE_STAMP)
 
 wide-source: $(WIDE_STAMP)
+
+# LAYOUT VARIABLES
+# The standard rules, pointed at the derivative: its own sources, the 512x64
+# line buffers in synthesis, layout and simulation models, its own floorplan
+# script, and an outline derived from its netlist.
+WIDE_FLOW_DIR ?= $(WIDE_ROOT)/flow
+WIDE_CHECK_DIR ?= $(WIDE_ROOT)/checks
+WIDE_EARLY_DIR ?= $(WIDE_ROOT)/signoff_early
+# The file list is read from the patched copy when a rule runs, because the
+# patch adds and removes files.
+WIDE_RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(WIDE_DESIGN)'))['files']))")
+WIDE_LINE_BUFFER := RM_IHPSG13_1P_512x64_c2_bm_bist
+WIDE_SRAMS := $(WIDE_LINE_BUFFER) RM_IHPSG13_1P_256x32_c2_bm_bist
+WIDE_SYNTH_LIBS = $(subst RM_IHPSG13_1P_256x64_c2_bm_bist,$(WIDE_LINE_BUFFER),$(SYNTH_LIBS))
+WIDE_SIM_MODELS = $(subst RM_IHPSG13_1P_256x64_c2_bm_bist,$(WIDE_LINE_BUFFER),$(SIM_MODELS))
+WIDE_LEFS = $(foreach m,$(WIDE_SRAMS),$(call kit_view,lef,$(m).lef,sg13g2_sram))
+# Placement times the SRAMs with the PDK's views, as the later stages do.
+# The platform's copy of the 512x64 view quotes the output capacitance limit
+# as a string, which the repairs read as no load at all, so they put a buffer
+# between every read data pin and its capture register.
+WIDE_LIB_FILES = $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+  $(foreach m,$(WIDE_SRAMS),$(KIT_SRAM_LIB)/$(m)_slow_1p08V_125C.lib)
+# The outline counts the cells of release 1.4's spare plan, which the
+# derivative will carry too: 21 control groups of 366.51 um2 and 54 datapath
+# groups of 224.99 um2 (the kinds of the plan times their LEF areas, and the
+# groups that the plan gave on release 1.3's layout).
+WIDE_SPARE_AREA := 19846
+WIDE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan grid --lef $(SC_LEF) $(WIDE_LEFS) \
+  --utilization $(CORE_UTILIZATION) --width-ratio $(CORE_WIDTH_RATIO) \
+  --max-routing-layer $(MAX_ROUTING_LAYER) --chains $(WIDE_FLOW_DIR)/scan/scan_chains.txt
+WIDE_VARIABLES = FLOW_DIR=$(WIDE_FLOW_DIR) RTL_FILES="$(WIDE_RTL_FILES)" SYNTH_LIBS="$(WIDE_SYNTH_LIBS)" \
+  FLOW_SRAMS="$(WIDE_SRAMS)" LIB_FILES="$(WIDE_LIB_FILES)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
+  FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA= DIE_AREA= SPARE_AREA=$(WIDE_SPARE_AREA) \
+  CHECK_FLOORPLAN="$(WIDE_CHECK_FLOORPLAN)" SIGNOFF_CONFIG=$(WIDE_CONFIG) SIGNOFF_EARLY_DIR=$(WIDE_EARLY_DIR) \
+  CHECK_DIR=$(WIDE_CHECK_DIR) OWN_DIR=$(WIDE_ROOT)/own FLIPPED_DEF=$(WIDE_CHECK_DIR)/flipped_line_buffer.def \
+  PLACED_IMAGE=$(WIDE_FLOW_DIR)/place/placed.png ROUTED_IMAGE=$(WIDE_FLOW_DIR)/final/routed.png \
+  VIEWS_DIR=$(WIDE_ROOT)/views
+WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_VARIABLES)
+WIDE_PLACED_DEF = $(WIDE_FLOW_DIR)/place/$(DESIGN_NAME).def
+
+.PHONY: wide-synth wide-place wide-classes wide-demand wide-picture wide-check-floorplan-fails wide-ci
+
+# SYNTHESIS AND PLACEMENT
+wide-synth: $(WIDE_STAMP)
+	$(WIDE_MAKE) synth
+
+wide-place: $(WIDE_STAMP)
+	$(WIDE_MAKE) place-report
+	@cat $(WIDE_FLOW_DIR)/place/timing_summary.txt
+
+# The worst setup path of each class at placement, with ideal clocks.
+wide-classes: wide-place
+	$(WIDE_MAKE) $(WIDE_FLOW_DIR)/place/path_classes.txt
+	@cat $(WIDE_FLOW_DIR)/place/path_classes.txt
+
+# A global route of every net of the placed layout, clock nets included and
+# no trees built yet, against the flow's reserves.
+WIDE_DEMAND = $(WIDE_FLOW_DIR)/demand/demand.txt
+$(WIDE_DEMAND): flow/route_demand.tcl flow/figures.tcl $(WIDE_FLOW_DIR)/place/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	DEMAND_DB=$(WIDE_FLOW_DIR)/place/$(DESIGN_NAME).odb DEMAND_DIR=$(@D) \
+	  $(PNR_RUN) -log $(@D)/demand.log flow/route_demand.tcl > /dev/null
+
+wide-demand: wide-place
+	$(WIDE_MAKE) $(WIDE_DEMAND)
+	@cat $(WIDE_DEMAND)
+
+wide-picture: wide-place
+	$(WIDE_MAKE) place-picture
+
+# CHECKS
+# The floorplan check must refuse the placed layout with one mirrored line
+# buffer turned upright, so that its pins face the core edge or the back of
+# another SRAM. The standard fails run turns a 256x64 line buffer, which the
+# derivative does not have, so it has a rule of its own here.
+WIDE_FLIPPED_DEF = $(WIDE_CHECK_DIR)/flipped_line_buffer.def
+wide-check-floorplan-fails: wide-place
+	@mkdir -p $(WIDE_CHECK_DIR)
+	awk '!done && /$(WIDE_LINE_BUFFER) \+ FIXED/ && / FS ;$$/ { sub(/ FS ;$$/, " N ;"); done = 1 } { print }' \
+	  $(WIDE_PLACED_DEF) > $(WIDE_FLIPPED_DEF)
+	! $(WIDE_CHECK_FLOORPLAN) --def $(WIDE_FLIPPED_DEF) > $(WIDE_FLIPPED_DEF).log
+	@grep FAIL $(WIDE_FLIPPED_DEF).log
+
+# Early sign-off of the synthesized netlist and of the placed DEF, placement
+# with its floorplan check and that check's failing run, and equivalence of
+# the placed netlist.
+wide-ci: $(WIDE_STAMP)
+	$(WIDE_MAKE) early-synth place-report check-floorplan signoff-early equiv-place
+	$(MAKE) --no-print-directory wide-check-floorplan-fails
+
+# Any target of the standard rules, built for the derivative: make wide-run-TARGET
+wide-run-%: $(WIDE_STAMP)
+	$(WIDE_MAKE) $*

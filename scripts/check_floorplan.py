@@ -28,6 +28,12 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION_CEILING = 70.0
 CHANNEL_STRAYS = 0.01  # share of other logic that repairs may leave in a channel
 
+# Grid floorplan of the wide-line derivative
+WIDE_LINE_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+ROW_HEIGHT = 3.78
+CORRIDOR_DEPTH = 300.0  # free core in front of every pin edge
+SPINE_GAP = 2 * HALO    # at least, between the backs of rows M1 and M2
+
 
 class Report:
     def __init__(self):
@@ -218,6 +224,124 @@ def check_keepouts(report, design, sizes):
                  f"{len(others)} of {len(channel_cells)} cells are other logic, such as {others[:3]}")
 
 
+def pin_edge(sram, sizes):
+    """Pin edge of an SRAM as (y, direction into the core), or None when turned."""
+    box = macro_box(sram, sizes)
+    if sram["orient"] == "N":
+        return box[1], -1
+    if sram["orient"] == "FS":
+        return box[3], 1
+    return None
+
+
+def check_grid_macros(report, design, sizes):
+    core = design["core"]
+    line_buffers = sorted((c for c in design["components"] if c["master"] == WIDE_LINE_BUFFER),
+                          key=lambda c: (c["x"], c["y"]))
+    tables = [c for c in design["components"] if c["master"] == CAL_TABLE]
+    report.check("SRAM count", len(line_buffers) == 7 and len(tables) == 1,
+                 f"{len(line_buffers)} line buffers and {len(tables)} calibration SRAMs")
+    if len(line_buffers) != 7 or len(tables) != 1:
+        return
+    srams = line_buffers + tables
+    for sram in srams:
+        report.check(f"{sram['name']} fixed", sram["status"] == "FIXED", sram["status"])
+
+    # Every pin edge faces a corridor: the core in front of it is free of
+    # other SRAMs and their halos for CORRIDOR_DEPTH.
+    boxes = {s["name"]: macro_box(s, sizes) for s in srams}
+    for sram in srams:
+        box = boxes[sram["name"]]
+        edge = pin_edge(sram, sizes)
+        if edge is None:
+            report.check(f"{sram['name']} pin edge", False, f"orientation {sram['orient']}")
+            continue
+        y, direction = edge
+        front = [box[0], min(y, y + direction * CORRIDOR_DEPTH), box[2], max(y, y + direction * CORRIDOR_DEPTH)]
+        blocked = [name for name, other in boxes.items() if name != sram["name"]
+                   and front[0] < other[2] + HALO and other[0] - HALO < front[2]
+                   and front[1] < other[3] + HALO and other[1] - HALO < front[3]]
+        inside = core[1] - 0.01 <= front[1] and front[3] <= core[3] + 0.01
+        report.check(f"{sram['name']} pin edge", inside and not blocked,
+                     f"{sram['orient']} at y {box[1]:.2f}, the {CORRIDOR_DEPTH:.0f} um in front of its pins "
+                     + ("leave the core" if not inside else f"meet {blocked[:2]}"))
+
+    # Two columns at the core's west and east edges, each within a gcell of
+    # the edge, with the inner faces on the routing grid
+    width = sizes[WIDE_LINE_BUFFER][0]
+    west = [c for c in line_buffers if boxes[c["name"]][0] <= core[0] + GCELL]
+    east = [c for c in line_buffers if boxes[c["name"]][2] >= core[2] - GCELL]
+    report.check("line-buffer columns", len(west) == 3 and len(east) == 4
+                 and len({c["x"] for c in west}) == 1 and len({c["x"] for c in east}) == 1,
+                 f"{len(west)} at the west edge and {len(east)} at the east edge, expected 3 and 4")
+    if len(west) != 3 or len(east) != 4:
+        return
+    west_face = west[0]["x"] + width
+    east_face = east[0]["x"]
+    on_grid = [face for face in (west_face, east_face) if abs(face / GCELL - round(face / GCELL)) > 1e-6]
+    report.check("column faces on the routing grid", not on_grid, f"faces at {on_grid}")
+
+    # Rows S and N on the core's edges, M1 and M2 back to back in the middle,
+    # and corridors of one height within a row
+    height = sizes[WIDE_LINE_BUFFER][1]
+    west_rows = sorted(c["y"] for c in west)
+    east_rows = sorted(c["y"] for c in east)
+    south, middle, upper, north = east_rows
+    rows_ok = (near(south, core[1], 0.01) and near(north + height, core[3], 0.01)
+               and west_rows == [south, middle, north] and upper - middle - height >= SPINE_GAP - 0.01)
+    report.check("slot rows", rows_ok, f"west at {west_rows}, east at {east_rows}")
+    corridor_a = middle - (south + height)
+    corridor_b = north - (upper + height)
+    report.check("corridor heights", abs(corridor_a - corridor_b) <= ROW_HEIGHT + 0.01,
+                 f"A {corridor_a:.2f} um, B {corridor_b:.2f} um")
+    print(f"     corridors A {corridor_a:.2f} and B {corridor_b:.2f} um, centre gap {east_face - west_face:.2f} um")
+
+    # Calibration SRAM at the east and top end of slot M2W
+    table = tables[0]
+    table_box = boxes[table["name"]]
+    report.check("calibration SRAM", table["orient"] == "FS" and near(table_box[2], west_face, 0.01)
+                 and near(table_box[3], upper + height, 0.01),
+                 f"at {table_box[0]:.2f} {table_box[1]:.2f} in {table['orient']}")
+    design["grid"] = {"west_face": west_face, "east_face": east_face,
+                      "corridor_a": (south + height, middle), "west_free": (middle + height, north)}
+
+
+def check_grid_halos(report, design, sizes):
+    boxes = [macro_box(c, sizes) for c in design["components"] if c["master"] in (WIDE_LINE_BUFFER, CAL_TABLE)]
+    inside = []
+    for component in design["components"]:
+        if component["master"] in (WIDE_LINE_BUFFER, CAL_TABLE) or "x" not in component:
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        cell = [component["x"], component["y"], component["x"] + width, component["y"] + height]
+        for box in boxes:
+            if (cell[0] < box[2] + HALO - 0.01 and box[0] - HALO + 0.01 < cell[2]
+                    and cell[1] < box[3] + HALO - 0.01 and box[1] - HALO + 0.01 < cell[3]):
+                inside.append(component["name"])
+    report.check("macro halos", not inside, f"{len(inside)} cells, such as {inside[:3]}")
+
+
+def check_grid_pins(report, design):
+    # Sample stream between M1W and NW, pixel stream at corridor A, register
+    # port and test ports over the centre gap
+    grid = design.get("grid")
+    if grid is None:
+        report.check("pin ranges", False, "no grid of SRAMs to hold the pins to")
+        return
+    ranges = [
+        ("west", "y", grid["west_free"], ["s_axis_*", "clk_core", "rst_core_n"]),
+        ("east", "y", grid["corridor_a"], ["m_axis_*"]),
+        ("north", "x", (grid["west_face"], grid["east_face"]), ["h*", "clk_fabric", "rst_fabric_n"]),
+        ("south", "x", (grid["west_face"], grid["east_face"]), ["scan_en", "test_mode", "scan_in*", "scan_out*"]),
+    ]
+    for side, axis, (low, high), patterns in ranges:
+        names = [n for n, p in design["pins"].items()
+                 if p["use"] == "SIGNAL" and any(fnmatch.fnmatchcase(n, q) for q in patterns)]
+        outside = [n for n in names if not low <= design["pins"][n][axis] <= high]
+        report.check(f"{side} pin range", names and not outside,
+                     f"{len(outside)} of {len(names)} outside {low:.2f} to {high:.2f} um, such as {outside[:3]}")
+
+
 def check_pins(report, design):
     die = design["die"]
     sides = {}
@@ -287,15 +411,23 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--width-ratio", type=float, required=True)
     parser.add_argument("--max-routing-layer", required=True)
+    parser.add_argument("--floorplan", choices=["column", "grid"], default="column",
+                        help="column: the released east column of line buffers; grid: the wide-line derivative")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
     report = Report()
     check_outline(report, design, sizes, args)
-    check_macros(report, design, sizes)
-    check_keepouts(report, design, sizes)
-    check_pins(report, design)
+    if args.floorplan == "grid":
+        check_grid_macros(report, design, sizes)
+        check_grid_halos(report, design, sizes)
+        check_pins(report, design)
+        check_grid_pins(report, design)
+    else:
+        check_macros(report, design, sizes)
+        check_keepouts(report, design, sizes)
+        check_pins(report, design)
     check_layers(report, design, args)
     check_chains(report, design, args.chains)
     print(f"{report.passed} passed, {report.failed} failed")
