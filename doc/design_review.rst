@@ -6,9 +6,10 @@ ordinary operation, limits, errors and mode changes, and the area, timing and po
 budgets. Each finding below gives its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The second table holds the
 cases of a later review of the plan, taken in the same way, the third those of
-the review of the floorplan change that widened the line-buffer channels, and the
+the review of the floorplan change that widened the line-buffer channels, the
 fourth those of the review of release 1.1, which grants a table slot only between
-positions.
+positions, and the last those of the review of the wide-line derivative (release
+2.0), which takes lines of up to 1024 pixels.
 
 First review
 ------------
@@ -568,4 +569,134 @@ the fixes.
      - minor
      - No change in a metal-only release; the bench's own seed passes, and
        the silicon's reset acts on level. Listed as open.
-     - The seed sweep of ``both_resets`` on both releases (R13).
+
+       The cause has since been traced. From a random start the output of
+       the ``clk_core`` reset synchronizer (``core_reset_n``) can start low.
+       ``rst_core_n`` then clears synchronizer flops that are already 0, so
+       ``core_reset_n`` never falls, and the simulator, which resets those
+       flops on a falling edge, leaves ``s_axis_tready`` or
+       ``m_axis_tvalid`` at its random 1 until the first ``clk_core`` edge
+       at 3.57 ns, where the bench samples the old value. In seed 7 the
+       synchronizer output starts at 0 with ``s_axis_tready`` at 1. Every
+       failing seed of 40 (6, 7, 14, 16, 19, 24 and 29 on release 1.5's
+       RTL, the same seven on release 2.0's) has that output at 0 at time
+       zero.
+
+       In silicon an asynchronous reset acts on its level, so no register
+       on that net can be high while ``rst_core_n`` is low. The cause is
+       the simulation's start, not the RTL, and release 2.0 keeps the RTL.
+       A 1 ps pulse of ``core_reset_n`` high at time zero, as a four-state
+       start from X gives, makes 40 of 40 seeds pass on release 1.5's RTL
+       and leaves no reset failure on release 2.0's. With the pulse and
+       ``s_axis_tready`` given a synchronous reset instead, all 40 still
+       fail, so the pulse hides no real fault. The locked bench stays as
+       it is, and the row is closed on the cause.
+     - The seed sweep of ``both_resets`` on both releases (R13), and on
+       releases 1.5 and 2.0 with and without the pulse (R14).
+
+Wide-line derivative (release 2.0)
+----------------------------------
+
+The review had the requirements and the specification alone, and took its
+figures from the kit's Liberty and LEF views. The specification describes the
+plan after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A range check on bits [10:0] alone takes 0x0000_0810 (2064) as 16
+       with OKAY and reads back 16, where the interface checks the whole
+       32-bit value and asks for ERROR, no change and ``error_response``.
+       0x0000_0C00, 0x8000_0400 and 0xFFFF_FC00 pass as 1024. The listed
+       values (1024 taken, 1026, 1023 and 14 refused) all behave right on
+       bits [10:0], so a mutant that drops the upper bits survives.
+     - moderate
+     - The ``wide_registers`` run writes a single 1 walked through bits 11
+       to 31 on top of 16 and of 1024, and 0x0000_0C00 and 0xFFFF_FC00.
+       Each must give ERROR, leave the width unchanged, set
+       ``error_response`` and read back with bits [31:11] at 0.
+     - Bench run ``wide_registers`` and the mutant of the ``WIDTH`` compare
+       (``make wide-mutants``).
+   * - W2
+     - At clock and data transitions of 0.19 and 0.03 ns fast hold reaches
+       0.472 ns on ``A_ADDR`` (plan 0.42) and 0.312, 0.308 and 0.320 ns on
+       ``A_MEN``, ``A_WEN`` and ``A_REN`` (plan 0.26 to 0.27). On the
+       advance's 0.4 ns floor (0.176 ns at fast), with at least 0.144 ns of
+       clock-to-output and 0.245 ns of delay cell after derate, ``A_ADDR``
+       arrives at 0.565 ns against 0.522 ns (+0.04, not about +0.14), and an
+       enable with no delay cell at 0.32 against 0.362 ns. The plan padded two
+       control registers for three enables.
+     - minor
+     - The table is corrected and the hold fix is sized on the 0.4 ns floor,
+       with a delay cell on every register that drives ``A_MEN``, ``A_WEN``
+       or ``A_REN``, 46 a line buffer.
+     - Sign-off's hold at fast on every SRAM input. The first full pass
+       reports the worst ``A_ADDR`` and enable hold slack per line buffer.
+   * - W3
+     - With the SRAM clock at the tree's 0.06 to 0.19 ns the rising access at
+       0.005 pF is 6.446 to 6.481 ns, 6.768 to 6.805 ns with OCV, and the
+       flop's rise setup at 0.07 ns data is 0.328 to 0.303 ns. The slack is
+       7.143 - 0.21 - 0.02 - 6.805 - 0.303 = -0.195 ns (-0.183 ns at the
+       other end), not about -0.15 ns. The table's 0.22 ns is the fall
+       constraint, while a rising access meets the rise setup, 0.25 to
+       0.30 ns over clocks of 0.2 to 0.45 ns.
+     - minor
+     - The figures are corrected. The 0.4 ns floor stays and still covers
+       the read, with about 0.2 ns left rather than 0.25.
+     - The read-capture class of the first full pass at slow with
+       parasitics.
+   * - W4
+     - The plan scaled release 1.5's 0.131% by the mean cell density
+       (1.69/2.14), but the worst drop is local at the window banks, whose
+       density the centre gap keeps. Unscaled, 0.131% x 26.2/25.33 x 1.12
+       is about 0.15% at fast, and twice that (0.30%) is over a quarter of
+       1%. The solver makes no temperature correction, and the metal's
+       40% more resistance at 125 C gives about 0.16% at slow. 64 of the 68
+       ``VDD!`` pins span only y = 0 to 38.825 um on both macros, so the
+       periphery current, 1.32 times the block's, meets the same stripes.
+     - minor
+     - The area factor is dropped, and so is the per-stripe claim, because
+       only ``VDDARRAY!`` and four full-height ``VDD!`` pins gain stripes.
+       The drop is stated as a local estimate, about 0.15% at fast and
+       0.16% at slow, still far inside the 1% share, and the first full
+       pass measures it per rail.
+     - Sign-off's ir check on the first full pass.
+   * - W5
+     - The die is 2225.76 / 1493.10 = 1.4907:1, not 1.5:1. Only the core is
+       1.5:1 (2205.60 / 1470.42). This is the block's own convention, whose
+       die is 1913.28 / 1285.20 = 1.4887:1, because the floorplan rule sets
+       the ratio on the core and a margin of about 10 um is added.
+     - minor
+     - No change to the outline. The specification states that the ratio,
+       like the utilization, is taken on the core, as in the block's
+       floorplan, and gives the die's ratio.
+     - The floorplan check, which holds the core to 1.5.
+   * - W6
+     - The pin edges end at about x = 18 and 2208 um, so any point of the
+       centre gap is at least 1,095 um in x from one of them. With about
+       343 um in y from the spine's edge to the pins of NW and NE, the wire
+       from the request stage to the farthest pin register is at least
+       1.44 mm, and about 1.64 mm from the spine's centre, not 1.2 mm.
+     - minor
+     - The plan budgets 1.65 mm. A full cycle still covers it.
+     - The first full pass's register-to-register class from the request
+       stage to the pin registers and from capture to the read multiplexer.
+
+The review worked these through and found no fault:
+
+* the outline, the fit, the pin counts per edge and the tracks at the mouths
+  and across the centre gap;
+* the read access figures, SRAM input setup and capture hold at fast;
+* power and the feed points;
+* the zone accumulator at W = 1024 and 1022, and the column, tag and word
+  arithmetic at column 1023 and at the line wrap;
+* the drain's last word, a core reset in mid-line past column 512 and an
+  access after each reset;
+* a ``WIDTH`` change from 1024 to 16 and back, and ``ID``.

@@ -459,8 +459,9 @@ Everything in this note holds for it, apart from the rows and rules below.
 
 A ``WIDTH`` write is checked on its whole 32-bit value. A value outside the
 range (1026, 1023 or 14, for example) is refused with ERROR, changes nothing
-and sets ``ERRORS.error_response``, as in release 1.5. Even widths from 514 to
-1024, which release 1.5 refuses, are taken.
+and sets ``ERRORS.error_response``, as in release 1.5. So is a value with any
+of bits [31:11] set, such as 0x0000_0810, whose bits [10:0] alone would read
+16. Even widths from 514 to 1024, which release 1.5 refuses, are taken.
 
 Lines hold up to 1024 positions, and a row leaves as up to 512 beats. The line
 buffers hold 512 words of two pixels, which sets that limit. The zone formula

@@ -1974,26 +1974,29 @@ slow corner with ideal clocks:
    * - Access with 5% OCV (6.42 to 6.59 x 1.05)
      - -6.74 to -6.92
    * - Setup of the capture flop (``sg13g2_sdfrbpq_1``)
-     - -0.22 to -0.30
+     - -0.25 to -0.30
    * - Wire at the pins
      - -0.02
    * - Slack
-     - -0.05 to -0.31
+     - -0.08 to -0.31
 
-The flop's setup is the kit's Liberty at the slow corner, for an input
-transition of about 0.07 ns (the SRAM output at a light load) and clock
-transitions of 0.2 to 0.45 ns. The access grows and the setup shrinks as the
-clock transition grows, and at the transitions of the tree the slack is about
--0.15 ns.
+The flop's setup is the rise constraint of the kit's Liberty at the slow
+corner, which is the one a rising access meets, for an input transition of
+about 0.07 ns (the SRAM output at a light load) and clock transitions of 0.2 to
+0.45 ns. The access grows and the setup shrinks as the clock transition grows.
+At the tree's clock transitions of 0.06 to 0.19 ns the rising access at
+0.005 pF is 6.446 to 6.481 ns (6.768 to 6.805 ns with OCV) and the setup 0.328
+to 0.303 ns, so the slack is -0.183 to -0.195 ns (design review, W3).
 
 The read therefore stays one cycle, with the block's two measures. The capture
 registers stand at the SRAM pins with no logic in front of them, and the SRAM
 clock pins are fed early. The SRAM clock must arrive at least 0.4 ns before the
 clock of its capture registers, counted after 5% OCV on the parts of the two
 clock paths that they do not share. That covers the worst end of the table
-(-0.31 ns) and keeps about 0.1 ns for extraction and the place of the flops. We
-aim at 0.5 ns, which is what the early SRAM branch gave back on the 160 MHz
-grade's read capture (160 MHz grade, Where the time goes).
+(-0.31 ns) and keeps about 0.1 ns for extraction and the place of the flops.
+At the tree's transitions it leaves about 0.2 ns. We aim at 0.5 ns, which is
+what the early SRAM branch gave back on the 160 MHz grade's read capture
+(160 MHz grade, Where the time goes).
 
 A two-cycle read was not taken. It would forbid an access to a line buffer in
 the cycle after a read. Positions use each buffer for one read and one write in
@@ -2021,29 +2024,42 @@ gives it to their hold. The 512x64's input tables equal the 256x64's within
    * - ``A_DIN``, ``A_BM``
      - -0.97 to -0.67
      - 0.78 to 1.09
-     - 0.28 to 0.42
+     - 0.28 to 0.43
    * - ``A_ADDR``
      - -0.89 to -0.47
      - 0.58 to 1.00
-     - 0.22 to 0.42
+     - 0.22 to 0.47
    * - ``A_MEN``, ``A_WEN``
      - 0.16 to 0.56
      - 0.24 to 0.53
-     - 0.10 to 0.26
+     - 0.10 to 0.31
    * - ``A_REN``
      - -0.23 to 0.24
      - 0.28 to 0.56
-     - 0.11 to 0.27
+     - 0.11 to 0.32
+
+The worst hold at fast is at a clock transition of 0.19 ns and a data
+transition of 0.03 ns (``A_ADDR`` 0.472 ns, ``A_REN`` 0.320 ns, ``A_MEN``
+0.312 ns, ``A_WEN`` 0.308 ns).
 
 These are the block's figures of about 1.0 ns of hold at slow and 0.4 ns at
 fast. The pin registers launch with about 0.35 to 0.40 ns of clock-to-output at
-slow and 0.17 to 0.19 ns at fast. The 0.5 ns advance shrinks to about 0.22 ns
-at fast, where the tree is 0.44 times as deep (the block's mean latencies are
-0.941 and 2.148 ns). With 0.05 ns of hold uncertainty the data and mask pins
-then miss about 0.3 ns at slow and 0.1 ns at fast. Each pin register therefore
-gets about one delay cell in the corridor (``sg13g2_dlygate4sd3_1``, about
-0.6 ns at slow and 0.27 ns at fast), as in the block. That is about 45 delay
-cells a line buffer (32 data, 2 mask, 9 address and 2 control registers).
+slow and 0.17 to 0.19 ns at fast, at least 0.144 ns at fast after the early
+derate. We size the hold fix on the advance's 0.4 ns floor, not on the 0.5 ns
+aim. At fast the tree is 0.44 times as deep (the block's mean latencies are
+0.941 and 2.148 ns), so the floor is 0.176 ns there. With 0.05 ns of hold
+uncertainty and no pad, the data and mask pins miss about 0.4 ns at slow, and
+an enable pin arrives at fast at 0.176 + 0.144 = 0.32 ns against 0.362 ns, a
+miss of 0.04 ns.
+
+Every pin register therefore gets one delay cell in the corridor
+(``sg13g2_dlygate4sd3_1``, about 0.6 ns at slow and 0.27 ns at fast), as in
+the block, and that includes each register that drives ``A_MEN``, ``A_WEN`` or
+``A_REN``. With at least 0.245 ns for the delay cell after the early derate,
+the address pins arrive at fast at 0.565 ns against 0.472 + 0.05 = 0.522 ns,
+which leaves about 0.04 ns. That is 46 delay cells a line buffer (32 data,
+2 mask, 9 address and 3 enable registers). The first full pass reports the
+worst ``A_ADDR`` and enable hold slack of each line buffer (design review, W2).
 
 On setup the launch at slow takes the 0.21 ns uncertainty, the 0.5 ns advance,
 0.42 ns of clock-to-output, 0.63 ns for the delay cell and at most 0.56 ns of
@@ -2197,9 +2213,13 @@ The flow's global route must end with no overflow, and a fresh route of every
 net must show no demand over the reserve. The first full pass measures both
 (first full pass: overflow, and tracks over the reserve at each mouth).
 
-The farthest pin register, at the outer end of a pin edge, lies about 1.2 mm
-from the spine. The request stage beside the sequencer and the capture at the
-pins keep a full cycle for that wire on each side, as in the block.
+The pin edges end at about x = 18 and 2208 um, so every point of the centre
+gap is at least 1,095 um in x from one of their outer ends, and the pins of NW
+and NE lie about 343 um in y beyond the spine's edge. The wire from the request
+stage to the farthest pin register is therefore at least 1.44 mm, and about
+1.64 mm from the spine's centre. We budget 1.65 mm for it (design review, W6).
+The request stage beside the sequencer and the capture at the pins keep a full
+cycle for that wire on each side, as in the block.
 
 Outline
 ~~~~~~~
@@ -2231,8 +2251,11 @@ the cell figures are release 1.4's:
 At 1.5:1 that is about 2205.6 x 1470.4 um. On whole sites (0.48 um) and rows
 (3.78 um) the core is 2205.60 x 1470.42 um, 4,595 sites by 389 rows, at 54.00%.
 With a margin of about 10 um on each side (21 sites and 3 rows) the die is
-2225.76 x 1493.10 um, 3.323 mm2, against the block's 2.459 mm2. The
-derivative's own netlist fixes the outline at its RTL freeze.
+2225.76 x 1493.10 um, 3.323 mm2, against the block's 2.459 mm2. The ratio,
+like the utilization, is taken on the core, as the block's floorplan takes it
+(Floorplan, RTL freeze). The die is therefore 1.4907:1, where the block's is
+1.4887:1 (design review, W5). The derivative's own netlist fixes the outline at
+its RTL freeze.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -2270,15 +2293,20 @@ feed point carries about 0.056 mA on VDD and 0.060 mA on VSS at fast, against
 the block's 0.084 and 0.091 mA.
 
 The block's drop lies mostly in the rail stacks and the Metal1 rails, so it
-follows the local draw of the cells. The derivative spreads about the same
-cells over 2.14 mm2 of core outside the SRAMs, where the block had 1.69 mm2.
-Scaled from release 1.5's measured 0.131% on VDD, the drop is about
-0.131% x (1.69 / 2.14) x (26.2 / 25.33) = 0.107% at typical and 0.12% at fast
-(estimate). The window banks in the centre gap draw more than the average, and
-even at twice the estimate the drop stays under a quarter of the block's 1%.
-The line buffers draw 1.32 times the current through 1.5 times as many stripes,
-so each stripe carries less than in the block (first full pass: static drop on
-VDD and VSS).
+follows the local draw of the cells, and its worst point is at the window banks.
+The derivative spreads about the same cells over 2.14 mm2 of core outside the
+SRAMs, where the block had 1.69 mm2, but the centre gap keeps the banks' local
+density, so the estimate takes no area factor. From release 1.5's measured
+0.131% on VDD the local drop is about 0.131% x (26.2 / 25.33) x 1.12 = 0.15% at
+fast (estimate). The drop solver makes no temperature correction. At 125 C the
+metal has about 40% more resistance, which gives about 0.16% at slow
+(estimate). Both lie far inside the block's 1% (design review, W4).
+
+The line buffers draw 1.32 times the current, and most of it meets the same
+stripes as in the block. 64 of the 68 ``VDD!`` pins of the 512x64 span only
+y = 0 to 38.825 um, as on the 256x64, so the periphery gains no stripes. Only
+``VDDARRAY!`` and the four full-height ``VDD!`` pins do. The first full pass
+measures the drop on each rail (first full pass: static drop on VDD and VSS).
 
 Clock trees
 ~~~~~~~~~~~
@@ -2294,7 +2322,7 @@ padded below its tap until its mean latency matches the latest one.
   SRAM, the crossbar, banks and sequencer in the centre gap, the pixel output in
   corridor A's east half and the core registers under the north pins.
 * The line-buffer unit's gate stands in the centre gap, and its subtree reaches
-  all four corridor halves, up to about 1.2 mm away. We expect it to set the
+  all four corridor halves, up to about 1.65 mm away. We expect it to set the
   latest mean latency, and the other subtrees are padded to it.
 * The eight SRAM clock pins lie at the middle of each SRAM's pin edge. A line
   buffer's ``A_CLK`` is 386.4 um from its west edge, at about x = 401 um in the
@@ -2370,7 +2398,10 @@ wider lines:
    * - ``wide_registers``
      - ``WIDTH`` writes of 1024 taken and read back, writes of 1026, 1023 and
        14 refused with ERROR, setting ``error_response`` and leaving the width
-       as it was. ``ID`` reads 0x5052_0302 and ``WIDTH`` resets to 1024
+       as it was. A single 1 walked through bits 11 to 31 on top of 16 and of
+       1024, and 0x0000_0C00 and 0xFFFF_FC00, must each be refused in the same
+       way and read back with bits [31:11] at 0 (design review, W1). ``ID``
+       reads 0x5052_0302 and ``WIDTH`` resets to 1024
    * - ``wide_collision``
      - The collision-heavy calibration at W = 1024, bit-exact. Prints
        ``cycles_per_position``, which must not exceed 16
