@@ -61,6 +61,9 @@ export PLACE_MOUTH_DENSITY ?= 0
 export PLACE_MOUTH_DEPTH ?= 400
 export PLACE_EAST_ANCHOR ?= m_axis_tready
 export PLACE_EAST_FILL ?= 0.6
+# Gates that feed one SRAM's registers alone held behind them (0: free, as
+# in the released layouts).
+export PLACE_SRAM_GATES ?= 0
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # STAGES

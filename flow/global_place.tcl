@@ -153,6 +153,66 @@ foreach sram [$block getInsts] {
     incr index
   }
   puts "[$sram getName]: [llength $registers] registers in $rows rows"
+
+  # With PLACE_SRAM_GATES set, a gate whose output reaches this SRAM's
+  # registers alone (write-data select, address select, enables) takes the
+  # rows behind them at its register's x. Left free, such a gate shares its
+  # inputs with the same gates of the other SRAMs and drifts toward them,
+  # which on the grid floorplan leaves it up to half a millimetre from its
+  # register, on the far side of another SRAM. The gates one level further
+  # back stay free, because holding them too pulled the shared write data of
+  # M1W and NW up the west die edge past M1W.
+  if {!$::env(PLACE_SRAM_GATES)} {
+    continue
+  }
+  set own {}
+  foreach entry $registers {
+    dict set own [lindex $entry 0] 1
+  }
+  set gates {}
+  set length 0
+  foreach entry $registers {
+    set register [lindex $entry 0]
+    set data [$register findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getBTerms]] > 0} {
+      continue
+    }
+    set gate [net_driver [$data getNet]]
+    if {$gate eq "NULL" || [dict exists $held $gate] || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+      continue
+    }
+    set alone 1
+    foreach load [net_loads [$data getNet]] {
+      if {![dict exists $own $load]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      dict set held $gate 1
+      lappend gates [list $gate [expr {[lindex [$register getLocation] 0] + [[$register getMaster] getWidth] / 2}]]
+      incr length [[$gate getMaster] getWidth]
+    }
+  }
+  if {[llength $gates] == 0} {
+    continue
+  }
+  set gate_rows [expr {max(1, int(ceil(1.25 * $length / ([$box xMax] - [$box xMin]))))}]
+  set next_x [lrepeat $gate_rows [$box xMin]]
+  set index 0
+  foreach entry [lsort -integer -index 1 $gates] {
+    lassign $entry inst target_x
+    set row [expr {$index % $gate_rows}]
+    set width [[$inst getMaster] getWidth]
+    set site_x [expr {[$core xMin] + $site_width * (($target_x - $width / 2 - [$core xMin]) / $site_width)}]
+    set x [expr {min(max([lindex $next_x $row], $site_x), [$box xMax] - $width)}]
+    set y [expr {$first_row + ($rows + $row) * $step}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lset next_x $row [expr {$x + $width}]
+    incr index
+  }
+  puts "[$sram getName]: [llength $gates] gates in $gate_rows rows behind the registers"
 }
 
 # EAST STRIP

@@ -28,7 +28,11 @@ close $plan
 
 # SETUP SLACK AT THE UNIT'S REGISTERS
 # Worst slack of every register data pin of the unit at the slow corner in
-# func, and the 10th percentile and median over those pins.
+# func, and the 10th percentile and median over those pins. With
+# BUDGET_SKIP_SRAM_READS set, registers whose data pin an SRAM output drives
+# are left out. The read takes their whole cycle, so no fix can stand in
+# front of them, and their slack says nothing about the unit's reach.
+set skip_reads [expr {[info exists ::env(BUDGET_SKIP_SRAM_READS)] && $::env(BUDGET_SKIP_SRAM_READS)}]
 proc percentile {sorted fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
@@ -45,6 +49,13 @@ dict for {unit patterns} $units {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set iterm [$inst findITerm D]
+        if {$iterm ne "NULL" && $skip_reads && [$iterm getNet] ne "NULL"} {
+          foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+              set iterm NULL
+            }
+          }
+        }
         if {$iterm ne "NULL"} {
           lappend pins [get_pins -of_objects [get_cells $name] -filter "name == D"]
         }

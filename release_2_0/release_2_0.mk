@@ -56,9 +56,13 @@ WIDE_SPARE_AREA := 19846
 WIDE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan grid --lef $(SC_LEF) $(WIDE_LEFS) \
   --utilization $(CORE_UTILIZATION) --width-ratio $(CORE_WIDTH_RATIO) \
   --max-routing-layer $(MAX_ROUTING_LAYER) --chains $(WIDE_FLOW_DIR)/scan/scan_chains.txt
+# The gates in front of each SRAM's pin registers are held behind them in
+# global placement. Left free, the write-data selects of NW drifted toward
+# those of M1W and shared repair buffers with them, and their nets ran past
+# M1W along the west die edge.
 WIDE_VARIABLES = FLOW_DIR=$(WIDE_FLOW_DIR) RTL_FILES="$(WIDE_RTL_FILES)" SYNTH_LIBS="$(WIDE_SYNTH_LIBS)" \
   FLOW_SRAMS="$(WIDE_SRAMS)" LIB_FILES="$(WIDE_LIB_FILES)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
-  FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA= DIE_AREA= SPARE_AREA=$(WIDE_SPARE_AREA) \
+  FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA= DIE_AREA= SPARE_AREA=$(WIDE_SPARE_AREA) PLACE_SRAM_GATES=1 \
   CHECK_FLOORPLAN="$(WIDE_CHECK_FLOORPLAN)" SIGNOFF_CONFIG=$(WIDE_CONFIG) SIGNOFF_EARLY_DIR=$(WIDE_EARLY_DIR) \
   CHECK_DIR=$(WIDE_CHECK_DIR) OWN_DIR=$(WIDE_ROOT)/own FLIPPED_DEF=$(WIDE_CHECK_DIR)/flipped_line_buffer.def \
   PLACED_IMAGE=$(WIDE_FLOW_DIR)/place/placed.png ROUTED_IMAGE=$(WIDE_FLOW_DIR)/final/routed.png \
@@ -89,12 +93,93 @@ $(WIDE_DEMAND): flow/route_demand.tcl flow/figures.tcl $(WIDE_FLOW_DIR)/place/$(
 	DEMAND_DB=$(WIDE_FLOW_DIR)/place/$(DESIGN_NAME).odb DEMAND_DIR=$(@D) \
 	  $(PNR_RUN) -log $(@D)/demand.log flow/route_demand.tcl > /dev/null
 
+# The gcells over the reserve, drawn over the SRAMs
+WIDE_DEMAND_MAP = $(WIDE_FLOW_DIR)/demand/demand_map.png
+$(WIDE_DEMAND_MAP): flow/congestion_map.py $(WIDE_DEMAND)
+	$(PYTHON) flow/congestion_map.py --def $(WIDE_PLACED_DEF) --lef $(WIDE_LEFS) \
+	  --report $(WIDE_FLOW_DIR)/demand/congestion.rpt --out $@
+
 wide-demand: wide-place
-	$(WIDE_MAKE) $(WIDE_DEMAND)
+	$(WIDE_MAKE) $(WIDE_DEMAND) $(WIDE_DEMAND_MAP)
 	@cat $(WIDE_DEMAND)
 
 wide-picture: wide-place
 	$(WIDE_MAKE) place-picture
+
+# SRAM CLOCK LEADS
+# Each SRAM's clock pin against the mean of its capture registers, after
+# the tree on the placement estimate and after the ECO stage on the
+# extracted wires. A line buffer must lead by the specification's 0.4 ns
+# after OCV at the slow corner.
+WIDE_LEAD_MINIMUM := 0.4
+WIDE_CTS_LEADS = $(WIDE_FLOW_DIR)/cts/sram_leads.txt
+WIDE_ECO_LEADS = $(WIDE_FLOW_DIR)/eco/sram_leads.txt
+WIDE_LEADS_RUN = LEADS_DB=$(1) LEADS_SPEF=$(2) LEADS_OUT=$(3) SRAM_LEAD_MINIMUM=$(4) \
+  SRAM_LEAD_MASTERS=$(WIDE_LINE_BUFFER) $(PNR_RUN) -log $(basename $(3)).log flow/sram_leads.tcl > /dev/null \
+  || { rm -f $(3); exit 1; }
+
+$(WIDE_CTS_LEADS): flow/sram_leads.tcl $(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb
+	$(call WIDE_LEADS_RUN,$(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb,,$@,$(WIDE_LEAD_MINIMUM))
+
+WIDE_ECO_SPEF = $(WIDE_FLOW_DIR)/eco/$(DESIGN_NAME)_after_CORNER.spef
+$(WIDE_ECO_LEADS): flow/sram_leads.tcl $(WIDE_FLOW_DIR)/eco/timing_after_func.txt
+	$(call WIDE_LEADS_RUN,$(WIDE_FLOW_DIR)/eco/$(DESIGN_NAME).odb,$(WIDE_ECO_SPEF),$@,$(WIDE_LEAD_MINIMUM))
+
+.PHONY: wide-cts-leads wide-eco-leads wide-leads-fails
+
+wide-cts-leads: $(WIDE_STAMP)
+	$(WIDE_MAKE) $(WIDE_CTS_LEADS)
+	@cat $(WIDE_CTS_LEADS)
+
+wide-eco-leads: $(WIDE_STAMP)
+	$(WIDE_MAKE) $(WIDE_ECO_LEADS)
+	@cat $(WIDE_ECO_LEADS)
+
+# With a minimum of 5 ns, which no branch gives, the check must fail.
+WIDE_LEADS_FAULT = $(WIDE_CHECK_DIR)/sram_leads_5ns.txt
+wide-leads-fails: $(WIDE_STAMP)
+	@mkdir -p $(WIDE_CHECK_DIR)
+	! $(WIDE_MAKE) WIDE_LEAD_MINIMUM=5.0 WIDE_CTS_LEADS=$(WIDE_LEADS_FAULT) $(WIDE_LEADS_FAULT) \
+	  > $(WIDE_LEADS_FAULT).out
+	@grep -m1 "CHECK SRAM lead: u_line_buffer.* after OCV, under 5.0 ns" $(basename $(WIDE_LEADS_FAULT)).log
+
+# SPARE CELLS
+# Release 1.4's rules for its spare plan, run on the derivative's final
+# database with the derivative's folders, SRAMs and pictures. The budget
+# step takes each unit's reach from the derivative's own setup slack, and
+# both modes are timed again at both corners on the extracted wires.
+# Two settings differ from release 1.4:
+# - The read capture registers are left out of the budget. The 512x64's
+#   read leaves them about 0.55 ns, which would give the line-buffer logic
+#   no reach, and no fix can stand in front of them anyway.
+# - A spare only keeps clear of Metal1 wires, and the router moves Metal2
+#   wires off its pins. No earlier release's wires lie under the derivative,
+#   and beside the east end of the spine no flop site is clear of Metal2
+#   within the window register file's reach.
+WIDE_FINAL_DIR := $(WIDE_ROOT)/final
+WIDE_SPARE_VARIABLES = $(WIDE_VARIABLES) SPARE_ROOT=$(WIDE_ROOT) LOW_POWER_FLOW_DIR=$(WIDE_FLOW_DIR) \
+  SPARE_IMAGE=$(WIDE_FINAL_DIR)/routed.png SPARE_GROUPS_IMAGE=$(WIDE_FINAL_DIR)/spares.png \
+  BUDGET_SKIP_SRAM_READS=1 SPARE_LAYERS=Metal1
+WIDE_SPARE_MAKE = $(MAKE) --no-print-directory $(WIDE_SPARE_VARIABLES)
+
+.PHONY: wide-spares wide-layout
+
+wide-spares: $(WIDE_STAMP)
+	$(WIDE_MAKE) final $(WIDE_CTS_LEADS) $(WIDE_ECO_LEADS)
+	$(WIDE_SPARE_MAKE) $(WIDE_ROOT)/timing/timing_after_shift.txt
+	@cat $(WIDE_ROOT)/spare/budget.txt
+	@grep "^reach" $(WIDE_ROOT)/spare/groups.txt
+	@grep -v "^  " $(WIDE_ROOT)/spare/spare.txt
+
+# The final DEF, GDS, netlist and database with spares, the routed picture
+# and the spares by unit, and the timing before and after the spares.
+wide-layout: wide-spares
+	$(WIDE_SPARE_MAKE) $(WIDE_FINAL_DIR)/$(DESIGN_NAME).gds $(WIDE_FINAL_DIR)/$(DESIGN_NAME).v \
+	  $(WIDE_FINAL_DIR)/routed.png $(WIDE_FINAL_DIR)/spares.png
+	@cat $(WIDE_FLOW_DIR)/eco/timing_after_func.txt $(WIDE_FLOW_DIR)/eco/timing_after_shift.txt \
+	  | sed 's/^after /eco   /'
+	@cat $(WIDE_ROOT)/timing/timing_after_func.txt $(WIDE_ROOT)/timing/timing_after_shift.txt \
+	  | sed 's/^after /spare /'
 
 # CHECKS
 # The floorplan check must refuse the placed layout with one mirrored line

@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import os
 import sys
 
 from spare_plan import distance, read_components, read_pins, read_plan, read_rows, read_sizes, unit_registers
@@ -190,7 +191,9 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--budget", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--layers", nargs="+", default=["Metal1", "Metal2"])
+    # A layout without an earlier release under it can let the router move
+    # its Metal2 wires off a spare's pins (SPARE_LAYERS=Metal1).
+    parser.add_argument("--layers", nargs="+", default=os.environ.get("SPARE_LAYERS", "Metal1 Metal2").split())
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
