@@ -5,6 +5,7 @@ TABLE_WORDS = 256
 OFFSET_LIMIT = 48
 WORD_LIMIT = 1 << 32
 WIDTH_RANGE = (16, 512)
+WIDE_WIDTH_RANGE = (16, 1024)   # release 2.0, the wide-line derivative
 HEIGHT_RANGE = (8, 4096)
 
 # sample stream marks (s_axis_tuser)
@@ -80,9 +81,9 @@ def check_writes(writes):
     return due
 
 
-def check_settings(width, height):
-    if width % 2 or not WIDTH_RANGE[0] <= width <= WIDTH_RANGE[1]:
-        raise ValueError(f"width {width} is not an even value in {WIDTH_RANGE}")
+def check_settings(width, height, width_range=WIDTH_RANGE):
+    if width % 2 or not width_range[0] <= width <= width_range[1]:
+        raise ValueError(f"width {width} is not an even value in {width_range}")
     if not HEIGHT_RANGE[0] <= height <= HEIGHT_RANGE[1]:
         raise ValueError(f"height {height} is outside {HEIGHT_RANGE}")
 
@@ -90,8 +91,8 @@ def check_settings(width, height):
 # FRAME ACCUMULATION
 
 class Frame:
-    def __init__(self, width, height):
-        check_settings(width, height)
+    def __init__(self, width, height, width_range=WIDTH_RANGE):
+        check_settings(width, height, width_range)
         self.width = width
         self.height = height
         self.pixels = [[0] * width for _ in range(height)]
@@ -138,10 +139,11 @@ class Engine:
     # every position placed since the engine started (taken or padded, across
     # frames; dropped beats are no positions). For a run of one frame it is
     # the raster index y * width + x.
-    def __init__(self, width, height, table, writes=()):
+    def __init__(self, width, height, table, writes=(), width_range=WIDTH_RANGE):
         # settings registers, copied when a frame opens
         self.width = width
         self.height = height
+        self.width_range = width_range
         self.table = check_table(table)
         self.writes = check_writes(writes)
         self.positions = 0
@@ -179,7 +181,7 @@ class Engine:
                 self.errors |= BEAT_DROPPED
                 self.dropped = (self.dropped + 1) % WORD_LIMIT
                 return
-            self.frame = Frame(self.width, self.height)
+            self.frame = Frame(self.width, self.height, self.width_range)
             self.x = 0
             self.y = 0
 
@@ -217,8 +219,8 @@ class Engine:
         self.y = 0
 
 
-def run(width, height, table, beats, writes=()):
-    engine = Engine(width, height, table, writes)
+def run(width, height, table, beats, writes=(), width_range=WIDTH_RANGE):
+    engine = Engine(width, height, table, writes, width_range)
     for tuser, counts in beats:
         engine.accept(tuser, counts)
     return Result(engine.beats, engine.errors, engine.dropped, engine.frame is not None)

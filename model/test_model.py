@@ -391,6 +391,89 @@ def test_bad_write_refused(write):
         model.Engine(16, 8, ZERO_TABLE, writes=[write])
 
 
+# LINES OF UP TO 1024 PIXELS
+
+def zone_columns(width):
+    return [model.zone(x, 0, width, 8) for x in range(width)]
+
+
+def test_wide_zone_columns():
+    assert zone_columns(1024) == [0] * 256 + [1] * 256 + [2] * 256 + [3] * 256
+    assert zone_columns(1022) == [0] * 256 + [1] * 255 + [2] * 256 + [3] * 255
+    assert model.zone(511, 7, 1022, 8) == 14
+    assert model.zone(1023, 7, 1024, 8) == 15
+
+
+@pytest.mark.parametrize("width, taken", [(1024, True), (1022, True), (514, True), (16, True),
+                                          (1026, False), (1023, False), (14, False), (2048, False)])
+def test_wide_width_range(width, taken):
+    engine = model.Engine(width, 8, ZERO_TABLE, width_range=model.WIDE_WIDTH_RANGE)
+    if taken:
+        engine.accept(model.MARK_FRAME, [0] * model.ELEMENTS)
+        assert engine.frame.width == width
+    else:
+        with pytest.raises(ValueError):
+            engine.accept(model.MARK_FRAME, [0] * model.ELEMENTS)
+
+
+def test_releases_1_refuse_1024():
+    engine = model.Engine(1024, 8, ZERO_TABLE)
+    with pytest.raises(ValueError):
+        engine.accept(model.MARK_FRAME, [0] * model.ELEMENTS)
+
+
+def plain_frame(width, height, table, counts):
+    # The same sums as a scatter over a dictionary, with floor division for
+    # the step and the zone quotients computed by comparison.
+    pixels = {}
+    for y in range(height):
+        zone_row = max(row for row in range(4) if row * height <= 4 * y)
+        for x in range(width):
+            zone_column = max(column for column in range(4) if column * width <= 4 * x)
+            zone_index = 4 * zone_row + zone_column
+            for element in range(model.ELEMENTS):
+                word = table[16 * zone_index + element // 2]
+                if element % 2:
+                    word >>= 16
+                dx = word & 0xFF
+                dy = word >> 8 & 0xFF
+                dx -= 256 if dx >= 128 else 0
+                dy -= 256 if dy >= 128 else 0
+                for right in (0, 1):
+                    for down in (0, 1):
+                        weight_x = dx % 16 if right else 16 - dx % 16
+                        weight_y = dy % 16 if down else 16 - dy % 16
+                        column = x + dx // 16 + right
+                        row = y + dy // 16 + down
+                        if 0 <= column < width and 0 <= row < height:
+                            pixels[column, row] = pixels.get((column, row), 0) + \
+                                counts[y * width + x][element] * weight_x * weight_y
+    beats = []
+    for row in range(height):
+        for column in range(0, width, 2):
+            beats.append(model.OutputBeat(
+                data=pixels.get((column, row), 0) | pixels.get((column + 1, row), 0) << 32,
+                last=column == width - 2,
+                first=row == 0 and column == 0))
+    return beats
+
+
+def check_wide_frame():
+    rng = random.Random(1024)
+    width, height = 1024, 8
+    table = make_cases.random_table(rng)
+    counts = [make_cases.random_counts(rng) for _ in range(width * height)]
+    beats = [(model.MARK_FRAME if index == 0 else (model.MARK_LINE if index % width == 0 else 0), position)
+             for index, position in enumerate(counts)]
+    result = model.run(width, height, table, beats, width_range=model.WIDE_WIDTH_RANGE)
+    assert result.errors == 0 and not result.frame_open
+    assert result.beats == plain_frame(width, height, table, counts)
+
+
+def test_wide_frame_against_plain_loop():
+    check_wide_frame()
+
+
 # WRONG MODEL
 
 def test_column_major_zones_caught(monkeypatch):
@@ -416,3 +499,13 @@ def test_write_within_position_caught(monkeypatch):
     monkeypatch.setattr(model.Engine, "position_table", write_after_eight_pairs)
     with pytest.raises(AssertionError):
         check_write_at_boundary()
+
+
+def test_nine_bit_column_caught(monkeypatch):
+    # a column count of nine bits, which wraps at 512
+    def nine_bit_zone(x, y, width, height):
+        return 4 * (4 * y // height) + 4 * (x % 512) // width
+
+    monkeypatch.setattr(model, "zone", nine_bit_zone)
+    with pytest.raises(AssertionError):
+        check_wide_frame()
