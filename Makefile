@@ -33,6 +33,8 @@ include scripts/views.mk
 -include release_1_4/release_1_4.mk
 -include release_1_5/release_1_5.mk
 -include release_2_0/release_2_0.mk
+-include release_2_0/bench.mk
+-include release_2_0/signoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
