@@ -51,12 +51,17 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--reserved-area", type=float, default=0.0,
+                        help="cell area in um2 that the outline holds for cells not yet in the DEF")
     parser.add_argument("--report-only", action="store_true",
                         help="give the figure and its distance from the target without judging it")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
         print(f"FAIL no DEF at {args.def_file}")
+        return 1
+    if args.reserved_area < 0:
+        print(f"FAIL reserved area {args.reserved_area} um2 is negative")
         return 1
     sizes = read_lef(args.lef)
     units, rows, components = read_def(args.def_file)
@@ -86,9 +91,10 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for m in components
                     if m.startswith("sg13g2_") and not re.match(r"sg13g2_(fill|decap)", m))
 
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    utilization = 100.0 * (cell_area + args.reserved_area + macro_area) / core_area
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cell_area:.0f} um2, "
-          f"{len(macros)} macros {macro_area:.0f} um2")
+          f"{len(macros)} macros {macro_area:.0f} um2"
+          + (f", reserved {args.reserved_area:.0f} um2" if args.reserved_area else ""))
     print(f"start_utilization_pct {utilization:.2f}")
     if args.report_only:
         print(f"starting utilization {utilization:.2f}%, {utilization - args.target:+.2f} points from the "
