@@ -16,6 +16,9 @@ NETLIST_FAULTS = $(PYTHON) scripts/netlist_faults.py --netlist $(CHECK_NETLIST)
 .PHONY: checks scan-sim scan-sim-fails reset-x reset-x-rtl reset-x-netlist reset-x-fails \
   gated-share gated-share-fails start-util start-util-fails start-util-report
 
+# The starting utilization is held to 54% unless a release reports it only.
+START_UTIL_CHECKS ?= start-util start-util-fails
+
 checks: scan-sim scan-sim-fails reset-x reset-x-fails gated-share gated-share-fails $(START_UTIL_CHECKS)
 
 # SCAN SHIFT
@@ -74,7 +77,11 @@ gated-share-fails: $(CHECK_NETLIST)
 # STARTING UTILIZATION
 # The scan swap stage writes its DEF beside its database.
 START_DEF ?= $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.def
-START_UTIL = $(PYTHON) scripts/start_util.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) --target 54 --tolerance 0.5
+# Cell area in um2 that the outline holds for cells added after the scan
+# swap, such as a spare plan (empty: none).
+START_RESERVED_AREA ?=
+START_UTIL = $(PYTHON) scripts/start_util.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) --target 54 --tolerance 0.5 \
+  $(if $(START_RESERVED_AREA),--reserved-area $(START_RESERVED_AREA))
 
 start-util: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 	$(START_UTIL) --def $(START_DEF)
@@ -82,7 +89,6 @@ start-util: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 # A later release on the frozen outline reports its starting utilization
 # against the same outline and does not hold it to the target: the outline
 # was fixed at the RTL freeze.
-START_UTIL_CHECKS ?= start-util start-util-fails
 start-util-report: $(FLOW_DIR)/scan/$(DESIGN_NAME)_swap.odb
 	$(START_UTIL) --def $(START_DEF) --report-only
 
