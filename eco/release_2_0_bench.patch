@@ -172,7 +172,7 @@
        access = make_request(WIDTH_ADDR, 1'b1, first_value);
        release_core(core_reset_release_ps(t0), 1'b0, access, unused);
        release_fabric(fabric_reset_release_edge(t0), 1'b1, access, access_tag);
-@@ -3408,6 +3408,289 @@
+@@ -3408,6 +3408,317 @@
          check_status(3'b000, 3'b111);
      endtask
  
@@ -312,6 +312,21 @@
 +
 +    // TEST: WIDTH AT THE WIDE RANGE
 +
++    task automatic expect_upper_refused(logic [31:0] value);
++      logic [31:0] previous;
++      logic [31:0] width;
++      logic [31:0] errors;
++      previous = width_reg;
++      expect_refused(WIDTH_ADDR, 1'b1, value, 3'd2);
++      reg_read(WIDTH_ADDR, width);
++      if (width !== previous || width[31:11] !== 21'd0)
++        fail($sformatf("WIDTH after the refused write of %h: expected %h, got %h", value, previous, width));
++      reg_read(ERRORS_ADDR, errors);
++      if (errors[4] !== 1'b1)
++        fail($sformatf("ERRORS after the refused WIDTH write of %h: bit 4 clear (%h)", value, errors));
++      reg_write(ERRORS_ADDR, 32'h10);
++    endtask
++
 +    // A refused write changes neither WIDTH nor the frame that follows.
 +    task automatic test_wide_registers(bit fresh);
 +      logic [31:0] refused_widths [4] = '{32'd1026, 32'd1023, 32'd14, 32'd2048};
@@ -320,6 +335,19 @@
 +      phase = "WIDTH up to 1024";
 +      reg_write(WIDTH_ADDR, 1022);
 +      reg_check(WIDTH_ADDR);
++
++      // Every value here has 16 or 1024 in bits [10:0], so only a check on
++      // all 32 bits refuses it. WIDTH holds 1022 meanwhile, so a write taken
++      // on its low bits also shows in the read back.
++      phase = "WIDTH with bits [31:11] set";
++      for (int b = 11; b < 32; b++) begin
++        expect_upper_refused(32'd16 | (32'd1 << b));
++        expect_upper_refused(32'd1024 | (32'd1 << b));
++      end
++      expect_upper_refused(32'h0000_0C00);
++      expect_upper_refused(32'hFFFF_FC00);
++
++      phase = "WIDTH at 1024";
 +      reg_write(WIDTH_ADDR, 1024);
 +      reg_check(WIDTH_ADDR);
 +
@@ -462,7 +490,7 @@
    endclass
  
    // MAIN
-@@ -3415,10 +3698,14 @@
+@@ -3415,10 +3726,14 @@
    initial begin
      real period_ns;
      string name;
@@ -477,7 +505,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -3445,6 +3732,9 @@
+@@ -3445,6 +3760,9 @@
        "wide": watchdog_ps = 64'd12_000_000_000;
        default: watchdog_ps = 64'd1_500_000_000;
      endcase
@@ -487,7 +515,7 @@
  
      fork
        run_core_clock();
-@@ -3456,33 +3746,47 @@
+@@ -3456,33 +3774,47 @@
        end
      join_none
  

@@ -77,6 +77,7 @@ $(eval $(call WIDE_MUTANT,width_bound_512,core_registers.sv,s/(command_data <= 3
 $(eval $(call WIDE_MUTANT,width_bound_1026,core_registers.sv,s/(command_data <= 32'd1024)/(command_data <= 32'd1026)/))
 $(eval $(call WIDE_MUTANT,width_bound_14,core_registers.sv,s/(command_data >= 32'd16)/(command_data >= 32'd14)/))
 $(eval $(call WIDE_MUTANT,width_odd_taken,core_registers.sv,/assign width_valid/s/ \& ~command_data\[0\]//))
+$(eval $(call WIDE_MUTANT,width_low_bits_only,core_registers.sv,/assign width_valid/s/command_data \([<>]\)=/32'(command_data[10:0]) \1=/g))
 $(eval $(call WIDE_MUTANT,width_reset_512,core_registers.sv,s/cfg_width <= 11'd1024;/cfg_width <= 11'd512;/))
 $(eval $(call WIDE_MUTANT,width_write_bit_10,core_registers.sv,s/cfg_width <= command_data\[10:0\];/cfg_width <= 11'(command_data[9:0]);/))
 $(eval $(call WIDE_MUTANT,width_read_bit_10,core_registers.sv,s/read_value = {21'd0. cfg_width};/read_value = 32'(cfg_width[9:0]);/))
@@ -133,3 +134,39 @@ wide-mutants: $(foreach name,$(WIDE_MUTANTS),$(WIDE_MUTANT_ROOT)/$(name)/caught.
 	  echo "$$name: $$(grep -c 'fail run/' $(WIDE_MUTANT_ROOT)/$$name/caught.txt) runs failed"; \
 	  grep -m1 -E "$(WIDE_MUTANT_ERROR)" $(WIDE_MUTANT_ROOT)/$$name/caught.txt | cut -c1-160; \
 	done
+
+# RESET FROM A RANDOM START
+# both_resets over forty random start states, on the bench as sign-off builds
+# it, without and with tests/reset/start_level.sv. From some start states
+# core_reset_n starts low and never falls, and the simulator then leaves the
+# registers on it at their start values, where silicon resets on the level.
+# The pulse gives that net the falling edge, so every seed must pass with it.
+WIDE_SWEEP_DIR ?= $(WIDE_ROOT)/reset_sweep
+WIDE_SWEEP_SEEDS ?= 40
+WIDE_SWEEP_MODELS = $(filter %_bm_bist.v,$(WIDE_SIM_MODELS))
+WIDE_SWEEP = $(PYTHON) scripts/reset_sweep.py --bench $(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  --models $(WIDE_SWEEP_MODELS) --plusargs "+test=both_resets +seed=11 +period_ns=7.1428" \
+  --first 1 --last $(WIDE_SWEEP_SEEDS) --jobs $(WIDE_BENCH_CORES)
+
+.PHONY: wide-reset-sweep wide-reset-sweep-fails
+
+wide-reset-sweep: $(WIDE_STAMP) scripts/reset_sweep.py tests/reset/start_level.sv
+	$(WIDE_SWEEP) --rtl $(WIDE_RTL_FILES) --label "without the start pulse" --out $(WIDE_SWEEP_DIR)/without
+	$(WIDE_SWEEP) --rtl $(WIDE_RTL_FILES) --harness tests/reset/start_level.sv --all-pass \
+	  --label "with it" --out $(WIDE_SWEEP_DIR)/with
+
+# The pulse must hide no real fault. With s_axis_tready on a synchronous
+# reset every seed must still fail with it, and the sweep must refuse that.
+WIDE_SWEEP_FAULT_DIR := $(WIDE_SWEEP_DIR)/synchronous_ready
+
+wide-reset-sweep-fails: $(WIDE_STAMP) scripts/reset_sweep.py tests/reset/start_level.sv
+	rm -rf $(WIDE_SWEEP_FAULT_DIR)
+	mkdir -p $(WIDE_SWEEP_FAULT_DIR)
+	cp -r $(WIDE_SRC)/rtl $(WIDE_SWEEP_FAULT_DIR)/
+	sed -i "/always_ff @(posedge clk or negedge rst_n) begin/{N;N;/s_axis_tready <= 1'b0;/s/ or negedge rst_n//}" \
+	  $(WIDE_SWEEP_FAULT_DIR)/rtl/sample_input.sv
+	test $$(diff $(WIDE_SRC)/rtl/sample_input.sv $(WIDE_SWEEP_FAULT_DIR)/rtl/sample_input.sv | grep -c "^>") -eq 1
+	! $(WIDE_SWEEP) --rtl $(subst $(WIDE_SRC)/,$(WIDE_SWEEP_FAULT_DIR)/,$(WIDE_RTL_FILES)) \
+	  --harness tests/reset/start_level.sv --all-pass --label "synchronous s_axis_tready reset, with the start pulse" \
+	  --out $(WIDE_SWEEP_FAULT_DIR)/sweep > $(WIDE_SWEEP_FAULT_DIR)/sweep.log
+	grep "start pulse: 0 of $(WIDE_SWEEP_SEEDS) pass ($(WIDE_SWEEP_SEEDS) fail, 0 without a verdict)" $(WIDE_SWEEP_FAULT_DIR)/sweep.log
