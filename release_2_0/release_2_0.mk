@@ -59,10 +59,15 @@ WIDE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan grid --l
 # The gates in front of each SRAM's pin registers are held behind them in
 # global placement. Left free, the write-data selects of NW drifted toward
 # those of M1W and shared repair buffers with them, and their nets ran past
-# M1W along the west die edge.
+# M1W along the west die edge. Each leaf cluster of the clock trees is driven
+# by an sg13g2_buf_2, and leaves whose registers come over 0.07 ns ahead of
+# the mean get a pad, as in release 1.3 (run record R11): with the library's
+# own leaf drivers the registers of clk_core spread over 0.347 ns at slow,
+# over the 0.3 ns that the own skew check allows (run record R15).
 WIDE_VARIABLES = FLOW_DIR=$(WIDE_FLOW_DIR) RTL_FILES="$(WIDE_RTL_FILES)" SYNTH_LIBS="$(WIDE_SYNTH_LIBS)" \
   FLOW_SRAMS="$(WIDE_SRAMS)" LIB_FILES="$(WIDE_LIB_FILES)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
   FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA= DIE_AREA= SPARE_AREA=$(WIDE_SPARE_AREA) PLACE_SRAM_GATES=1 \
+  CTS_LEAF_BUFFER=sg13g2_buf_2 CTS_PAD_EARLY_LEAVES=0.07 \
   CHECK_FLOORPLAN="$(WIDE_CHECK_FLOORPLAN)" SIGNOFF_CONFIG=$(WIDE_CONFIG) SIGNOFF_EARLY_DIR=$(WIDE_EARLY_DIR) \
   CHECK_DIR=$(WIDE_CHECK_DIR) OWN_DIR=$(WIDE_ROOT)/own FLIPPED_DEF=$(WIDE_CHECK_DIR)/flipped_line_buffer.def \
   PLACED_IMAGE=$(WIDE_FLOW_DIR)/place/placed.png ROUTED_IMAGE=$(WIDE_FLOW_DIR)/final/routed.png \
