@@ -88,7 +88,8 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason
+CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason \
+  wide-bench wide-reason wide-ci
 endif
 ci: $(CI_TARGETS)
 

@@ -347,8 +347,10 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # keeps as its base layers, and release 1.5 are signed off with the
 # project's own checks; the layouts of releases 1.0, 1.1 and 1.3 and of the
 # 160 MHz grade, each signed off before, must keep the SHA-256 of their
-# records (runs/layouts.sha256). make signoff-every signs off every
-# configuration again, in about three and a half hours.
+# records (runs/layouts.sha256). The wide-line derivative, a macro of its
+# own, follows with its whole sign-off and own checks, its reason run, its
+# random-start sweep and its mutants. make signoff-every signs off every
+# configuration again, in about four and a half hours.
 .PHONY: signoff signoff-every signoff-route layout-hashes
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -361,6 +363,9 @@ signoff: final
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
 	$(MAKE) --no-print-directory -j2 metal-mutants
+	$(MAKE) --no-print-directory wide-signoff wide-power-lines wide-demand-routed
+	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
+	$(MAKE) --no-print-directory -j2 wide-mutants
 
 signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
@@ -371,6 +376,9 @@ signoff-every: final views
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
 	$(MAKE) --no-print-directory -j2 metal-mutants
+	$(MAKE) --no-print-directory wide-signoff wide-power-lines wide-demand-routed
+	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
+	$(MAKE) --no-print-directory -j2 wide-mutants
 	sha256sum -c $(LAYOUT_HASHES)
 
 # Writes the hash list from the layouts just built, after a run that signed
