@@ -113,3 +113,22 @@ sagaing_pre_spare,setup_slack_ns,0.879718
 sagaing_pre_spare,synth_cells,29955
 sagaing_pre_spare,timed_endpoints,28743
 sagaing_pre_spare,wire_length_um,3.17022e+06
+sagaing_pre_wide,bench_busy_from_ns,51604
+sagaing_pre_wide,bench_busy_to_ns,520352
+sagaing_pre_wide,bench_cycles_per_position,16
+sagaing_pre_wide,bench_frame_gap_cycles,147
+sagaing_pre_wide,bench_idle_from_ns,521616
+sagaing_pre_wide,bench_idle_to_ns,542616
+sagaing_pre_wide,cell_area_um2,726413
+sagaing_pre_wide,core_area_um2,3.24598e+06
+sagaing_pre_wide,die_area_um2,3.32615e+06
+sagaing_pre_wide,excepted_endpoints,1176
+sagaing_pre_wide,exceptions,20
+sagaing_pre_wide,hold_slack_ns,0.059049
+sagaing_pre_wide,max_delays_ns,7
+sagaing_pre_wide,period_ns,7.1428
+sagaing_pre_wide,power_mw,25.8003
+sagaing_pre_wide,setup_slack_ns,0.420235
+sagaing_pre_wide,synth_cells,30144
+sagaing_pre_wide,timed_endpoints,28889
+sagaing_pre_wide,wire_length_um,3.33481e+06
