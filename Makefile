@@ -86,12 +86,24 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only $(BENCH_CHECKS) --out build/signoff_bench
 
 # CONTINUOUS INTEGRATION
+# The derivative's checks build under build/release_2_0 alone, so they run
+# beside the others once the copies of the released sources are made.
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
+CI_WIDE_TARGETS :=
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason \
-  wide-bench wide-reason wide-ci
+CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason
+CI_WIDE_TARGETS += wide-bench wide-reason wide-ci
 endif
-ci: $(CI_TARGETS)
+.PHONY: ci ci-main ci-wide
+ci:
+	$(if $(CI_WIDE_TARGETS),$(MAKE) --no-print-directory wide-source)
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-main ci-wide
+
+ci-main:
+	$(MAKE) --no-print-directory -j1 $(CI_TARGETS)
+
+ci-wide:
+	$(if $(CI_WIDE_TARGETS),$(MAKE) --no-print-directory -j1 $(CI_WIDE_TARGETS))
 
 .PHONY: FORCE
 FORCE:

@@ -2058,8 +2058,12 @@ the block, and that includes each register that drives ``A_MEN``, ``A_WEN`` or
 ``A_REN``. With at least 0.245 ns for the delay cell after the early derate,
 the address pins arrive at fast at 0.565 ns against 0.472 + 0.05 = 0.522 ns,
 which leaves about 0.04 ns. That is 46 delay cells a line buffer (32 data,
-2 mask, 9 address and 3 enable registers). The first full pass reports the
-worst ``A_ADDR`` and enable hold slack of each line buffer (design review, W2).
+2 mask, 9 address and 3 enable registers). In the first full pass (R15) hold
+is met at fast on every SRAM input in both modes, with the layout's worst hold
+at +0.059 ns. The repairs placed about 1,000 hold cells (delay cells and
+buffers) where the plan counted 322 for the line buffers, because they also
+pad scan and bank-port paths, and they hold the SRAM inputs to the flow's
+larger SRAM margin (design review, W2).
 
 On setup the launch at slow takes the 0.21 ns uncertainty, the 0.5 ns advance,
 0.42 ns of clock-to-output, 0.63 ns for the delay cell and at most 0.56 ns of
@@ -2131,12 +2135,22 @@ between the columns and the two corridors across it.
   register port and the core registers below them, and the test pins on the
   south edge over the centre gap. Pins use Metal3 at west and east and Metal2
   at north and south, as before.
-* The centre gap holds the crossbar, the four window banks, the sequencer and
-  the read multiplexer, centred on the spine of rows M1 and M2. These units
-  took about 0.32 mm2 in the first synthesis (R01), about 0.36 mm2 after the
-  scan swap, in the 0.89 mm2 of the gap between the halos.
+* The centre gap holds the crossbar, the four window banks and the sequencer,
+  centred on the spine of rows M1 and M2. These units took about 0.32 mm2 in
+  the first synthesis (R01), about 0.36 mm2 after the scan swap, in the
+  0.89 mm2 of the gap between the halos.
+* The read multiplexer that joins the seven ``captured`` buses was drawn in
+  the spine. Placement puts it at M1E's inner corner (about x = 1432 um,
+  y = 540 um), the point of least wire to the seven capture rows. Held in the
+  centre it moved the congestion into the bank block and cost the accumulate
+  loop up to 0.45 ns, so it is left where the placer puts it (R14).
 * The line-buffer logic (pin registers, half selection, mask decode and hold
-  pads) stands in the corridors at the pins.
+  pads) stands in the corridors at the pins. Every gate that feeds one SRAM's
+  pin registers alone (write-data select, address select, enables) is held in
+  the rows behind those registers during global placement. Left free, the
+  write-data selects of NW drifted toward those of M1W, shared repair buffers
+  with them, and sent about 46 nets up the strip between the west die edge
+  and M1W (R14).
 
 Corridor mouths
 ^^^^^^^^^^^^^^^
@@ -2204,14 +2218,20 @@ Every release so far showed global-route demand over the reserve at the middle
 channel mouth of the east column, where the seven read buses met the
 multiplexer that joins them (47 tracks in release 1.5, R13, and a band of 393
 crossings of ``captured`` bits in the 160 MHz grade, R10). The grid removes
-that meeting point. No mouth carries more than two SRAMs' interfaces, and the
-read buses reach the multiplexer in the spine from four sides (two from the
-south-west, two from the south-east, one from the north-west and two from the
-north-east), about 128 bits from each.
+that meeting point in part. No mouth carries more than two SRAMs' interfaces,
+and the read buses come from four sides (two from the south-west, two from the
+south-east, one from the north-west and two from the north-east), about 128
+bits from each.
 
 The flow's global route must end with no overflow, and a fresh route of every
-net must show no demand over the reserve. The first full pass measures both
-(first full pass: overflow, and tracks over the reserve at each mouth).
+net must show no demand over the reserve. The first full pass (R15) met the
+first and not the second. Its global route ended with no overflow and its
+detailed route with no violation. A fresh route of every net of the final
+layout shows 20 gcell edges over the reserve by 25 tracks horizontally (at
+most 4) and 68 by 82 tracks vertically (at most 3), with no edge short of
+tracks. R13 counted 47 tracks for release 1.5. Most of it lies at M1E's inner
+corner and at corridor B's east mouth, where the buses of M1E, M2E and NE meet
+the read multiplexer, so the multiplexer's place remains the cause.
 
 The pin edges end at about x = 18 and 2208 um, so every point of the centre
 gap is at least 1,095 um in x from one of their outer ends, and the pins of NW
@@ -2256,6 +2276,35 @@ like the utilization, is taken on the core, as the block's floorplan takes it
 (Floorplan, RTL freeze). The die is therefore 1.4907:1, where the block's is
 1.4887:1 (design review, W5). The derivative's own netlist fixes the outline at
 its RTL freeze.
+
+RTL freeze
+^^^^^^^^^^
+
+The derivative's RTL and outline are frozen at commit 0100901, the commit of
+its first full pass (R15). The RTL patch has not changed since the commit that
+brought it in (895a28f). The frozen netlist has 634,472 um2 of standard cells
+after the scan swap, against release 1.4's 631,141, so the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after the scan swap, spares and macros
+     - 634,472 + 19,846 + 1,100,205 = 1,754,523 um2
+   * - Core at 54%
+     - 3,249,117 um2
+   * - Core on whole sites and rows
+     - 2207.52 x 1470.42 um (4,599 sites by 389 rows), 3,245,982 um2, 54.05%
+   * - Margins
+     - 10.08 um (21 sites) at west and east, 11.34 um (3 rows) at south and
+       north
+   * - Die
+     - 2227.68 x 1493.10 um, 3,326,149 um2, 1.492:1 (the core 1.501:1)
+
+The derivative's sign-off configuration holds the die area to 3,326,150 um2
+until the outline joins the specification's limits. Later changes to the
+derivative's RTL need a reason from a report, a review or a failing test.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -2306,7 +2355,9 @@ The line buffers draw 1.32 times the current, and most of it meets the same
 stripes as in the block. 64 of the 68 ``VDD!`` pins of the 512x64 span only
 y = 0 to 38.825 um, as on the 256x64, so the periphery gains no stripes. Only
 ``VDDARRAY!`` and the four full-height ``VDD!`` pins do. The first full pass
-measures the drop on each rail (first full pass: static drop on VDD and VSS).
+measures the drop on each rail. Its sign-off (R15) reads 0.119% (1.42 mV) on
+VDD and 0.182% (2.19 mV) on VSS, both in the centre gap beside the banks, at
+25.80 mW on the sustained workload and 26.30 mW on 1024-pixel lines.
 
 Clock trees
 ~~~~~~~~~~~
@@ -2341,9 +2392,36 @@ padded below its tap until its mean latency matches the latest one.
   300 ps of the mean arrival (release 1.5: 0.084 ns).
 * ``clk_fabric`` keeps its small tree under the north pins.
 
-The first full pass measures the trees at both corners (first full pass:
-insertion delays, the SRAM branches' early arrival and the port skew at slow
-and fast).
+The first full pass (R15) found the standard grade's tree settings spreading
+the registers of ``clk_core`` over 0.347 ns at slow, from 2.243 ns at the
+line-buffer enable registers to 2.591 ns at the output FIFO, over the 0.3 ns
+that the project's skew check allows. As in release 1.3 (R11), every leaf
+cluster is therefore driven by an ``sg13g2_buf_2`` and each leaf whose
+registers come over 0.07 ns ahead of the mean gets a pad. The trees then
+measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk_core`` register latency, mean
+     - 2.06 to 2.22 ns, 2.15 ns (at the tree)
+     - 0.98 ns mean (sign-off)
+   * - Port-register skew, ``clk_core`` (sign-off)
+     - 0.108 ns
+     - 0.038 ns
+   * - Line-buffer ``A_CLK`` ahead of its capture registers, after OCV
+     - 0.619 to 0.666 ns
+     - 0.238 to 0.255 ns
+   * - Calibration ``A_CLK`` ahead of its capture registers, after OCV
+     - 1.084 ns
+     - 0.438 ns
+   * - Clock slew, worst pin (sign-off, typical)
+     - 94.5 ps
+     -
+
 
 Scan chains
 ~~~~~~~~~~~
@@ -2353,8 +2431,9 @@ swapped in after the floorplan and stitched by location after global placement
 into eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on
 ``clk_fabric``, balanced within each clock, and no chain ends on a
 synchronizer's first stage. The scan ports stand on the south edge over the
-centre gap. The wider column, word and width registers add about 30 flops to
-release 1.5's count (first full pass: flops per chain).
+centre gap. The wider column, word and width registers add 27 flops to
+release 1.5's count, 6,358 in all. In the first full pass chains 0 to 6 hold
+895 to 898 flops and chain 7 holds 86 (R15).
 
 Spare cells
 ~~~~~~~~~~~
@@ -2364,7 +2443,57 @@ datapath mixes (366.5 and 225.0 um2 a group), groups placed by a greedy cover
 within each unit's reach, and every input on the group's low tie. Their area
 is counted in the outline at release 1.4's 19,846 um2. The reach is recomputed
 from the derivative's own 10th percentile setup slack at slow, since the
-longer wires change it (first full pass: reach and groups per unit).
+longer wires change it. Two rules of the plan change for the derivative:
+
+* The read-capture registers are left out of the line-buffer unit's slack.
+  The read takes their whole cycle, so no fix can stand in front of them, and
+  their slack of about 0.56 ns gave the unit no reach at all.
+* The groups keep clear of Metal1 wires only, and the router moves Metal2
+  wires off their pins. In the dense east end of the spine no flop site was
+  clear of Metal2, which left 110 window registers without a spare flop in
+  reach. Release 1.4 kept Metal2 clear because release 1.3's wiring lay under
+  its spares, and no earlier release's wiring lies under this layout.
+
+The first full pass (R15) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Setup slack, 10th percentile (ns)
+     - Reach (um)
+   * - regport
+     - 3.620
+     - 300
+   * - table
+     - 4.746
+     - 300
+   * - sample
+     - 1.981
+     - 300
+   * - sequencer
+     - 2.243
+     - 300
+   * - output
+     - 1.566
+     - 300
+   * - lanes
+     - 1.586
+     - 300
+   * - crossbar
+     - 1.106
+     - 160
+   * - window
+     - 1.134
+     - 160
+   * - linebuf
+     - 1.728
+     - 300
+
+That is 84 groups of 1,656 cells and 21,163 um2, 1,317 um2 more than the
+outline holds for them, because the line buffers' seven edges and the spine
+need more groups than release 1.4's column did. The starting utilization with
+the spares placed is 54.09% instead of 54.05%.
 
 The layout moves some units apart. The line-buffer logic now lies along seven
 pin edges of 784 um, where a reach of at most 300 um takes about two groups an
@@ -2376,43 +2505,74 @@ Verification
 ~~~~~~~~~~~~
 
 Release 1.5's twelve bench runs stay as they are, except where the register
-map differs: the ``ID`` value, ``WIDTH``'s reset value and its range. The
-``registers`` run moves 514 and 1022 from the refused widths to the taken ones,
-and every run's check of the reset values expects 1024. New runs cover the
-wider lines:
+map differs:
+
+* every run checks ``ID`` for version 3 (0x5052_0302), and ``WIDTH``'s reset
+  value is 1024 in the bench's register model, also after each core reset;
+* the bench's width rule takes even widths up to 1024, so the ``registers``
+  run moves 514 and 1022 from the refused widths to the taken ones, writes
+  1024 where it wrote 512, and refuses 1023, 1026 and 2046;
+* the random widths of the ``registers`` and reset runs span 16 to 1024.
+
+Sign-off takes at most twelve runs, so each new test follows one of release
+1.5's runs in the same simulation (``+then=NAME``), starting from the state
+that run left, and also runs alone with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 20 60
 
-   * - Run
+   * - Test
+     - After run
      - Checks
    * - ``wide_frames``
-     - Frames of 1024 pixels and at least 14 lines, bit-exact, so that every
-       line buffer is written and read over its full depth of 512 words for
-       two rows in turn. Prints ``frame_gap_cycles``, which must be 1,587 with
-       the sink always ready
+     - ``frames``
+     - Two 1024 x 8 frames with a random table and counts, bit-exact, so that
+       all seven line buffers are written and read over their 512 words,
+       drain included. The second frame has gaps at the source and a sink
+       that is ready 85% of the time. The gap between the frames is 1,587
+       cycles with the sink always ready
    * - ``wide_zones``
-     - Zone boundaries at W = 1024 and W = 1022, with a table that gives each
-       zone its own offsets
+     - ``mixed``
+     - Frames of 1024 x 8 and 1022 x 8, bit-exact, with a table that gives
+       each zone its own offsets, so that zone columns starting at 256, 512
+       and 768 (W = 1024) and at 256, 511 and 767 (W = 1022) show in the pixels
    * - ``wide_registers``
-     - ``WIDTH`` writes of 1024 taken and read back, writes of 1026, 1023 and
-       14 refused with ERROR, setting ``error_response`` and leaving the width
-       as it was. A single 1 walked through bits 11 to 31 on top of 16 and of
-       1024, and 0x0000_0C00 and 0xFFFF_FC00, must each be refused in the same
-       way and read back with bits [31:11] at 0 (design review, W1). ``ID``
-       reads 0x5052_0302 and ``WIDTH`` resets to 1024
+     - ``registers``
+     - ``WIDTH`` writes of 1022 and 1024 taken and read back. Writes of 1026,
+       1023, 14 and 2048 are refused with ERROR, set ``error_response`` and
+       leave the width as it was. A single 1 walked through bits 11 to 31 on
+       top of 16 and of 1024, and 0x0000_0C00 and 0xFFFF_FC00, are refused in
+       the same way and read back with bits [31:11] at 0 (design review, W1).
+       A 1024 x 8 frame then runs at the width taken
    * - ``wide_collision``
-     - The collision-heavy calibration at W = 1024, bit-exact. Prints
-       ``cycles_per_position``, which must not exceed 16
+     - ``wide``
+     - The collision-heavy calibration at W = 1024 (every element of a zone
+       on one offset, ±48 included), bit-exact, with its
+       ``cycles_per_position`` figure, which must not exceed 16
    * - ``wide_resets``
-     - Each reset alone in mid-line past column 512, and an access in the
-       first cycle after each reset ends. The next 1024-pixel frame is
-       bit-exact
+     - ``core_reset``
+     - Each reset alone past column 512 of a 1024-pixel line. During
+       ``rst_core_n`` no beat is taken and a register write ends with ERROR,
+       a read in the first ``clk_fabric`` cycle after the release returns
+       1024, and the next frame is bit-exact at the reset width. A write in
+       the first cycle after ``rst_fabric_n`` rises is taken, and the frame
+       in flight keeps 16 cycles a position, bit-exact
 
-* A reason run applies the new runs to release 1.5's RTL, where each must fail.
-* Mutants of the new logic (the range compare of ``WIDTH``, its reset value,
-  the version in ``ID``, the ninth address bit of each line buffer and the top
-  bits of the column, zone and word counters) must each be caught by the bench.
-* Coverage must reach at least release 1.5's, 99.73% of lines and 99.32% of
-  branches (R13).
+* The reason run (``make wide-reason``) runs the bench on release 1.5's RTL,
+  where every run fails on the ``ID`` version, and the ``registers``,
+  ``wide_registers`` and ``wide_frames`` tests on the width's reset and range.
+* Each of 31 mutants of the new logic (``make wide-mutants``: the range
+  compare of ``WIDTH`` and its upper bits, its reset value, the version in
+  ``ID``, bit 8 of every line-buffer word and address, bit 10 of every width,
+  bit 9 of the column, zone and load counters, and the drain's last word) is
+  caught. Eleven more are equivalent and left out with their reasons in the
+  make file: bit 10 of a count that holds a column, which never exceeds 1023,
+  bit 11 of the zone step, which never exceeds 1027, and bit 10 of the
+  compares against W - 1, which wrap to the same 1023 in ten bits.
+* Coverage is 99.73% of lines and 99.32% of branches, release 1.5's figures
+  (R13).
+* The random start of ``both_resets`` (design review, S29) is run by
+  ``make wide-reset-sweep`` over seeds 1 to 40: 33 pass without the start
+  pulse and 40 with it, and ``make wide-reset-sweep-fails`` shows that the
+  pulse leaves a real reset fault failing on every seed.

@@ -161,9 +161,13 @@ wide-leads-fails: $(WIDE_STAMP)
 #   wires off its pins. No earlier release's wires lie under the derivative,
 #   and beside the east end of the spine no flop site is clear of Metal2
 #   within the window register file's reach.
+# The pictures of the layout with spares are committed, as for the
+# releases, and drawn again from a newer layout.
 WIDE_FINAL_DIR := $(WIDE_ROOT)/final
+WIDE_IMAGE := doc/images/routed_2_0.png
+WIDE_SPARES_IMAGE := doc/images/spares_2_0.png
 WIDE_SPARE_VARIABLES = $(WIDE_VARIABLES) SPARE_ROOT=$(WIDE_ROOT) LOW_POWER_FLOW_DIR=$(WIDE_FLOW_DIR) \
-  SPARE_IMAGE=$(WIDE_FINAL_DIR)/routed.png SPARE_GROUPS_IMAGE=$(WIDE_FINAL_DIR)/spares.png \
+  SPARE_IMAGE=$(WIDE_IMAGE) SPARE_GROUPS_IMAGE=$(WIDE_SPARES_IMAGE) \
   BUDGET_SKIP_SRAM_READS=1 SPARE_LAYERS=Metal1
 WIDE_SPARE_MAKE = $(MAKE) --no-print-directory $(WIDE_SPARE_VARIABLES)
 
@@ -180,7 +184,7 @@ wide-spares: $(WIDE_STAMP)
 # and the spares by unit, and the timing before and after the spares.
 wide-layout: wide-spares
 	$(WIDE_SPARE_MAKE) $(WIDE_FINAL_DIR)/$(DESIGN_NAME).gds $(WIDE_FINAL_DIR)/$(DESIGN_NAME).v \
-	  $(WIDE_FINAL_DIR)/routed.png $(WIDE_FINAL_DIR)/spares.png
+	  $(WIDE_IMAGE) $(WIDE_SPARES_IMAGE)
 	@cat $(WIDE_FLOW_DIR)/eco/timing_after_func.txt $(WIDE_FLOW_DIR)/eco/timing_after_shift.txt \
 	  | sed 's/^after /eco   /'
 	@cat $(WIDE_ROOT)/timing/timing_after_func.txt $(WIDE_ROOT)/timing/timing_after_shift.txt \

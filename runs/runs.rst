@@ -149,3 +149,23 @@ unless the column says otherwise.
      - 0
      - 731,091 (41,934 cells)
      - `R13 <r13_release_1_5.rst>`_
+   * - R14
+     - 895a28f, 6f80eca
+     - wide-line derivative: plan, review, RTL and bench patches, first synthesis, detailed placement on the grid floorplan
+     - -0.167 (ideal clocks; line-buffer read capture only, next class +0.608)
+     - -70.958 (448 read captures)
+     - not run
+     - 0 overflow; 60 tracks over the reserve in a fresh route (21 H, 39 V)
+     - not run
+     - 634,472 after scan swap (35,429 cells placed)
+     - `R14 <r14_wide_plan_and_placement.rst>`_
+   * - R15
+     - 0100901, 934f252
+     - wide-line derivative: first full pass to GDS with spares from a clean clone, SIGNOFF PASS (30 checks) and the own checks
+     - +0.420 (slow), +1.384 (shift)
+     - 0
+     - +0.059 (fast)
+     - 0 overflow; 107 tracks over the reserve in a fresh route (25 H, 82 V)
+     - 0
+     - 726,413 (40,878 cells)
+     - `R15 <r15_wide_first_full_pass.rst>`_
