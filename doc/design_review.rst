@@ -591,8 +591,10 @@ the fixes.
        ``s_axis_tready`` given a synchronous reset instead, all 40 still
        fail, so the pulse hides no real fault. The locked bench stays as
        it is, and the row is closed on the cause.
-     - The seed sweep of ``both_resets`` on both releases (R13), and on
-       releases 1.5 and 2.0 with and without the pulse (R14).
+     - The seed sweep of ``both_resets`` on both releases (R13), and
+       ``make wide-reset-sweep`` on release 2.0, 33 of 40 without the pulse
+       and 40 of 40 with it, with ``make wide-reset-sweep-fails`` for the
+       synchronous-reset fault (R14, R15).
 
 Wide-line derivative (release 2.0)
 ----------------------------------
