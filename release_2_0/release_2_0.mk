@@ -111,42 +111,42 @@ wide-demand: wide-place
 wide-picture: wide-place
 	$(WIDE_MAKE) place-picture
 
-# SRAM CLOCK LEADS
+# SRAM CLOCK ADVANCE
 # Each SRAM's clock pin against the mean of its capture registers, after
 # the tree on the placement estimate and after the ECO stage on the
-# extracted wires. A line buffer must lead by the specification's 0.4 ns
+# extracted wires. A line buffer must arrive ahead by the specification's 0.4 ns
 # after OCV at the slow corner.
-WIDE_LEAD_MINIMUM := 0.4
-WIDE_CTS_LEADS = $(WIDE_FLOW_DIR)/cts/sram_leads.txt
-WIDE_ECO_LEADS = $(WIDE_FLOW_DIR)/eco/sram_leads.txt
-WIDE_LEADS_RUN = LEADS_DB=$(1) LEADS_SPEF=$(2) LEADS_OUT=$(3) SRAM_LEAD_MINIMUM=$(4) \
-  SRAM_LEAD_MASTERS=$(WIDE_LINE_BUFFER) $(PNR_RUN) -log $(basename $(3)).log flow/sram_leads.tcl > /dev/null \
+WIDE_ADVANCE_MINIMUM := 0.4
+WIDE_CTS_ADVANCE = $(WIDE_FLOW_DIR)/cts/sram_advance.txt
+WIDE_ECO_ADVANCE = $(WIDE_FLOW_DIR)/eco/sram_advance.txt
+WIDE_ADVANCE_RUN = ADVANCE_DB=$(1) ADVANCE_SPEF=$(2) ADVANCE_OUT=$(3) SRAM_ADVANCE_MINIMUM=$(4) \
+  SRAM_ADVANCE_MASTERS=$(WIDE_LINE_BUFFER) $(PNR_RUN) -log $(basename $(3)).log flow/sram_advance.tcl > /dev/null \
   || { rm -f $(3); exit 1; }
 
-$(WIDE_CTS_LEADS): flow/sram_leads.tcl $(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb
-	$(call WIDE_LEADS_RUN,$(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb,,$@,$(WIDE_LEAD_MINIMUM))
+$(WIDE_CTS_ADVANCE): flow/sram_advance.tcl $(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb
+	$(call WIDE_ADVANCE_RUN,$(WIDE_FLOW_DIR)/cts/$(DESIGN_NAME).odb,,$@,$(WIDE_ADVANCE_MINIMUM))
 
 WIDE_ECO_SPEF = $(WIDE_FLOW_DIR)/eco/$(DESIGN_NAME)_after_CORNER.spef
-$(WIDE_ECO_LEADS): flow/sram_leads.tcl $(WIDE_FLOW_DIR)/eco/timing_after_func.txt
-	$(call WIDE_LEADS_RUN,$(WIDE_FLOW_DIR)/eco/$(DESIGN_NAME).odb,$(WIDE_ECO_SPEF),$@,$(WIDE_LEAD_MINIMUM))
+$(WIDE_ECO_ADVANCE): flow/sram_advance.tcl $(WIDE_FLOW_DIR)/eco/timing_after_func.txt
+	$(call WIDE_ADVANCE_RUN,$(WIDE_FLOW_DIR)/eco/$(DESIGN_NAME).odb,$(WIDE_ECO_SPEF),$@,$(WIDE_ADVANCE_MINIMUM))
 
-.PHONY: wide-cts-leads wide-eco-leads wide-leads-fails
+.PHONY: wide-cts-advance wide-eco-advance wide-advance-fails
 
-wide-cts-leads: $(WIDE_STAMP)
-	$(WIDE_MAKE) $(WIDE_CTS_LEADS)
-	@cat $(WIDE_CTS_LEADS)
+wide-cts-advance: $(WIDE_STAMP)
+	$(WIDE_MAKE) $(WIDE_CTS_ADVANCE)
+	@cat $(WIDE_CTS_ADVANCE)
 
-wide-eco-leads: $(WIDE_STAMP)
-	$(WIDE_MAKE) $(WIDE_ECO_LEADS)
-	@cat $(WIDE_ECO_LEADS)
+wide-eco-advance: $(WIDE_STAMP)
+	$(WIDE_MAKE) $(WIDE_ECO_ADVANCE)
+	@cat $(WIDE_ECO_ADVANCE)
 
 # With a minimum of 5 ns, which no branch gives, the check must fail.
-WIDE_LEADS_FAULT = $(WIDE_CHECK_DIR)/sram_leads_5ns.txt
-wide-leads-fails: $(WIDE_STAMP)
+WIDE_ADVANCE_FAULT = $(WIDE_CHECK_DIR)/sram_advance_5ns.txt
+wide-advance-fails: $(WIDE_STAMP)
 	@mkdir -p $(WIDE_CHECK_DIR)
-	! $(WIDE_MAKE) WIDE_LEAD_MINIMUM=5.0 WIDE_CTS_LEADS=$(WIDE_LEADS_FAULT) $(WIDE_LEADS_FAULT) \
-	  > $(WIDE_LEADS_FAULT).out
-	@grep -m1 "CHECK SRAM lead: u_line_buffer.* after OCV, under 5.0 ns" $(basename $(WIDE_LEADS_FAULT)).log
+	! $(WIDE_MAKE) WIDE_ADVANCE_MINIMUM=5.0 WIDE_CTS_ADVANCE=$(WIDE_ADVANCE_FAULT) $(WIDE_ADVANCE_FAULT) \
+	  > $(WIDE_ADVANCE_FAULT).out
+	@grep -m1 "CHECK SRAM advance: u_line_buffer.* after OCV, under 5.0 ns" $(basename $(WIDE_ADVANCE_FAULT)).log
 
 # SPARE CELLS
 # Release 1.4's rules for its spare plan, run on the derivative's final
@@ -174,7 +174,7 @@ WIDE_SPARE_MAKE = $(MAKE) --no-print-directory $(WIDE_SPARE_VARIABLES)
 .PHONY: wide-spares wide-layout
 
 wide-spares: $(WIDE_STAMP)
-	$(WIDE_MAKE) final $(WIDE_CTS_LEADS) $(WIDE_ECO_LEADS)
+	$(WIDE_MAKE) final $(WIDE_CTS_ADVANCE) $(WIDE_ECO_ADVANCE)
 	$(WIDE_SPARE_MAKE) $(WIDE_ROOT)/timing/timing_after_shift.txt
 	@cat $(WIDE_ROOT)/spare/budget.txt
 	@grep "^reach" $(WIDE_ROOT)/spare/groups.txt

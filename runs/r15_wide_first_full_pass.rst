@@ -7,7 +7,7 @@ the whole sign-off and the project's own checks. This record covers the trial
 that fixed the clock tree's settings and the run from a clean clone of commit
 0100901 with an empty HOME (``make wide-signoff SIGNOFF_ARGS=--record``, then
 ``make wide-power-lines wide-demand-routed wide-reset-sweep
-wide-reset-sweep-fails wide-eco-leads``), and a second sign-off at commit
+wide-reset-sweep-fails wide-eco-advance``), and a second sign-off at commit
 934f252 once the record was written.
 
 Clock skew

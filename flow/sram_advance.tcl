@@ -13,17 +13,17 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(LEADS_DB)
+read_db $::env(ADVANCE_DB)
 set ::test_controls_free 1
 set ::clock_tree_built 1
 set faults [read_constraints $::env(FUNC_SDC)]
 
 # PARASITICS
-# Extracted wires where the stage wrote them (LEADS_SPEF names the file
+# Extracted wires where the stage wrote them (ADVANCE_SPEF names the file
 # with CORNER for the corner), else the placement estimate.
-if {$::env(LEADS_SPEF) ne ""} {
+if {$::env(ADVANCE_SPEF) ne ""} {
   foreach corner {slow fast} {
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(LEADS_SPEF)]
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(ADVANCE_SPEF)]
   }
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -53,15 +53,15 @@ proc branch_source {pin} {
   return ""
 }
 
-# LEAD OF EACH SRAM CLOCK
-# The lead is the mean arrival of the registers that capture the SRAM's
+# ADVANCE OF EACH SRAM CLOCK
+# The advance is the mean arrival of the registers that capture the SRAM's
 # read data less the arrival at its clock pin. After OCV the SRAM takes its
 # late arrival and the registers their early one, and the difference on the
 # path that both share, above the branch, is given back.
 set block [ord::get_db_block]
-set minimum $::env(SRAM_LEAD_MINIMUM)
-set out [open $::env(LEADS_OUT) w]
-puts $out [format "%-44s %-4s %7s %8s %9s %7s %9s" sram corner A_CLK captures registers lead "after OCV"]
+set minimum $::env(SRAM_ADVANCE_MINIMUM)
+set out [open $::env(ADVANCE_OUT) w]
+puts $out [format "%-44s %-4s %7s %8s %9s %7s %9s" sram corner A_CLK captures registers advance "after OCV"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -91,22 +91,22 @@ foreach inst [$block getInsts] {
       lappend middle [expr {($capture_early + $capture_late) / 2.0}]
     }
     if {[llength $captures] == 0 || $sram_late eq "" || $source_late eq ""} {
-      puts "CHECK SRAM lead: no arrivals for $name at $corner"
+      puts "CHECK SRAM advance: no arrivals for $name at $corner"
       incr faults
       continue
     }
-    set lead [expr {[mean $middle] - ($sram_early + $sram_late) / 2.0}]
+    set advance [expr {[mean $middle] - ($sram_early + $sram_late) / 2.0}]
     set derated [expr {[mean $early] - $sram_late + $source_late - $source_early}]
     puts $out [format "%-44s %-4s %7.3f %8.3f %9d %7.3f %9.3f" $name $corner \
-      [expr {($sram_early + $sram_late) / 2.0}] [mean $middle] [llength $captures] $lead $derated]
-    # The read is timed at the slow corner, where the lead must cover it.
-    if {$corner eq "slow" && [[$inst getMaster] getName] in $::env(SRAM_LEAD_MASTERS) && $derated < $minimum} {
-      puts "CHECK SRAM lead: $name leads its capture registers by [format %.3f $derated] ns after OCV,\
+      [expr {($sram_early + $sram_late) / 2.0}] [mean $middle] [llength $captures] $advance $derated]
+    # The read is timed at the slow corner, where the advance must cover it.
+    if {$corner eq "slow" && [[$inst getMaster] getName] in $::env(SRAM_ADVANCE_MASTERS) && $derated < $minimum} {
+      puts "CHECK SRAM advance: $name arrives ahead of its capture registers by [format %.3f $derated] ns after OCV,\
         under $minimum ns"
       incr faults
     }
   }
 }
 close $out
-puts [read [open $::env(LEADS_OUT)]]
-stop_on_faults "SRAM leads" $faults
+puts [read [open $::env(ADVANCE_OUT)]]
+stop_on_faults "SRAM advance" $faults
