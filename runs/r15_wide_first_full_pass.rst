@@ -7,7 +7,7 @@ the whole sign-off and the project's own checks. This record covers the trial
 that fixed the clock tree's settings and the run from a clean clone of commit
 0100901 with an empty HOME (``make wide-signoff SIGNOFF_ARGS=--record``, then
 ``make wide-power-lines wide-demand-routed wide-reset-sweep
-wide-reset-sweep-fails wide-eco-advance``), and a second sign-off at commit
+wide-reset-sweep-fails wide-eco-leads``, the last now named ``wide-eco-advance``), and a second sign-off at commit
 934f252 once the record was written.
 
 Clock skew
@@ -168,6 +168,23 @@ Before and after against release 1.5
    * - Spare cells
      - 1,539 in 75 groups (1,512 left)
      - 1,656 in 84 groups
+
+Released layouts and CI
+-----------------------
+
+The derivative added settings to shared scripts (the gate hold in global
+placement, the budget's read-capture rule and the spares' layers), each off by
+default, and the starting-utilization checks now run for the configurations
+that hold it to 54% (the standard grade 53.97%, the grade 54.04%). A clean clone
+of commit c417941 rebuilt releases 1.0, 1.1, 1.3 and 1.4 and the grade with the
+SHA-256 of runs/layouts.sha256 (``sha256sum -c``: every file OK), and release
+1.5 with R13's (DEF 741f42ff..., GDS 1bdc0ce5...), in 6 minutes 27 seconds.
+Those releases were not signed off again.
+
+CI from a clean clone of commit 7445e51 with an empty HOME (.ci/run, ``make
+ci``) took 15 minutes 17 seconds and ended with exit 0. The derivative's bench
+with coverage and mutants, its reason run and its placement with the
+floorplan check, early sign-off and equivalence run beside the other checks.
 
 Not run or not judged
 ---------------------
