@@ -63,17 +63,24 @@ set site_width 0.48
 set row_height 3.78
 set used_area [expr {$cell_area + $spare_area + $macro_area}]
 set core_target [expr {$used_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set ratio $::env(CORE_WIDTH_RATIO)
-set core_width [expr {$site_width * round(sqrt($core_target * $ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $ratio / $row_height)}]
-# margins on whole sites and rows, so that rows and tracks start on the core's corner
-set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
-set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$margin_x + $core_width}]
-set core_uy [expr {$margin_y + $core_height}]
-set die_box [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]]
+if {$::env(CORE_AREA) ne ""} {
+  lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+  set die_box $::env(DIE_AREA)
+} else {
+  set ratio $::env(CORE_WIDTH_RATIO)
+  set core_width [expr {$site_width * round(sqrt($core_target * $ratio) / $site_width)}]
+  set core_height [expr {$row_height * round($core_width / $ratio / $row_height)}]
+  # margins on whole sites and rows, so that rows and tracks start on the core's corner
+  set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
+  set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
+  set core_lx $margin_x
+  set core_ly $margin_y
+  set core_ux [expr {$margin_x + $core_width}]
+  set core_uy [expr {$margin_y + $core_height}]
+  set die_box [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]]
+}
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 puts [format "outline: cells %.0f + spares %.0f + macros %.0f um2 at %s%% = %.0f um2" \
   $cell_area $spare_area $macro_area $::env(CORE_UTILIZATION) $core_target]
 puts [format "outline: core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um, utilization %.2f%%" \

@@ -30,8 +30,12 @@ wide-source: $(WIDE_STAMP)
 # LAYOUT VARIABLES
 # The standard rules, pointed at the derivative: its own sources, the 512x64
 # line buffers in synthesis, layout and simulation models, its own floorplan
-# script, and an outline derived from its netlist.
+# script, and its outline. The outline was derived from the netlist of the
+# derivative's RTL freeze and is fixed here; clear WIDE_CORE_AREA and
+# WIDE_DIE_AREA ({lx ly ux uy} in um) to derive it again.
 WIDE_FLOW_DIR ?= $(WIDE_ROOT)/flow
+WIDE_CORE_AREA ?= 10.08 11.34 2217.60 1481.76
+WIDE_DIE_AREA ?= 0 0 2227.68 1493.10
 WIDE_CHECK_DIR ?= $(WIDE_ROOT)/checks
 WIDE_EARLY_DIR ?= $(WIDE_ROOT)/signoff_early
 # The file list is read from the patched copy when a rule runs, because the
@@ -66,7 +70,7 @@ WIDE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan grid --l
 # over the 0.3 ns that the own skew check allows (run record R15).
 WIDE_VARIABLES = FLOW_DIR=$(WIDE_FLOW_DIR) RTL_FILES="$(WIDE_RTL_FILES)" SYNTH_LIBS="$(WIDE_SYNTH_LIBS)" \
   FLOW_SRAMS="$(WIDE_SRAMS)" LIB_FILES="$(WIDE_LIB_FILES)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
-  FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA= DIE_AREA= SPARE_AREA=$(WIDE_SPARE_AREA) PLACE_SRAM_GATES=1 \
+  FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA="$(WIDE_CORE_AREA)" DIE_AREA="$(WIDE_DIE_AREA)" SPARE_AREA=$(WIDE_SPARE_AREA) PLACE_SRAM_GATES=1 \
   CTS_LEAF_BUFFER=sg13g2_buf_2 CTS_PAD_EARLY_LEAVES=0.07 \
   CHECK_FLOORPLAN="$(WIDE_CHECK_FLOORPLAN)" SIGNOFF_CONFIG=$(WIDE_CONFIG) SIGNOFF_EARLY_DIR=$(WIDE_EARLY_DIR) \
   CHECK_DIR=$(WIDE_CHECK_DIR) OWN_DIR=$(WIDE_ROOT)/own FLIPPED_DEF=$(WIDE_CHECK_DIR)/flipped_line_buffer.def \
