@@ -633,14 +633,16 @@ plan after the fixes.
        advance's 0.4 ns floor (0.176 ns at fast), with at least 0.144 ns of
        clock-to-output and 0.245 ns of delay cell after derate, ``A_ADDR``
        arrives at 0.565 ns against 0.522 ns (+0.04, not about +0.14), and an
-       enable with no delay cell at 0.32 against 0.362 ns. The plan padded two
-       control registers for three enables.
+       enable with no delay cell at 0.32 against 0.362 ns (0.370 ns on
+       ``A_REN``). The plan padded two control registers for three enables.
      - minor
      - The table is corrected and the hold fix is sized on the 0.4 ns floor,
        with a delay cell on every register that drives ``A_MEN``, ``A_WEN``
        or ``A_REN``, 46 a line buffer.
-     - Sign-off's hold at fast on every SRAM input. The first full pass
-       reports the worst ``A_ADDR`` and enable hold slack per line buffer.
+     - Sign-off's hold at fast on every SRAM input, and ``make
+       wide-sram-inputs`` per line buffer: worst hold +0.231 ns on
+       ``A_ADDR``, +0.157 ns on the enables and +0.156 ns on the data and
+       mask pins (R15).
    * - W3
      - With the SRAM clock at the tree's 0.06 to 0.19 ns the rising access at
        0.005 pF is 6.446 to 6.481 ns, 6.768 to 6.805 ns with OCV, and the
@@ -688,8 +690,11 @@ plan after the fixes.
        1.44 mm, and about 1.64 mm from the spine's centre, not 1.2 mm.
      - minor
      - The plan budgets 1.65 mm. A full cycle still covers it.
-     - The first full pass's register-to-register class from the request
-       stage to the pin registers and from capture to the read multiplexer.
+     - ``make wide-sram-inputs``: at least +1.593 ns of setup at slow from
+       the request stage to the pin registers (R15). The path from the
+       capture registers to the read multiplexer was not split out; sign-off's
+       worst setup path, +0.420 ns, is the read capture itself, so it has at
+       least that.
 
 The review worked these through and found no fault:
 

@@ -1936,8 +1936,9 @@ Everything else is release 1.5's:
 * the clocks and constraints, the resets and their minimum lengths, the
   crossing and the clock gating;
 * the specification's limits, which stand in the derivative's own sign-off
-  configuration (``signoff/sagaing_pre_wide.toml``). Its outline joins them at
-  the derivative's RTL freeze.
+  configuration (``signoff/sagaing_pre_wide.toml``). Its outline, frozen with
+  the RTL, joins them at closure, and until then the configuration holds the
+  die area as a goal.
 
 The RTL change is ``eco/release_2_0.patch`` and the bench change
 ``eco/release_2_0_bench.patch``. ``make wide-source`` copies release 1.5's
@@ -2049,8 +2050,8 @@ derate. We size the hold fix on the advance's 0.4 ns floor, not on the 0.5 ns
 aim. At fast the tree is 0.44 times as deep (the block's mean latencies are
 0.941 and 2.148 ns), so the floor is 0.176 ns there. With 0.05 ns of hold
 uncertainty and no pad, the data and mask pins miss about 0.4 ns at slow, and
-an enable pin arrives at fast at 0.176 + 0.144 = 0.32 ns against 0.362 ns, a
-miss of 0.04 ns.
+an enable pin arrives at fast at 0.176 + 0.144 = 0.32 ns against
+0.320 + 0.05 = 0.370 ns on ``A_REN``, a miss of 0.05 ns.
 
 Every pin register therefore gets one delay cell in the corridor
 (``sg13g2_dlygate4sd3_1``, about 0.6 ns at slow and 0.27 ns at fast), as in
@@ -2059,11 +2060,13 @@ the block, and that includes each register that drives ``A_MEN``, ``A_WEN`` or
 the address pins arrive at fast at 0.565 ns against 0.472 + 0.05 = 0.522 ns,
 which leaves about 0.04 ns. That is 46 delay cells a line buffer (32 data,
 2 mask, 9 address and 3 enable registers). In the first full pass (R15) hold
-is met at fast on every SRAM input in both modes, with the layout's worst hold
-at +0.059 ns. The repairs placed about 1,000 hold cells (delay cells and
-buffers) where the plan counted 322 for the line buffers, because they also
-pad scan and bank-port paths, and they hold the SRAM inputs to the flow's
-larger SRAM margin (design review, W2).
+is met at fast on every SRAM input in both modes. ``make wide-sram-inputs``
+gives the worst hold of the seven line buffers as +0.231 ns on ``A_ADDR``,
++0.157 ns on the enables and +0.156 ns on ``A_DIN`` and ``A_BM``, with at
+least 3.76 ns of setup at slow. The hold repair placed about 770 cells, where
+the plan counted 322 for the line buffers, because it also pads scan and
+bank-port paths and holds the SRAM inputs to the flow's larger SRAM margin
+(design review, W2).
 
 On setup the launch at slow takes the 0.21 ns uncertainty, the 0.5 ns advance,
 0.42 ns of clock-to-output, 0.63 ns for the delay cell and at most 0.56 ns of
@@ -2080,6 +2083,12 @@ finished rows leave east through the lower corridor, and the register port
 comes from the north. The eight SRAMs form a grid of two columns and four
 rows, and the logic fills the H-shaped area between them: the centre gap
 between the columns and the two corridors across it.
+
+The sizes below were planned on the 2205.60 um core of the Outline
+subsection. On the frozen core of 2207.52 um (RTL freeze) the columns' inner
+faces stand at x = 799.20 and 1432.80 um, 633.6 um apart (613.6 um between
+the halos), corridor A runs from y = 202.68 to 544.32 um and corridor B from
+947.00 to 1290.42 um.
 
 .. list-table::
    :header-rows: 1
@@ -2328,7 +2337,7 @@ The specification's 3% a rail covers the whole supply path, and the drops of
 chip and block add. We keep the block's split: 1% (12 mV at 1.2 V) for the block
 from its TopMetal1 pins to the cell rails, and 2% for the chip above them.
 
-The current is an estimate until the first full pass:
+The plan estimated the current so:
 
 * Release 1.5 draws 25.33 mW in the sustained workload at typical (R13).
 * The 512x64 takes 68.9 pJ a read and 80.0 pJ a write at typical, against
@@ -2375,11 +2384,12 @@ padded below its tap until its mean latency matches the latest one.
   SRAM, the crossbar, banks and sequencer in the centre gap, the pixel output in
   corridor A's east half and the core registers under the north pins.
 * The line-buffer unit's gate stands in the centre gap, and its subtree reaches
-  all four corridor halves, up to about 1.65 mm away. We expect it to set the
-  latest mean latency, and the other subtrees are padded to it.
+  all four corridor halves, up to about 1.65 mm away. It sets the latest mean
+  latency (2.131 ns at slow in the first full pass), and the other subtrees
+  are padded to it.
 * The eight SRAM clock pins lie at the middle of each SRAM's pin edge. A line
   buffer's ``A_CLK`` is 386.4 um from its west edge, at about x = 401 um in the
-  west column and 1812 um in the east column (die coordinates), and the
+  west column and 1819 um in the east column (die coordinates), and the
   calibration SRAM's is at about 585 um. In each corridor half the two
   line-buffer clock pins therefore face each other across the corridor at the
   same x, about 342 um apart.
@@ -2390,14 +2400,14 @@ padded below its tap until its mean latency matches the latest one.
   and it stays ahead of the pads below the gate.
 * The sample registers at the west pins and the pixel registers at the east
   pins lie about 2.1 mm apart, against 1.8 mm in the block. Both hang from
-  trunk taps at equal depth, and sign-off holds every port register within
-  300 ps of the mean arrival (release 1.5: 0.084 ns).
+  trunk taps at equal depth, and the plan holds every port register within
+  0.3 ns of the mean arrival (release 1.5: 0.084 ns).
 * ``clk_fabric`` keeps its small tree under the north pins.
 
 The first full pass (R15) found the standard grade's tree settings spreading
 the registers of ``clk_core`` over 0.347 ns at slow, from 2.243 ns at the
-line-buffer enable registers to 2.591 ns at the output FIFO, over the 0.3 ns
-that the project's skew check allows. As in release 1.3 (R11), every leaf
+line-buffer enable registers to 2.591 ns at the output FIFO, over the trees'
+0.3 ns skew target, which the project's skew check holds. As in release 1.3 (R11), every leaf
 cluster is therefore driven by an ``sg13g2_buf_2`` and each leaf whose
 registers come over 0.07 ns ahead of the mean gets a pad. The trees then
 measure:
@@ -2499,6 +2509,7 @@ the spares placed is 54.09% instead of 54.05%.
 
 The layout moves some units apart. The line-buffer logic now lies along seven
 pin edges of 784 um, where a reach of at most 300 um takes about two groups an
+edge in the plan, and the first full pass placed 21 groups there, three an
 edge. The sample input and the output stage stand about 2 mm apart, so a fix
 between them relays through buffers and is budgeted on that distance (Spare
 cells, Reach).
@@ -2564,7 +2575,7 @@ that run left, and also runs alone with ``+test=NAME``:
 * The reason run (``make wide-reason``) runs the bench on release 1.5's RTL,
   where every run fails on the ``ID`` version, and the ``registers``,
   ``wide_registers`` and ``wide_frames`` tests on the width's reset and range.
-* Each of 31 mutants of the new logic (``make wide-mutants``: the range
+* Each of 31 mutants of the new logic (``make wide-mutants``, R15: the range
   compare of ``WIDTH`` and its upper bits, its reset value, the version in
   ``ID``, bit 8 of every line-buffer word and address, bit 10 of every width,
   bit 9 of the column, zone and load counters, and the drain's last word) is
@@ -2572,9 +2583,9 @@ that run left, and also runs alone with ``+test=NAME``:
   make file: bit 10 of a count that holds a column, which never exceeds 1023,
   bit 11 of the zone step, which never exceeds 1027, and bit 10 of the
   compares against W - 1, which wrap to the same 1023 in ten bits.
-* Coverage is 99.73% of lines and 99.32% of branches, release 1.5's figures
-  (R13).
+* Coverage is 99.73% of lines and 99.32% of branches (R14, R15), release
+  1.5's figures (R13).
 * The random start of ``both_resets`` (design review, S29) is run by
-  ``make wide-reset-sweep`` over seeds 1 to 40: 33 pass without the start
+  ``make wide-reset-sweep`` over seeds 1 to 40 (R15): 33 pass without the start
   pulse and 40 with it, and ``make wide-reset-sweep-fails`` shows that the
   pulse leaves a real reset fault failing on every seed.

@@ -67,7 +67,8 @@ WIDE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --floorplan grid --l
 # by an sg13g2_buf_2, and leaves whose registers come over 0.07 ns ahead of
 # the mean get a pad, as in release 1.3 (run record R11): with the library's
 # own leaf drivers the registers of clk_core spread over 0.347 ns at slow,
-# over the 0.3 ns that the own skew check allows (run record R15).
+# over the trees' 0.3 ns skew target, which the own skew check holds (run
+# record R15).
 WIDE_VARIABLES = FLOW_DIR=$(WIDE_FLOW_DIR) RTL_FILES="$(WIDE_RTL_FILES)" SYNTH_LIBS="$(WIDE_SYNTH_LIBS)" \
   FLOW_SRAMS="$(WIDE_SRAMS)" LIB_FILES="$(WIDE_LIB_FILES)" SIM_MODELS="$(WIDE_SIM_MODELS)" \
   FLOORPLAN_TCL=flow/floorplan_wide.tcl CORE_AREA="$(WIDE_CORE_AREA)" DIE_AREA="$(WIDE_DIE_AREA)" SPARE_AREA=$(WIDE_SPARE_AREA) PLACE_SRAM_GATES=1 \
@@ -159,7 +160,7 @@ wide-advance-fails: $(WIDE_STAMP)
 # both modes are timed again at both corners on the extracted wires.
 # Two settings differ from release 1.4:
 # - The read capture registers are left out of the budget. The 512x64's
-#   read leaves them about 0.55 ns, which would give the line-buffer logic
+#   read leaves them about 0.56 ns, which would give the line-buffer logic
 #   no reach, and no fix can stand in front of them anyway.
 # - A spare only keeps clear of Metal1 wires, and the router moves Metal2
 #   wires off its pins. No earlier release's wires lie under the derivative,
@@ -193,6 +194,28 @@ wide-layout: wide-spares
 	  | sed 's/^after /eco   /'
 	@cat $(WIDE_ROOT)/timing/timing_after_func.txt $(WIDE_ROOT)/timing/timing_after_shift.txt \
 	  | sed 's/^after /spare /'
+
+# SLACK AT THE LINE BUFFERS' PINS
+# Setup at slow and hold at fast at the worst address, enable, mask and data
+# pin of each line buffer (design review, W2), and at its address and data
+# pin registers, which the request stage in the centre feeds across the
+# corridor (W6), on the extracted wires of the layout with spares. Each
+# pattern takes one worst path.
+WIDE_SRAM_PINS := $(foreach buffer,0 1 2 3 4 5 6,$(foreach pin,u_memory.u_macro/A_ADDR* u_memory.u_macro/A_MEN \
+  u_memory.u_macro/A_WEN u_memory.u_macro/A_REN u_memory.u_macro/A_BM* u_memory.u_macro/A_DIN* address*/D data*/D,\
+  u_line_buffer.g_buffer?$(buffer)?.$(pin)))
+WIDE_SRAM_INPUTS = $(WIDE_ROOT)/timing/sram_inputs.txt
+
+$(WIDE_SRAM_INPUTS): flow/endpoint_slack.tcl $(WIDE_ROOT)/timing/timing_after_shift.txt
+	SLACK_DB=$(WIDE_FINAL_DIR)/$(DESIGN_NAME).odb SLACK_PINS='$(WIDE_SRAM_PINS)' \
+	  SLACK_SLOW_SPEF=$(WIDE_ROOT)/timing/$(DESIGN_NAME)_after_slow.spef \
+	  SLACK_FAST_SPEF=$(WIDE_ROOT)/timing/$(DESIGN_NAME)_after_fast.spef \
+	  $(PNR_RUN) -log $(basename $@).log flow/endpoint_slack.tcl | grep -A80 "^mode" > $@
+
+.PHONY: wide-sram-inputs
+wide-sram-inputs: wide-layout
+	$(WIDE_SPARE_MAKE) $(WIDE_SRAM_INPUTS)
+	@cat $(WIDE_SRAM_INPUTS)
 
 # CHECKS
 # The floorplan check must refuse the placed layout with one mirrored line

@@ -16,8 +16,7 @@ WIDE_SIGNOFF_DIR ?= build/signoff_wide
 # HAND-OFF VIEWS
 # The standard rules, pointed at the hand-off layout, with functional and
 # shift models that carry the bounds of rst_core_n and the scan ports, as
-# since release 1.3. The view-pin check takes the die from the layout,
-# because the derivative's outline is derived and not set.
+# since release 1.3. The view-pin check takes the die from the layout.
 WIDE_DIE = $(shell awk '/^UNITS DISTANCE/ { units = $$4 } /^DIEAREA/ { print $$3 / units, $$4 / units, \
   $$7 / units, $$8 / units; exit }' $(WIDE_HANDOFF_DEF))
 WIDE_VIEW_VARIABLES = VIEWS_DIR=$(WIDE_ROOT)/views VIEWS_SOURCE_DB=$(WIDE_HANDOFF_DB) \

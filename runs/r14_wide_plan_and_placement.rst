@@ -46,6 +46,7 @@ alone past column 512. Results on the derivative's RTL::
     frame gap 1,587 cycles at W = 1024      (3W/2 + 51)
     coverage 99.734% lines, 99.320% branches (release 1.5: 99.73%, 99.32%)
     make wide-mutants: 30 of 30 caught, 11 equivalent left out with reasons
+                       (31 with design review W1's mutant, R15)
 
 ``make wide-reason`` runs the same bench on release 1.5's RTL, where all twelve
 runs fail, first on::

@@ -7,8 +7,8 @@ the whole sign-off and the project's own checks. This record covers the trial
 that fixed the clock tree's settings and the run from a clean clone of commit
 0100901 with an empty HOME (``make wide-signoff SIGNOFF_ARGS=--record``, then
 ``make wide-power-lines wide-demand-routed wide-reset-sweep
-wide-reset-sweep-fails wide-eco-leads``, the last now named ``wide-eco-advance``), and a second sign-off at commit
-934f252 once the record was written.
+wide-reset-sweep-fails`` and the ECO stage's SRAM clock advance report), and a
+second sign-off at commit 934f252 once the record was written.
 
 Clock skew
 ----------
@@ -59,8 +59,8 @@ slack, and the groups keep clear of Metal1 wires only.
 Sign-off
 --------
 
-The second whole run (``make wide-signoff`` at 934f252, 32 minutes on four
-threads) gave::
+The second whole run (``make wide-signoff`` at 934f252, 37 minutes with the
+own checks) gave::
 
     SIGNOFF PASS sagaing_pre_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
