@@ -107,6 +107,13 @@ Power on 1024-pixel lines (``make wide-power-lines``, sign-off's power check
 on the whole ``wide_frames`` run): 26.30 mW, of which 1.34 mW in the SRAMs and
 5.40 mW in the clock network.
 
+The mutants of the new logic, rerun with the bench that carries design review
+W1's writes (``make wide-mutants``, commit 237920b, about 30 minutes at two at a
+time): 31 of 31 caught, among them the mutant that checks ``WIDTH``'s bits
+[10:0] alone (``width_low_bits_only``, 1 run failed), which the bench without
+those writes let through. Eleven equivalent mutants stay out with their
+reasons.
+
 The random-start sweep (``make wide-reset-sweep``, design review S29)::
 
     without the start pulse: 33 of 40 pass (7 fail, 0 without a verdict)
