@@ -189,7 +189,8 @@ SHA-256 of runs/layouts.sha256 (``sha256sum -c``: every file OK), and release
 Those releases were not signed off again.
 
 CI from a clean clone of commit 7445e51 with an empty HOME (.ci/run, ``make
-ci``) took 15 minutes 17 seconds and ended with exit 0. The derivative's bench
+ci``) took 15 minutes 17 seconds and ended with exit 0, and again at commit
+5b43a8e, with the outline fixed in the flow, 15 minutes 46 seconds, exit 0. The derivative's bench
 with coverage and mutants, its reason run and its placement with the
 floorplan check, early sign-off and equivalence run beside the other checks.
 
