@@ -2312,9 +2312,8 @@ after the scan swap, against release 1.4's 631,141, so the outline is:
      - 2227.68 x 1493.10 um, 3,326,149 um2, 1.492:1 (the core 1.501:1)
 
 The derivative's flow takes this core and die as fixed values from here on,
-and rebuilds R15's layout with them byte for byte. Its sign-off configuration
-holds the die area to 3,326,150 um2 until the outline joins the
-specification's limits. Later changes to the
+and rebuilds R15's layout with them byte for byte. The specification's
+limits for the derivative hold the die area to 3,326,150 um2. Later changes to the
 derivative's RTL need a reason from a report, a review or a failing test.
 
 Power grid and drop

@@ -76,11 +76,3 @@ sources.VSS = [
 top = "sagaing_pre_cache_tb"
 files = ["tests/cache/sagaing_pre_cache_tb.sv"]
 plusargs = ["+seed=1"]
-
-# OUTLINE
-# Fixed at the derivative's RTL freeze: 2227.68 x 1493.10 um, a core of
-# 2207.52 x 1470.42 um at 54% starting utilization with the spare plan's
-# area, 1.5:1 on the core (specification, Wide-line derivative, RTL freeze).
-[[goal]]
-figure = "die_area_um2"
-max = 3326150
