@@ -64,6 +64,16 @@ export PLACE_EAST_FILL ?= 0.6
 # Gates that feed one SRAM's registers alone held behind them (0: free, as
 # in the released layouts).
 export PLACE_SRAM_GATES ?= 0
+# Placement judges its routes against the router's reserves (0: against
+# every track, as in the released layouts).
+export PLACE_ROUTE_RESERVE ?= 0
+# The line buffers' read multiplexer: empty sites beside each of its gates
+# and a band across the centre gap that holds it ("low high" in um), in
+# global placement (0 and empty: free, as in the released layouts).
+export PLACE_READ_MUX_PADDING ?= 0
+export PLACE_READ_MUX_BAND ?=
+export PLACE_READ_MUX_WEST ?=
+export PLACE_READ_MUX_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # STAGES

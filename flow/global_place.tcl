@@ -290,7 +290,103 @@ if {$::env(PLACE_EAST_CELLS) ne ""} {
   puts "east strip: [llength $east] registers and gates in $rows rows from x [ord::dbu_to_microns $strip_x]"
 }
 
+# READ MULTIPLEXER
+# The gates that take the line buffers' capture registers, and the gates
+# that they drive, are the read multiplexer: the 448 read nets end on them.
+# Left free, they gather at one corner of the centre gap, and every bus
+# reaches them through the few gcells there. With PLACE_READ_MUX_PADDING
+# set, each keeps that many empty sites on both sides. With
+# PLACE_READ_MUX_BAND set ("low high" in um), they are placed in a band of
+# that height across the centre gap, between the SRAM columns, where each
+# bit settles under the mean place of its seven capture registers, so the
+# buses cross the gap side by side.
+set mux_gates {}
+if {$::env(PLACE_READ_MUX_PADDING) > 0 || $::env(PLACE_READ_MUX_BAND) ne ""} {
+  set capture_registers {}
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $::env(PLACE_READ_MUX_MASTER)} {
+      continue
+    }
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [net_loads [$iterm getNet]] {
+        if {[is_register $load]} {
+          dict set capture_registers $load 1
+        }
+      }
+    }
+  }
+  set level [dict keys $capture_registers]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach inst $level {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [net_loads [$iterm getNet]] {
+          if {![[$load getMaster] isSequential] && ![[$load getMaster] isBlock] && ![dict exists $held $load]} {
+            dict set mux_gates $load 1
+            lappend next $load
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  puts "read multiplexer: [dict size $capture_registers] capture registers, [dict size $mux_gates] gates"
+}
+
+if {$::env(PLACE_READ_MUX_PADDING) > 0} {
+  set padding $::env(PLACE_READ_MUX_PADDING)
+  set_placement_padding -instances [lmap inst [dict keys $mux_gates] {$inst getName}] -left $padding -right $padding
+  puts "read multiplexer: padded by $padding sites"
+}
+
+set mux_region NULL
+if {$::env(PLACE_READ_MUX_BAND) ne ""} {
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set gap_west [$core xMin]
+  set gap_east [$core xMax]
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    set box [$sram getBBox]
+    if {[$box xMax] < $middle_x} {
+      set gap_west [expr {max($gap_west, [$box xMax] + $halo)}]
+    } elseif {[$box xMin] > $middle_x} {
+      set gap_east [expr {min($gap_east, [$box xMin] - $halo)}]
+    }
+  }
+  lassign $::env(PLACE_READ_MUX_BAND) band_low band_high
+  if {$::env(PLACE_READ_MUX_WEST) ne ""} {
+    set gap_west [expr {max($gap_west, [ord::microns_to_dbu $::env(PLACE_READ_MUX_WEST)])}]
+  }
+  set mux_region [odb::dbRegion_create $block read_multiplexer]
+  $mux_region setRegionType INCLUSIVE
+  odb::dbBox_create $mux_region $gap_west [ord::microns_to_dbu $band_low] $gap_east [ord::microns_to_dbu $band_high]
+  set mux_group [odb::dbGroup_create $mux_region read_multiplexer]
+  foreach inst [dict keys $mux_gates] {
+    $mux_group addInst $inst
+  }
+  puts [format "read multiplexer: band x %.2f to %.2f um, y %s to %s um" \
+    [ord::dbu_to_microns $gap_west] [ord::dbu_to_microns $gap_east] $band_low $band_high]
+}
+
 # GLOBAL PLACEMENT
+# With PLACE_ROUTE_RESERVE set, the placer judges its routes against the
+# tracks that the global router leaves after its reserves. Without it the
+# placer sees every track free, and a gcell that is over the reserve still
+# counts as routable there.
+if {$::env(PLACE_ROUTE_RESERVE)} {
+  set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+}
+
 # Timing-driven placement buffers nets for the clock as it goes; with
 # PLACE_TIMING_DRIVEN at 0 the later repairs alone add buffers.
 set placement_options {}
@@ -301,6 +397,11 @@ global_placement {*}$placement_options -routability_driven -density $::env(PLACE
 
 dict for {inst flag} $held {
   $inst setPlacementStatus PLACED
+}
+# The band holds the multiplexer in global placement only. Later stages
+# place their new cells beside it freely.
+if {$mux_region ne "NULL"} {
+  odb::dbRegion_destroy $mux_region
 }
 
 estimate_parasitics -placement
