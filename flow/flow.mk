@@ -353,12 +353,12 @@ $(ROUTED_IMAGE): $(FINAL_DEF) flow/picture.tcl
 final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 
 # SIGN-OFF
-# Every release is built from this checkout. Release 1.4, which release 1.5
-# keeps as its base layers, and release 1.5 are signed off with the
-# project's own checks; the layouts of releases 1.0, 1.1 and 1.3 and of the
-# 160 MHz grade, each signed off before, must keep the SHA-256 of their
-# records (runs/layouts.sha256). The wide-line derivative, a macro of its
-# own, follows with its whole sign-off and own checks, its reason run, its
+# Every release is built from this checkout, and every layout, with the
+# derivative's views that are not committed, must keep the SHA-256 of the
+# run that signed it off (runs/layouts.sha256). Release 1.4, which release
+# 1.5 keeps as its base layers, and release 1.5 are signed off again with
+# the project's own checks, and the wide-line derivative, a macro of its
+# own, with its whole sign-off and own checks, its reason run, its
 # random-start sweep and its mutants. make signoff-every signs off every
 # configuration again, in about four and a half hours.
 .PHONY: signoff signoff-every signoff-route layout-hashes
@@ -368,7 +368,7 @@ SIGNOFF_ARGS ?=
 LAYOUT_HASHES := runs/layouts.sha256
 
 signoff: final
-	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout
+	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout metal-layout wide-views
 	sha256sum -c $(LAYOUT_HASHES)
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
@@ -397,7 +397,10 @@ layout-hashes:
 	sha256sum $(FINAL_DEF) $(FINAL_GDS) build/eco/final/$(DESIGN_NAME).def build/eco/final/$(DESIGN_NAME).gds \
 	  build/grade/flow/final/$(DESIGN_NAME).def build/grade/flow/final/$(DESIGN_NAME).gds \
 	  build/release_1_3/flow/final/$(DESIGN_NAME).def build/release_1_3/flow/final/$(DESIGN_NAME).gds \
-	  build/release_1_4/final/$(DESIGN_NAME).def build/release_1_4/final/$(DESIGN_NAME).gds > $(LAYOUT_HASHES)
+	  build/release_1_4/final/$(DESIGN_NAME).def build/release_1_4/final/$(DESIGN_NAME).gds \
+	  build/release_1_5/final/$(DESIGN_NAME).def build/release_1_5/final/$(DESIGN_NAME).gds \
+	  $(WIDE_HANDOFF_DEF) $(WIDE_HANDOFF_GDS) $(addprefix $(WIDE_ROOT)/views/$(DESIGN_NAME),.v _slow.spef _fast.spef \
+	  _func.sdc _shift.sdc) > $(LAYOUT_HASHES)
 
 # Timing and the tree alone, between layouts
 signoff-route: final
@@ -420,6 +423,9 @@ power-sources: $(FINAL_DEF)
 # of its own by setting the sources and VIEWS_DIR on the command line.
 export VIEWS_DIR = $(FLOW_DIR)/views
 export VIEWS_SOURCE_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+# The layer of the supply straps, covered between them in the LEF (empty:
+# open, as in the released views).
+export VIEWS_SUPPLY_OBSTRUCTION ?=
 VIEWS_SOURCE_DEF ?= $(FINAL_DEF)
 VIEWS_SOURCE_NETLIST ?= $(FINAL_NETLIST)
 VIEWS_SOURCE_SLOW_SPEF ?= $(ECO_DIR)/$(DESIGN_NAME)_after_slow.spef

@@ -28,8 +28,8 @@ regsub {^(#[^\n]*\n)+} $pins_text {} pins_text
 # Every signal layer is covered, up to the highest that the router uses,
 # except for each pin and its layer's spacing around it. The strips along
 # the edges that hold pins are cut at the pins, and the rest of the die is
-# one rectangle. TopMetal1 holds only the supply straps, which are pins, so
-# it gets no obstruction.
+# one rectangle. TopMetal1 holds only the supply straps, which are pins, and
+# is left open unless VIEWS_SUPPLY_OBSTRUCTION names it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -128,6 +128,46 @@ foreach layer [$tech getLayers] {
   }
   if {$name eq $::env(MAX_ROUTING_LAYER)} {
     break
+  }
+}
+
+# With VIEWS_SUPPLY_OBSTRUCTION naming the layer of the supply straps, that
+# layer is covered too, except for each strap and its spacing, so that the
+# chip routes nothing of its own between the block's straps.
+if {$::env(VIEWS_SUPPLY_OBSTRUCTION) ne ""} {
+  set layer [$tech findLayer $::env(VIEWS_SUPPLY_OBSTRUCTION)]
+  set space [$layer getSpacing]
+  set straps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend straps [list [expr {max(0, [$box xMin] - $space)}] [expr {max(0, [$box yMin] - $space)}] \
+            [expr {min($die_width, [$box xMax] + $space)}] [expr {min($die_height, [$box yMax] + $space)}]]
+        }
+      }
+    }
+  }
+  set rects {}
+  set x 0
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap lx ly ux uy
+    if {$lx < $x} {
+      error "supply shapes on [$layer getName] overlap in x near [um $lx] um"
+    }
+    lappend rects [list $x 0 $lx $die_height] [list $lx 0 $ux $ly] [list $lx $uy $ux $die_height]
+    set x $ux
+  }
+  lappend rects [list $x 0 $die_width $die_height]
+  append obs_text "    LAYER [$layer getName] ;\n"
+  foreach rect $rects {
+    lassign $rect lx ly ux uy
+    if {$lx < $ux && $ly < $uy} {
+      append obs_text [format "      RECT  %s %s %s %s ;\n" [um $lx] [um $ly] [um $ux] [um $uy]]
+    }
   }
 }
 append obs_text "  END\n"

@@ -11,12 +11,14 @@ WIDE_HANDOFF_TIMING := $(WIDE_ROOT)/timing
 WIDE_OWN_DIR := $(WIDE_ROOT)/own
 WIDE_SIGNOFF_DIR ?= build/signoff_wide
 
-.PHONY: wide-views wide-signoff wide-signoff-own wide-power-lines wide-demand-routed
+.PHONY: wide-views wide-views-update wide-view-checks wide-signoff wide-signoff-own wide-power-lines wide-demand-routed
 
 # HAND-OFF VIEWS
 # The standard rules, pointed at the hand-off layout, with functional and
 # shift models that carry the bounds of rst_core_n and the scan ports, as
-# since release 1.3. The view-pin check takes the die from the layout.
+# since release 1.3. The LEF covers TopMetal1 between the supply straps,
+# which the block's grid owns. The view-pin check takes the die from the
+# layout.
 WIDE_DIE = $(shell awk '/^UNITS DISTANCE/ { units = $$4 } /^DIEAREA/ { print $$3 / units, $$4 / units, \
   $$7 / units, $$8 / units; exit }' $(WIDE_HANDOFF_DEF))
 WIDE_VIEW_VARIABLES = VIEWS_DIR=$(WIDE_ROOT)/views VIEWS_SOURCE_DB=$(WIDE_HANDOFF_DB) \
@@ -24,11 +26,21 @@ WIDE_VIEW_VARIABLES = VIEWS_DIR=$(WIDE_ROOT)/views VIEWS_SOURCE_DB=$(WIDE_HANDOF
   VIEWS_SOURCE_SLOW_SPEF=$(WIDE_HANDOFF_TIMING)/$(DESIGN_NAME)_after_slow.spef \
   VIEWS_SOURCE_FAST_SPEF=$(WIDE_HANDOFF_TIMING)/$(DESIGN_NAME)_after_fast.spef \
   VIEW_MODES="func shift" VIEWS_MODEL_BOUNDS=1 VIEW_BOUNDS=1 VIEW_CHECK_DIR=$(WIDE_OWN_DIR)/views \
+  VIEWS_COMMITTED=views/sagaing_pre_wide VIEWS_SUPPLY_OBSTRUCTION=TopMetal1 \
   OWN_DEF=$(WIDE_HANDOFF_DEF) OWN_GDS=$(WIDE_HANDOFF_GDS) OWN_NETLIST=$(WIDE_HANDOFF_NETLIST) \
   OWN_DIR=$(WIDE_OWN_DIR) CHECK_DIR=$(WIDE_OWN_DIR)/checks DIE_AREA="$(WIDE_DIE)"
 
 wide-views: wide-layout
 	$(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) views
+
+# The view checks alone, each with its failing run
+wide-view-checks: wide-views
+	$(WIDE_MAKE) -k $(WIDE_VIEW_VARIABLES) view-pins view-pins-fails view-sdc view-sdc-fails view-timing view-timing-fails
+
+# The LEF and the models are committed in views/sagaing_pre_wide, where
+# sign-off holds them to the ones built here.
+wide-views-update: wide-layout
+	$(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) views-update
 
 # SIGN-OFF
 wide-signoff: wide-views

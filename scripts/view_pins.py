@@ -192,6 +192,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("LX", "LY", "UX", "UY"))
     parser.add_argument("--max-routing-layer", required=True)
+    parser.add_argument("--supply-obstruction", default="",
+                        help="the supply straps' layer, covered between the straps")
     args = parser.parse_args()
 
     rtl = read_rtl_ports(args.design)
@@ -243,8 +245,11 @@ def main():
     top_shapes += [r for r in macro["obstructions"] if r[0] == "TopMetal2"]
     report.check("nothing on TopMetal2", not top_shapes, f"{len(top_shapes)} shapes")
     expected_layers = SIGNAL_LAYERS[:SIGNAL_LAYERS.index(args.max_routing_layer) + 1]
+    if args.supply_obstruction:
+        expected_layers = expected_layers + [args.supply_obstruction]
     layers = sorted({r[0] for r in macro["obstructions"]}, key=lambda name: (name not in SIGNAL_LAYERS, name))
-    covered = [n for n, pin in signals.items()
+    pins = signals if not args.supply_obstruction else macro["pins"]
+    covered = [n for n, pin in pins.items()
                if any(r[0] == o[0] and overlaps(r, o) for r in pin["rects"] for o in macro["obstructions"])]
     report.check("obstructions", layers == expected_layers and not covered,
                  f"on {layers}; {len(covered)} pins under them, such as {covered[:3]}")

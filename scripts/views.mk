@@ -6,8 +6,8 @@ PYTHON ?= python3
 STA ?= sta
 VIEW_CHECK_DIR ?= build/own/views
 
-.PHONY: view-timing view-timing-fails view-pins view-pins-fails
-OWN_CHECKS += view-timing view-timing-fails view-pins view-pins-fails
+.PHONY: view-timing view-timing-fails view-pins view-pins-fails view-sdc view-sdc-fails
+OWN_CHECKS += view-timing view-timing-fails view-pins view-pins-fails view-sdc view-sdc-fails
 
 # MODELS AGAINST FLAT TIMING
 # OpenSTA times the flat block with its SPEF and then the model in a
@@ -58,7 +58,8 @@ view-timing-fails: scripts/view_timing.tcl scripts/view_faults.py $(VIEW_LIBS) $
 
 # PINS AGAINST THE RTL AND THE FLOORPLAN
 VIEW_PINS = $(PYTHON) scripts/view_pins.py --design design.json --config $(SIGNOFF_CONFIG) \
-  --die $(DIE_AREA) --max-routing-layer $(MAX_ROUTING_LAYER)
+  --die $(DIE_AREA) --max-routing-layer $(MAX_ROUTING_LAYER) \
+  $(if $(VIEWS_SUPPLY_OBSTRUCTION),--supply-obstruction $(VIEWS_SUPPLY_OBSTRUCTION))
 
 view-pins: scripts/view_pins.py $(VIEW_LEF) $(VIEW_LIBS)
 	$(VIEW_PINS) --lef $(VIEW_LEF) --lib $(VIEW_LIBS)
@@ -84,3 +85,29 @@ view-pins-fails: scripts/view_pins.py scripts/view_faults.py $(VIEW_LEF) $(VIEW_
 	@grep "FAIL $(MOVED_DIR)/narrow.lib against the RTL: haddr" $(MOVED_DIR)/check.log
 	$(if $(MOVED_SHIFT),@grep "FAIL $(MOVED_DIR)/short_chain.lib against the RTL: scan_in" $(MOVED_DIR)/check.log)
 	@test $$(grep -c FAIL $(MOVED_DIR)/check.log) -eq $(if $(MOVED_SHIFT),4,3)
+
+# CONSTRAINTS AT EACH CORNER
+# Each mode's SDC is read with the netlist and only one corner's libraries,
+# at slow and at fast.
+view_sdc = VIEW_SDC_FILE=$(1) VIEW_CORNER=$(2) VIEW_NETLIST=$(VIEW_NETLIST) \
+  VIEW_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" \
+  $(STA) -no_splash -exit scripts/view_sdc.tcl
+SDC_CHECK_DIR := $(VIEW_CHECK_DIR)/sdc
+
+view-sdc: scripts/view_sdc.tcl $(VIEW_SDCS) $(VIEW_NETLIST)
+	@mkdir -p $(SDC_CHECK_DIR)
+	failed=0; \
+	$(foreach sdc,$(VIEW_SDCS),$(foreach corner,slow fast,$(call view_sdc,$(sdc),$(corner)) \
+	  > $(SDC_CHECK_DIR)/$(notdir $(sdc))_$(corner).log 2>&1 || failed=1; \
+	  grep -h "^PASS\|^FAIL" $(SDC_CHECK_DIR)/$(notdir $(sdc))_$(corner).log || failed=1;)) \
+	test $$failed -eq 0
+
+# The functional SDC with its driving cells named in the slow library must
+# fail at fast and still read at slow.
+view-sdc-fails: scripts/view_sdc.tcl $(VIEW_SDCS) $(VIEW_NETLIST)
+	@mkdir -p $(SDC_CHECK_DIR)
+	sed 's/^set_driving_cell /set_driving_cell -library sg13g2_stdcell_slow_1p08V_125C /' \
+	  $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(SDC_CHECK_DIR)/slow_library.sdc
+	$(call view_sdc,$(SDC_CHECK_DIR)/slow_library.sdc,slow) > $(SDC_CHECK_DIR)/slow_library_slow.log 2>&1
+	! $(call view_sdc,$(SDC_CHECK_DIR)/slow_library.sdc,fast) > $(SDC_CHECK_DIR)/slow_library_fast.log 2>&1
+	grep "^FAIL .* at fast: .*sg13g2_stdcell_slow_1p08V_125C" $(SDC_CHECK_DIR)/slow_library_fast.log

@@ -76,3 +76,32 @@ sources.VSS = [
 top = "sagaing_pre_cache_tb"
 files = ["tests/cache/sagaing_pre_cache_tb.sv"]
 plusargs = ["+seed=1"]
+
+# DROP SHARE
+# Of the specification's 3% a rail the block keeps 1%, from its TopMetal1
+# pins to the cell rails, and the chip's TopMetal2 grid above the feed
+# points takes the other 2% (integration notes, Power).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/sagaing_pre_wide/sagaing_pre.lef"
+built = "build/release_2_0/views/sagaing_pre.lef"
+
+[[rebuilt]]
+committed = "views/sagaing_pre_wide/sagaing_pre_slow.lib"
+built = "build/release_2_0/views/sagaing_pre_slow.lib"
+
+[[rebuilt]]
+committed = "views/sagaing_pre_wide/sagaing_pre_fast.lib"
+built = "build/release_2_0/views/sagaing_pre_fast.lib"
+
+[[rebuilt]]
+committed = "views/sagaing_pre_wide/sagaing_pre_shift_slow.lib"
+built = "build/release_2_0/views/sagaing_pre_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/sagaing_pre_wide/sagaing_pre_shift_fast.lib"
+built = "build/release_2_0/views/sagaing_pre_shift_fast.lib"
