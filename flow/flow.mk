@@ -374,6 +374,7 @@ signoff: final
 	$(MAKE) --no-print-directory metal-signoff metal-reason
 	$(MAKE) --no-print-directory -j2 metal-mutants
 	$(MAKE) --no-print-directory wide-signoff wide-power-lines wide-demand-routed
+	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
 
@@ -387,6 +388,7 @@ signoff-every: final views
 	$(MAKE) --no-print-directory metal-signoff metal-reason
 	$(MAKE) --no-print-directory -j2 metal-mutants
 	$(MAKE) --no-print-directory wide-signoff wide-power-lines wide-demand-routed
+	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
 	sha256sum -c $(LAYOUT_HASHES)

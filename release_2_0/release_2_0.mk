@@ -212,10 +212,28 @@ $(WIDE_SRAM_INPUTS): flow/endpoint_slack.tcl $(WIDE_ROOT)/timing/timing_after_sh
 	  SLACK_FAST_SPEF=$(WIDE_ROOT)/timing/$(DESIGN_NAME)_after_fast.spef \
 	  $(PNR_RUN) -log $(basename $@).log flow/endpoint_slack.tcl | grep -A80 "^mode" > $@
 
-.PHONY: wide-sram-inputs
+# Every pin and pin register must keep WIDE_SRAM_INPUT_MINIMUM of setup at
+# slow and of hold at fast in functional mode, and a pin that is not timed
+# fails.
+WIDE_SRAM_INPUT_MINIMUM ?= 0
+WIDE_SRAM_INPUT_CHECK = awk -v minimum=$(1) '$$1 == "mode" { mode = $$2 } \
+  $$1 ~ /^u_line_buffer/ { for (i = 2; i <= 3; i++) if ($$i !~ /^-?[0-9.]+$$/ || $$i + 0 < minimum) { \
+  printf "FAIL SRAM inputs: %s %s in %s: %s, under %s ns\n", $$1, (i == 2 ? "setup" : "hold"), mode, $$i, minimum; \
+  failed = 1 } ; pins++ } END { if (pins == 0) { print "FAIL SRAM inputs: no pin read"; exit 1 } \
+  if (!failed) printf "PASS SRAM inputs: %d pin groups, at least %s ns\n", pins, minimum; exit failed }' $(WIDE_SRAM_INPUTS)
+
+.PHONY: wide-sram-inputs wide-sram-inputs-fails
 wide-sram-inputs: wide-layout
 	$(WIDE_SPARE_MAKE) $(WIDE_SRAM_INPUTS)
 	@cat $(WIDE_SRAM_INPUTS)
+	@$(call WIDE_SRAM_INPUT_CHECK,$(WIDE_SRAM_INPUT_MINIMUM))
+
+# With 0.5 ns asked of every pin, which the SRAMs' hold at fast does not
+# give, the check must fail.
+wide-sram-inputs-fails: wide-layout
+	$(WIDE_SPARE_MAKE) $(WIDE_SRAM_INPUTS)
+	! $(call WIDE_SRAM_INPUT_CHECK,0.5) > $(WIDE_CHECK_DIR)/sram_inputs_fails.txt
+	@grep -m1 "FAIL SRAM inputs: .*A_.* hold in func: .*, under 0.5 ns" $(WIDE_CHECK_DIR)/sram_inputs_fails.txt
 
 # CHECKS
 # The floorplan check must refuse the placed layout with one mirrored line
