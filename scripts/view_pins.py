@@ -77,6 +77,55 @@ def read_lef(path):
     return macro
 
 
+def read_def_pins(path):
+    # Die and pin shapes of a DEF, in um. Pins must be placed upright (N).
+    units = None
+    die = None
+    pins = {}
+    faults = []
+    name = None
+    boxes = []
+    in_pins = False
+    with open(path) as text:
+        for line in text:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) >= 4:
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(w) for w in words if w.lstrip("-").isdigit()]
+                die = tuple(n / units for n in numbers[:4])
+            elif words[0] == "PINS":
+                in_pins = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "PINS":
+                break
+            elif in_pins:
+                if words[0] == "-":
+                    name = words[1].replace("\\", "")
+                    boxes = []
+                    pins[name] = []
+                if "LAYER" in words:
+                    at = words.index("LAYER")
+                    layer = words[at + 1]
+                    numbers = [float(w) for w in words[at + 2:] if w.lstrip("-").isdigit()]
+                    boxes.append((layer, numbers[:4]))
+                for keyword in ("PLACED", "FIXED", "COVER"):
+                    if keyword in words:
+                        at = words.index(keyword)
+                        x, y = float(words[at + 2]), float(words[at + 3])
+                        orient = words[at + 5]
+                        if orient != "N":
+                            faults.append(f"{name} placed {orient}, not read")
+                        for layer, (lx, ly, ux, uy) in boxes:
+                            pins[name].append((layer, round((x + lx) / units, 3), round((y + ly) / units, 3),
+                                               round((x + ux) / units, 3), round((y + uy) / units, 3)))
+                        boxes = []
+    if units is None or die is None or not pins:
+        faults.append(f"{path}: units, die or pins not found")
+    return die, pins, faults
+
+
 def read_liberty(path):
     # Groups of the form name ("label") { ... } and simple attributes; the
     # tables inside timing groups are skipped
@@ -194,6 +243,8 @@ def main():
     parser.add_argument("--max-routing-layer", required=True)
     parser.add_argument("--supply-obstruction", default="",
                         help="the supply straps' layer, covered between the straps")
+    parser.add_argument("--def", dest="def_path", default="",
+                        help="the layout's DEF, whose outline and pin shapes the LEF must repeat")
     args = parser.parse_args()
 
     rtl = read_rtl_ports(args.design)
@@ -253,6 +304,19 @@ def main():
                if any(r[0] == o[0] and overlaps(r, o) for r in pin["rects"] for o in macro["obstructions"])]
     report.check("obstructions", layers == expected_layers and not covered,
                  f"on {layers}; {len(covered)} pins under them, such as {covered[:3]}")
+
+    # OUTLINE AND PINS AGAINST THE DEF
+    if args.def_path:
+        die, def_pins, faults = read_def_pins(args.def_path)
+        report.check("outline against the DEF", not faults and die is not None and die[0] == 0 and die[1] == 0
+                     and macro["size"] and near(macro["size"][0], die[2]) and near(macro["size"][1], die[3]),
+                     f"LEF {macro['size']}, DEF {die}")
+        lef_pins = {n: sorted((r[0], *(round(v, 3) for v in r[1:])) for r in pin["rects"])
+                    for n, pin in macro["pins"].items()}
+        differ = sorted(n for n in set(lef_pins) | set(def_pins)
+                        if sorted(def_pins.get(n, [])) != lef_pins.get(n, []))
+        report.check("pins against the DEF", not faults and not differ,
+                     f"{len(differ)} pins differ, such as {differ[:3]}; {'; '.join(faults[:3])}")
 
     # ANTENNA FIGURES
     unread = [name for entry in allowances(args.config) if entry.get("what") == "unread_input"

@@ -56,21 +56,21 @@ view-timing-fails: scripts/view_timing.tcl scripts/view_faults.py $(VIEW_LIBS) $
 	$(call late_outputs_fault,func,fast,m_axis_*,pixel stream out)
 	$(if $(filter shift,$(VIEW_MODES)),$(call late_outputs_fault,shift,slow,scan_out[7],chain 7 out))
 
-# PINS AGAINST THE RTL AND THE FLOORPLAN
+# PINS AGAINST THE RTL, THE FLOORPLAN AND THE DEF
 VIEW_PINS = $(PYTHON) scripts/view_pins.py --design design.json --config $(SIGNOFF_CONFIG) \
-  --die $(DIE_AREA) --max-routing-layer $(MAX_ROUTING_LAYER) \
+  --die $(DIE_AREA) --max-routing-layer $(MAX_ROUTING_LAYER) --def $(VIEWS_SOURCE_DEF) \
   $(if $(VIEWS_SUPPLY_OBSTRUCTION),--supply-obstruction $(VIEWS_SUPPLY_OBSTRUCTION))
 
-view-pins: scripts/view_pins.py $(VIEW_LEF) $(VIEW_LIBS)
+view-pins: scripts/view_pins.py $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_SOURCE_DEF)
 	$(VIEW_PINS) --lef $(VIEW_LEF) --lib $(VIEW_LIBS)
 
 # One pixel stream pin of the LEF moves to Metal2, under the obstruction
-# there, the slow functional model loses the top bit of haddr and, where
-# shift models are built, the slow one loses that of scan_in. Exactly these
-# items must fail.
+# there and off its place in the DEF, the slow functional model loses the
+# top bit of haddr and, where shift models are built, the slow one loses
+# that of scan_in. Exactly these items must fail.
 MOVED_DIR := $(VIEW_CHECK_DIR)/moved_pins
 MOVED_SHIFT := $(filter shift,$(VIEW_MODES))
-view-pins-fails: scripts/view_pins.py scripts/view_faults.py $(VIEW_LEF) $(VIEW_LIBS)
+view-pins-fails: scripts/view_pins.py scripts/view_faults.py $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_SOURCE_DEF)
 	@mkdir -p $(MOVED_DIR)
 	$(PYTHON) scripts/view_faults.py --view $(VIEW_LEF) --out $(MOVED_DIR)/moved.lef \
 	  pin-layer --pin m_axis_tlast --layer Metal2
@@ -82,9 +82,10 @@ view-pins-fails: scripts/view_pins.py scripts/view_faults.py $(VIEW_LEF) $(VIEW_
 	  $(if $(MOVED_SHIFT),$(MOVED_DIR)/short_chain.lib $(call view_model,shift,fast)) > $(MOVED_DIR)/check.log
 	@grep "FAIL east pins" $(MOVED_DIR)/check.log
 	@grep "FAIL obstructions" $(MOVED_DIR)/check.log
+	@grep "FAIL pins against the DEF: 1 pins differ, such as \['m_axis_tlast'\]" $(MOVED_DIR)/check.log
 	@grep "FAIL $(MOVED_DIR)/narrow.lib against the RTL: haddr" $(MOVED_DIR)/check.log
 	$(if $(MOVED_SHIFT),@grep "FAIL $(MOVED_DIR)/short_chain.lib against the RTL: scan_in" $(MOVED_DIR)/check.log)
-	@test $$(grep -c FAIL $(MOVED_DIR)/check.log) -eq $(if $(MOVED_SHIFT),4,3)
+	@test $$(grep -c FAIL $(MOVED_DIR)/check.log) -eq $(if $(MOVED_SHIFT),5,4)
 
 # CONSTRAINTS AT EACH CORNER
 # Each mode's SDC is read with the netlist and only one corner's libraries,
