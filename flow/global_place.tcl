@@ -297,9 +297,8 @@ if {$::env(PLACE_EAST_CELLS) ne ""} {
 # reaches them through the few gcells there. With PLACE_READ_MUX_PADDING
 # set, each keeps that many empty sites on both sides. With
 # PLACE_READ_MUX_BAND set ("low high" in um), they are placed in a band of
-# that height across the centre gap, between the SRAM columns, where each
-# bit settles under the mean place of its seven capture registers, so the
-# buses cross the gap side by side.
+# that height across the centre gap, between the SRAM columns, so that the
+# buses cross the gap at many places.
 set mux_gates {}
 if {$::env(PLACE_READ_MUX_PADDING) > 0 || $::env(PLACE_READ_MUX_BAND) ne ""} {
   set capture_registers {}
