@@ -707,3 +707,107 @@ The review worked these through and found no fault:
 * the drain's last word, a core reset in mid-line past column 512 and an
   access after each reset;
 * a ``WIDTH`` change from 1024 to 16 and back, and ``ID``.
+
+Hand-off of the wide-line derivative
+------------------------------------
+
+A second review read the derivative's integration notes, LEF, Liberty models
+and SDC as a chip integrator would, with the requirements, the specification
+and the interface note beside them, and hunted faults at the block's
+boundary. It recomputed the pin spans and pitches from the LEF, the feed
+points from the sign-off configuration, the budgets from the SDC and a set of
+arcs from the models, and timed a wrapper of the models against the budgets
+at both corners and in both modes. It found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The views' SDC files name the slow library in all 334
+       ``set_driving_cell`` lines, because they are written in a session
+       with both corners. A chip's timing run at fast, with only the fast
+       libraries loaded, stops at the first of them (OpenSTA: library
+       ``sg13g2_stdcell_slow_1p08V_125C`` not found) and loses the drivers,
+       the case analysis of ``scan_en`` and ``test_mode`` and the derates
+       after it.
+     - moderate
+     - The SDC writer drops the library from every driving cell, so that
+       each corner takes the cell from its own library. The fix applies to
+       every release's views, which are built again.
+     - Own check ``view-sdc``: each mode's SDC reads with one corner's
+       libraries at slow and at fast. ``view-sdc-fails`` puts the slow
+       library back and must fail at fast (R16).
+   * - H2
+     - Nothing tells the chip's test plan that the eight SRAMs have no test
+       access. The wrappers tie the macros' BIST inputs low and ``A_DLY``
+       high, the LEF has no test pin, and the line buffers cannot be read
+       from any port. In shift, with ``test_mode`` high, ``rst_core_n``
+       reaches the reset of every ``clk_core`` flop directly, and
+       ``rst_fabric_n`` always reaches chain 7's flops, so either reset
+       asserted in shift clears the chains.
+     - moderate
+     - The integration notes state the memory test access (none, BIST tied
+       off inside the block) and that both resets must be held high through
+       shift.
+     - Integration notes, wide-line derivative, Test.
+   * - H3
+     - In shift mode the model's setup of ``rst_core_n`` to ``clk_core`` is
+       5.83 ns at slow, against 4.57 ns in release 1.5, so of the 7.0 ns
+       bound the chip's own path keeps about 1.17 ns, not 2.42 ns. Flat
+       timing of the hand-off netlist reads +1.144 ns for the bound into
+       ``u_line_buffer.g_buffer[0].enable_register``, below the +1.384 ns
+       that the notes gave for shift (a setup path to a clock gate).
+     - minor
+     - The notes give the chip's share of the bound in shift and the
+       recovery figure, which sign-off checks as an item of its own. The
+       chip holds ``rst_core_n`` high in shift (H2), so the bound only
+       matters to a chip that toggles it there.
+     - Sign-off's recovery item in shift at slow, +1.168 ns into the same
+       register (R16).
+   * - H4
+     - The LEF obstructs Metal1 to Metal5 only, so a chip router may run
+       its own signals on TopMetal1 in the 33.8 um gaps between the block's
+       straps, a layer that the requirements give to the block's grid.
+     - minor
+     - The derivative's LEF covers TopMetal1 outside each strap and its
+       spacing. The released views keep their LEF.
+     - Own check ``view-pins``, which now expects TopMetal1 among the
+       obstructions and no pin under them (R16).
+   * - H5
+     - The specification's limit is 3% a rail, while the notes keep 1% for
+       the block and give the chip 2%, so sign-off would pass a block drop
+       of up to 3% that uses the chip's share. The notes give no count of
+       feed points for another offset of the chip's straps.
+     - minor
+     - The derivative's sign-off configuration holds the drop to 1% as a
+       goal. The notes state that any offset of the chip's straps gives
+       each TopMetal1 strap 14 or 15 feeds.
+     - Sign-off's goal on ``ir_drop_pct`` (R16).
+   * - H6
+     - The interface note gives about 20 ``clk_core`` cycles from the
+       release of ``rst_core_n`` to ``s_axis_tready``, the integration notes
+       about 25. ``htrans[0]`` is read by nothing but is not listed with the
+       unused AHB-Lite inputs. The derivative's section gives no
+       ``clk_fabric`` latency.
+     - minor
+     - A four-state run of the reset bench's sequence on the derivative's
+       RTL counts 24 edges, so the interface note now says about 25.
+       ``htrans[0]`` joins the unused inputs in the notes, and the section
+       gives both clocks' latencies.
+     - Integration notes and interface note (R16).
+
+The review found these consistent: pins by edge, layer, span, pitch and
+order against the LEF and the requirements; the TopMetal1 straps against
+the feed points of the sign-off configuration, and TM2.bR for chip straps up
+to 45 um wide; clocks, periods, uncertainties, budgets, loads, drivers and
+case analysis in both SDC files; arcs on every port in all four models,
+fast models with fast figures, and every port budget met by a wrapper of the
+models with the chip's sinks at the stated latency; ``ID``, ``WIDTH`` and
+the frame gap at W = 1024 in the interface note, the integration notes and
+the specification. It did not run sign-off, the bench or a chip-level DRC.

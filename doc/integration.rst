@@ -5,9 +5,10 @@ These notes are for the SoC integrator who places ``sagaing_pre`` in the chip. T
 block is one flat hard macro of 1913.28 x 1285.20 um with one supply, two clocks
 and three interfaces. What is seen at its ports is given in the interface note.
 These notes describe release 1.1 and its 160 MHz grade, and what releases 1.3
-to 1.5 change. Figures come from run
-R09 where release 1.1 changed them and from R07 where the ECO left them as they
-were, unless another run is named.
+to 1.5 change. Release 2.0, the wide-line derivative, is a separate macro of
+2227.68 x 1493.10 um, and its own section gives where it differs. Figures
+come from run R09 where release 1.1 changed them and from R07 where the ECO
+left them as they were, unless another run is named.
 
 Changes in release 1.1
 ----------------------
@@ -216,6 +217,205 @@ views, and its LEF and models are committed in views/release_1_5 (``make
 metal-views-update``). Its GDS and netlist are build/release_1_5/final/
 sagaing_pre.gds and .v, and build/release_1_5/scan_chains.txt lists its chains.
 
+Wide-line derivative (release 2.0)
+----------------------------------
+
+Release 2.0 is release 1.5's function for frames up to 1024 pixels wide
+(*sagaing_pre specification*, Wide-line derivative (release 2.0)). Its lines
+are held in seven 512x64 line-buffer SRAMs, so it is a hard macro of its own,
+with its own outline, pin places and supply straps, and does not replace
+release 1.5 in the chip. The port names, clocks, modes, port budgets and
+loads, resets and their minimum lengths, and the scan ports are release 1.5's.
+It is released at commit d464585 on R15's layout: the release run from a
+clean clone signs off with the release bars, and ``make signoff`` runs the own
+checks (R16). Figures come from R16 unless another run is named.
+
+``make wide-layout`` builds the GDS into build/release_2_0/final, and ``make
+wide-views`` builds the LEF, the Liberty models of both modes at slow and
+fast, the netlist, the SPEF and the SDC of both modes into build/release_2_0/
+views. The LEF and the four models are committed in views/sagaing_pre_wide
+(``make wide-views-update``), where sign-off holds them to the ones built. The
+GDS, netlist, SPEF and SDC are rebuilt by make, and runs/layouts.sha256 holds
+their SHA-256. The SDC files name no library in their driving cells, so each
+reads in a session that holds only one corner's libraries (own check
+``view-sdc``).
+
+The die is 2227.68 x 1493.10 um (3.326 mm2), fixed with the RTL at the
+derivative's freeze from the netlist of R15, and the core runs from x = 10.08
+to 2217.60 um and y = 11.34 to 1481.76 um. The SRAMs stand in two columns at
+the west and east core edges, with the centre gap between them (x = 799.2 to
+1432.8 um). Pins keep release 1.5's layers and sizes (0.72 x 0.20 um on
+Metal3, 0.20 x 0.72 um on Metal2) but stand four tracks apart instead of five.
+The table is read from the built LEF of R15's layout, which gives every
+position (spans are pin centres).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+     - Order
+   * - West
+     - ``clk_core``, ``rst_core_n``, ``s_axis_*`` (262)
+     - Metal3
+     - y = 841.68 to 1280.16
+     - 1.68
+     - from the south: ``clk_core``, the stream controls, ``rst_core_n``,
+       then ``s_axis_tdata[0]`` to ``[255]``
+   * - East
+     - ``m_axis_*`` (68)
+     - Metal3
+     - y = 357.84 to 534.24
+     - 1.68
+     - from the south: ``m_axis_tdata[0]`` to ``[63]``, then ``tuser[0]``,
+       ``tlast``, ``tvalid`` and ``tready`` over the next 71 um
+   * - North
+     - ``h*``, ``clk_fabric``, ``rst_fabric_n`` (96)
+     - Metal2
+     - x = 810.24 to 992.64
+     - 1.92
+     - the placer's, ``haddr[2]`` at the west end
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
+     - Metal2
+     - x = 810.24 to 1119.36
+     - 1.92 in a group
+     - from the west: ``test_mode``, ``scan_in[0]`` to ``[7]``, ``scan_en``
+       at x = 1008.00, then ``scan_out`` in the placer's order from 1105.92
+
+The sample pins lie beside the calibration SRAM in the west column, and the
+north and south pins over the west half of the centre gap. The LEF obstructs
+Metal1 to Metal5 over the whole die, leaving only each pin and its spacing
+free on Metal2 and Metal3. VDD and VSS are the 29 upright TopMetal1 straps of
+each net (25 in release 1.5), 4.0 um wide and 75.6 um apart, from y = 11.1 to
+1482.0 um, centred at x = 28.98 + 75.6 k um for VSS and 66.78 + 75.6 k um for
+VDD (k = 0 to 28). TopMetal1 belongs to the block's grid, so unlike release
+1.5's LEF the derivative's also obstructs TopMetal1 everywhere outside the
+straps and their spacing, and the chip routes nothing of its own there.
+Nothing is drawn on TopMetal2 (0 shapes, R15).
+
+The static drop was judged with ideal sources where the chip's TopMetal2
+straps are assumed to cross the block's straps of the same net, as the
+derivative's sign-off configuration lists them. Those straps run horizontally,
+100 um apart for each net with VDD and VSS alternating every 50 um, VDD
+centred at y = 50 + 100 n um (n = 0 to 14) and VSS at y = 100 + 100 n um
+(n = 0 to 13). That gives 15 feed points on every VDD strap and 14 on every VSS
+strap, 435 and 406 in all. Straps of the same pitch at any other offset give
+every TopMetal1 strap 14 or 15 feeds, since the straps are 1,470.9 um long.
+The chip must provide straps at that pitch with TopVia2 at every crossing of
+its own net, keep its drop above the feed points within 2% of the supply and
+keep the kit's TM2.bR spacing (see Power). The block keeps the other 1%, which
+its sign-off configuration holds as a goal. The specification estimates about
+0.06 mA a feed point at the fast corner.
+
+Clocks, uncertainties, port budgets and loads are release 1.5's (see Port
+budgets and loads), and the bound of ``rst_core_n`` and, in functional mode,
+of the scan ports stays 7.0 ns. ``htrans[0]`` is read by nothing, like
+``hburst``, ``hprot`` and ``hmastlock``, because the port treats SEQ as
+NONSEQ. The views' sagaing_pre_func.sdc and sagaing_pre_shift.sdc are written
+from release 1.5's mode constraints, unchanged. The Liberty models carry the
+bounds, as since release 1.3, and read within 10 ps of flat timing in both
+modes at slow and fast (R15). In shift mode ``rst_core_n`` reaches the reset
+of every ``clk_core`` flop through the test bypass, and the shift models
+charge it 5.83 ns of the 7.0 ns bound at slow (release 1.5: 4.57 ns), which
+leaves the chip's path about 1.17 ns. Sign-off reads +1.168 ns for its
+recovery in shift at slow, into the enable register of line buffer 0 (R16).
+
+The registers' insertion delays, from the clock pin at an edge of 0 ns
+transition, were read by OpenSTA on the hand-off netlist and SPEF without OCV
+(R16). The chip's tree should balance its sinks against the means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, mean (range)
+     - Fast, mean (range)
+   * - ``clk_core``
+     - 2.158 ns (2.001 to 2.262)
+     - 0.909 ns (0.839 to 0.940)
+   * - ``clk_fabric``
+     - 0.543 ns (0.536 to 0.555)
+     - 0.229 ns (0.218 to 0.232)
+
+The line buffers are clocked 0.619 to 0.666 ns ahead of their capture
+registers at slow after OCV (R15). Chains 0 to 6 hold 895 to 898 flops on
+``clk_core`` and chain 7 holds 86 on ``clk_fabric`` (R15, build/release_2_0/
+flow/scan/scan_chains.txt).
+
+The block gives the chip no memory test. The wrappers tie every SRAM's BIST
+inputs low and ``A_DLY`` high, the LEF has no test pin, and the line buffers
+can't be read from any port, while the calibration SRAM can be read over the
+register port. Scan reaches the capture registers behind the SRAMs, not the
+arrays. Both resets must stay high through shift: with ``test_mode`` high,
+``rst_core_n`` clears chains 0 to 6 directly, and ``rst_fabric_n`` clears
+chain 7 in either mode.
+
+Two registers change for software (*sagaing_pre interface*, Wide-line
+derivative (release 2.0)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.5
+     - Release 2.0
+   * - ``ID``
+     - 0x5052_0202 (version 2)
+     - 0x5052_0302 (version 3)
+   * - ``WIDTH``
+     - [9:0], even, 16 to 512, reset 512
+     - [10:0], even, 16 to 1024, reset 1024
+
+A ``WIDTH`` write is checked on its whole 32-bit value. An odd value, one
+outside 16 to 1024 or one with any of bits [31:11] set (0x0000_0810, for
+example) is refused with ERROR, leaves the width as it was and sets
+``ERRORS.error_response``. Software that relied on the reset width of 512 must
+now write it. The frame gap grows with W, because the drain reads its rows at
+one word a cycle. With the sink always ready it is 32/LANES + 3W/2 + 35
+cycles, 1,587 cycles (11.3 us) at W = 1024, as the bench measures (R14, R15),
+and it must fall in the scanner's flyback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (power at typical)
+     - R16
+   * - Setup slack at slow, func and shift
+     - +0.420 ns (a line-buffer read capture), +1.384 ns, and +1.168 ns for
+       the recovery of ``rst_core_n`` in shift
+   * - Hold slack at fast, port skew of ``clk_core`` at slow and fast
+     - +0.059 ns, 0.108 ns and 0.038 ns
+   * - Power, sustained workload
+     - 25.80 mW (release 1.5: 25.33 mW, R13)
+   * - Power, 1024-pixel lines (``wide_frames``)
+     - 26.30 mW, with 1.34 mW in the SRAMs and 5.40 mW in the clock network
+   * - Idle ratio of the standard cells (sustained workload), flops behind
+       clock gates
+     - 6.1% (1.446 of 23.568 mW), 98.1%
+   * - Static drop, VDD and VSS, sustained workload
+     - 0.119% (1.42 mV) and 0.182% (2.19 mV), in the centre gap
+
+Known weaknesses, beyond the list in Not analysed, which holds for the
+derivative too:
+
+* A fresh global route of every net shows demand over the reserve on 20
+  horizontal gcell edges (25 tracks) and 68 vertical ones (82 tracks), where
+  release 1.5 showed 47 tracks (R15, R13). No edge is short of tracks and the
+  detailed route is clean. The demand lies where the read buses of three
+  line buffers in the east column meet their multiplexer. Holding the
+  multiplexer in a band across the centre gap brought it to 47 tracks but
+  cost 0.1 to 0.2 ns of setup, so the release keeps the layout above (R16).
+* The 84 spare groups (1,656 cells, 21,163 um2) exceed the 19,846 um2 that
+  the outline counted, so the starting utilization is 54.09% (R15).
+* Crosstalk, dynamic drop and electromigration were not analysed, and
+  sign-off's DRC leaves out density and reads the SRAMs as black boxes (R15).
+* Idle power on 1024-pixel lines was not measured, and the drop was solved at
+  the sustained workload's power only, about 2% below theirs.
+
 Views
 -----
 
@@ -280,7 +480,9 @@ the modes of the models and ``VIEW_CHECK_DIR`` for their checks.
      - build/eco/views/sagaing_pre_func.sdc, sagaing_pre_shift.sdc
      - ``make eco-views``
      - Each mode's constraints as sign-off reads them on the routed block,
-       with every helper and variable resolved
+       with every helper and variable resolved, and driving cells that name
+       no library, so that either corner's libraries read them (design
+       review, H1)
    * - Scan chains
      - build/flow/scan/scan_chains.txt
      - ``make final``, unchanged by the ECO

@@ -419,7 +419,7 @@ Resets
 
 A transfer may start in the first ``clk_fabric`` cycle after ``rst_fabric_n`` is
 released. A sample beat may be offered in the first ``clk_core`` cycle after
-``rst_core_n`` is released; ``s_axis_tready`` rises about 20 cycles later, once
+``rst_core_n`` is released; ``s_axis_tready`` rises about 25 cycles later, once
 the window has been preloaded. A core reset loses the beats still held in the
 output FIFO.
 

@@ -2242,6 +2242,14 @@ tracks. R13 counted 47 tracks for release 1.5. Most of it lies at M1E's inner
 corner and at corridor B's east mouth, where the buses of M1E, M2E and NE meet
 the read multiplexer, so the multiplexer's place remains the cause.
 
+One more attempt at that cause (R16) held the multiplexer's gates in a band of
+60 um across the centre gap, just under M1, so that the buses cross the gap at
+many places instead of at one corner. The fresh route then showed 47 tracks over the reserve, but setup lost
+0.106 ns on the read capture, 0.108 ns on the accumulate loop and 0.208 ns on
+the crossbar, whose cells the band displaces. The released layout keeps the
+multiplexer free and its 107 tracks. The demand is not a sign-off item, and
+no edge is short of tracks.
+
 The pin edges end at about x = 18 and 2208 um, so every point of the centre
 gap is at least 1,095 um in x from one of their outer ends, and the pins of NW
 and NE lie about 343 um in y beyond the spine's edge. The wire from the request

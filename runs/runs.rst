@@ -169,3 +169,13 @@ unless the column says otherwise.
      - 0
      - 726,413 (40,878 cells)
      - `R15 <r15_wide_first_full_pass.rst>`_
+   * - R16
+     - d464585
+     - release 2.0: one more attempt at the read multiplexer's demand (not kept), hand-off review and views, release run and make signoff from clean clones; SIGNOFF PASS with --release (31 checks)
+     - +0.420 (slow), shift +1.384 (setup) and +1.168 (recovery)
+     - 0
+     - +0.059 (fast)
+     - 0 overflow; 107 tracks over the reserve in a fresh route (best trial 47, at a cost of setup)
+     - 0
+     - 726,413 (40,878 cells)
+     - `R16 <r16_wide_release.rst>`_
