@@ -253,7 +253,9 @@ CI
 
 CI from a clean clone of commit d464585 with an empty HOME (.ci/run) took
 17 minutes 56 seconds beside the clean-clone ``make signoff`` and ended with
-exit 0.
+exit 0. At commit 0602e27, which adds the SRAM checks to ``make signoff``,
+the comparison of the LEF with the DEF and this record, it took 16 minutes 5
+seconds on its own, exit 0.
 
 Before and after
 ----------------
