@@ -26,6 +26,10 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+-include scripts/crosstalk_delay.mk
+-include scripts/crosstalk_noise.mk
+-include scripts/wire_current.mk
+-include scripts/cycle_drop.mk
 -include eco/eco.mk
 -include grade/grade.mk
 -include release_1_3/release_1_3.mk
@@ -35,6 +39,7 @@ include scripts/views.mk
 -include release_2_0/release_2_0.mk
 -include release_2_0/bench.mk
 -include release_2_0/signoff.mk
+include scripts/analyses.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
