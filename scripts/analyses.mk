@@ -8,16 +8,34 @@
 # prerequisite, so that they never start a layout build: the targets that
 # run them build the views first.
 ANALYSIS_CHECKS ?=
+ANALYSIS_LAYOUT ?= base
+ANALYSIS_PENDING := signoff/pending
 
 .PHONY: analyses metal-analyses grade-analyses wide-analyses
 
-# Every check runs, even after one fails.
+# Every check runs, even after one fails. A check that fails while
+# signoff/pending lists it (as LAYOUT-analyses/CHECK) is open and does not
+# stop the run; a listed check that passes fails, so that its row is
+# removed. Failing runs are never listed.
 analyses:
-	$(MAKE) -k -j1 --no-print-directory $(ANALYSIS_CHECKS)
+	@failed=0; \
+	for check in $(ANALYSIS_CHECKS); do \
+	  key="$(ANALYSIS_LAYOUT)-analyses/$$check"; \
+	  listed=0; grep -q "^$$key " $(ANALYSIS_PENDING) 2>/dev/null && listed=1; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ $$listed -eq 1 ]; then echo "FAIL $$key passes but stands in $(ANALYSIS_PENDING)"; failed=1; \
+	    else echo "PASS $$key"; fi; \
+	  elif [ $$listed -eq 1 ]; then echo "OPEN $$key, listed in $(ANALYSIS_PENDING)"; \
+	  else echo "FAIL $$key"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
-METAL_ANALYSIS = $(LOW_POWER_MAKE) $(METAL_VARIABLES) OWN_BENCH=$(METAL_SRC)/tb/$(DESIGN_NAME)_tb.sv
-GRADE_ANALYSIS = $(GRADE_MAKE) OWN_BENCH=$(ECO_SRC)/tb/$(DESIGN_NAME)_tb.sv SIM_PERIOD_NS=$(GRADE_PERIOD)
-WIDE_ANALYSIS = $(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv
+METAL_ANALYSIS = $(LOW_POWER_MAKE) $(METAL_VARIABLES) OWN_BENCH=$(METAL_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  ANALYSIS_LAYOUT=metal
+GRADE_ANALYSIS = $(GRADE_MAKE) OWN_BENCH=$(ECO_SRC)/tb/$(DESIGN_NAME)_tb.sv SIM_PERIOD_NS=$(GRADE_PERIOD) \
+  ANALYSIS_LAYOUT=grade
+WIDE_ANALYSIS = $(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  ANALYSIS_LAYOUT=wide
 
 metal-analyses: metal-views
 	$(METAL_ANALYSIS) analyses
