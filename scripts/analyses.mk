@@ -15,18 +15,29 @@ ANALYSIS_PENDING := signoff/pending
 
 # Every check runs, even after one fails. A check that fails while
 # signoff/pending lists it (as LAYOUT-analyses/CHECK) is open and does not
-# stop the run; a listed check that passes fails, so that its row is
-# removed. Failing runs are never listed.
+# stop the run, but only if it ran to its verdict, which its line
+# "SUMMARY CHECK: ..." shows: a listed check that stops on a missing input or
+# a crash still fails. A listed check that passes fails too, so that its row
+# is removed. Failing runs are never listed.
+ANALYSIS_LOGS = $(OWN_DIR)/analyses
 analyses:
+	@mkdir -p $(ANALYSIS_LOGS)
 	@failed=0; \
 	for check in $(ANALYSIS_CHECKS); do \
 	  key="$(ANALYSIS_LAYOUT)-analyses/$$check"; \
+	  log=$(ANALYSIS_LOGS)/$$check.log; \
 	  listed=0; grep -q "^$$key " $(ANALYSIS_PENDING) 2>/dev/null && listed=1; \
-	  if $(MAKE) --no-print-directory $$check; then \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
+	    cat $$log; \
 	    if [ $$listed -eq 1 ]; then echo "FAIL $$key passes but stands in $(ANALYSIS_PENDING)"; failed=1; \
 	    else echo "PASS $$key"; fi; \
-	  elif [ $$listed -eq 1 ]; then echo "OPEN $$key, listed in $(ANALYSIS_PENDING)"; \
-	  else echo "FAIL $$key"; failed=1; fi; \
+	  else \
+	    cat $$log; \
+	    if [ $$listed -eq 1 ] && grep -q "^SUMMARY $$check: " $$log; then \
+	      echo "OPEN $$key, listed in $(ANALYSIS_PENDING)"; \
+	    elif [ $$listed -eq 1 ]; then echo "FAIL $$key did not run to its verdict"; failed=1; \
+	    else echo "FAIL $$key"; failed=1; fi; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 
