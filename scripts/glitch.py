@@ -16,7 +16,7 @@ import sys
 import time
 
 from netlist import plain_name, read_netlist
-from noise_margin import margins
+from noise_margin import holdings, margins
 
 CLASSES = ("clock", "reset", "test")
 STATES = ("low", "high")
@@ -101,7 +101,22 @@ def read_library(paths):
                     for inner in group[3]:
                         if inner[0] == "pin":
                             pins[inner[1][0]] = pin_record({**group[2], **inner[2]}, inner[3], templates)
-            cells[cell[1][0]] = {"pins": pins, "clock_gate": "clock_gating_integrated_cell" in cell[2]}
+            # Pins that act without a clock edge: the clear and preset of a
+            # flop or latch, a latch's enable and every clock pin.
+            controls = {}
+            for group in cell[3]:
+                if group[0] in ("ff", "latch", "ff_bank", "latch_bank"):
+                    for attribute, kind in (("clear", "reset"), ("preset", "reset"), ("enable", "enable")):
+                        for name in re.findall(r"[A-Za-z_]\w*", group[2].get(attribute, "")):
+                            controls.setdefault(name, kind)
+            for name, record in pins.items():
+                if record["clock"] and name not in controls:
+                    controls[name] = "clock"
+            sequential = any(group[0] in ("ff", "latch", "ff_bank", "latch_bank", "statetable") for group in cell[3])
+            cells[cell[1][0]] = {"pins": pins, "clock_gate": "clock_gating_integrated_cell" in cell[2],
+                                 "sequential": sequential or "clock_gating_integrated_cell" in cell[2] or
+                                 any(record["clock"] for record in pins.values()),
+                                 "controls": {name: kind for name, kind in controls.items() if name in pins}}
     return cells, settings
 
 
@@ -111,6 +126,7 @@ def pin_record(attributes, groups, templates):
               "function": attributes.get("function"),
               "clock_gate_clock": attributes.get("clock_gate_clock_pin") == "true",
               "clock_gate_out": attributes.get("clock_gate_out_pin") == "true",
+              "clock": attributes.get("clock") == "true",
               "arcs": []}
     for timing in groups:
         if timing[0] != "timing":
@@ -163,7 +179,7 @@ def holding_resistance(cells, settings, master, pin, state):
 # BOOLEAN FUNCTIONS
 def evaluate(function, values):
     """Value of a Liberty function; ! and ' negate, ^ before * and & before + and |."""
-    tokens = re.findall(r"[A-Za-z_]\w*|[!'()*&+|^]", function)
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'()*&+|^]", function)
     position = 0
 
     def peek():
@@ -284,6 +300,64 @@ def victim_nets(roots, loads, outputs, masters, cells):
                 if output and output in outputs[instance]:
                     pending.append(outputs[instance][output])
     return classes
+
+
+def control_trees(loads, outputs, masters, cells):
+    """Every net that reaches a clear, preset, latch enable or clock pin, back
+    through combinational cells to a flop, a tie cell or a port, with the
+    kinds of pin it reaches, and the kind of each tree's root."""
+    driver = {net: instance for instance, pins in outputs.items() for net in pins.values()}
+    inputs = collections.defaultdict(list)
+    for net, entries in loads.items():
+        for instance, _ in entries:
+            inputs[instance].append(net)
+    # Spare cells, whose outputs load nothing, are left out.
+    used = {instance for instance, pins in outputs.items() if any(loads.get(net) for net in pins.values())}
+    pending = [(net, kind) for net, entries in loads.items() for instance, pin in entries
+               if instance in used and (kind := cells[masters[instance]]["controls"].get(pin))]
+    kinds = collections.defaultdict(set)
+    roots = {}
+    while pending:
+        net, kind = pending.pop()
+        if kind in kinds[net]:
+            continue
+        kinds[net].add(kind)
+        instance = driver.get(net)
+        if instance is None:
+            roots[net] = "port"
+        elif not inputs[instance]:
+            roots[net] = "tie cell"
+        elif cells[masters[instance]]["sequential"]:
+            roots[net] = "flop"
+        else:
+            pending += [(source, kind) for source in inputs[instance]]
+    return kinds, roots
+
+
+def describe_trees(roots, kinds, added, loads, outputs, masters, cells):
+    """Nets, newly classed nets and control pins below each root of a control tree."""
+    driver = {net: instance for instance, pins in outputs.items() for net in pins.values()}
+    trees = []
+    for root, kind in sorted(roots.items()):
+        nets = set()
+        pins = collections.Counter()
+        pending = [root]
+        while pending:
+            net = pending.pop()
+            if net in nets or net not in kinds:
+                continue
+            nets.add(net)
+            for instance, pin in loads.get(net, []):
+                cell = cells[masters[instance]]
+                if pin in cell["controls"] and any(loads.get(other) for other in outputs[instance].values()):
+                    pins[pin] += 1
+                if not cell["sequential"]:
+                    pending += list(outputs[instance].values())
+        instance = driver.get(root)
+        trees.append({"net": root, "kind": kind, "instance": instance or root,
+                      "master": masters[instance] if instance else "port", "nets": nets,
+                      "added": len(nets & added), "pins": pins})
+    return trees
 
 
 # SPEF
@@ -556,7 +630,7 @@ def net_model(net, record, corner, receivers, hold, receiver_margins):
     rows = []
     for instance, master, pin, at, position in taps:
         split = bisect.bisect_right(positions, position)
-        for state in STATES:
+        for state in hold:
             devgan = hold[state] * below_current[-1] + below_product[split] + \
                 position * (below_current[-1] - below_current[split])
             rows.append({"instance": instance, "master": master, "pin": pin, "node": at, "state": state,
@@ -589,7 +663,7 @@ RAMP_GRID = 16
 def transients(hold):
     """One transient for each distinct holding resistance, with the held levels it serves."""
     groups = {}
-    for state in STATES:
+    for state in hold:
         groups.setdefault(hold[state], []).append(state)
     return [(states[0][0], resistance, states) for resistance, states in groups.items()]
 
@@ -719,15 +793,34 @@ def solve(models, vdd, folder, title, jobs):
     return len(decks)
 
 
-def constant_nets(drivers, masters, cells):
-    """Nets driven by cells without inputs, such as tie cells, which never switch."""
-    constant = set()
-    for net, pin in drivers.items():
-        instance = pin.rsplit(":", 1)[0] if ":" in pin else None
-        pins = cells.get(masters.get(instance), {}).get("pins", {})
-        if pins and not any(record["direction"] == "input" for record in pins.values()):
-            constant.add(net)
-    return constant
+def constant_levels(loads, outputs, masters, cells):
+    """Level of every net that never switches: the outputs of cells without
+    inputs, such as tie cells, and of cells whose inputs are all constant."""
+    inputs = collections.defaultdict(dict)
+    for net, entries in loads.items():
+        for instance, pin in entries:
+            inputs[instance][pin] = net
+    levels = {}
+    pending = [instance for instance in outputs if instance not in inputs]
+    waiting = collections.defaultdict(list)
+    for instance, pins in inputs.items():
+        for net in pins.values():
+            waiting[net].append(instance)
+    while pending:
+        instance = pending.pop()
+        cell = cells[masters[instance]]
+        if cell["sequential"] or any(net not in levels for net in inputs[instance].values()):
+            continue
+        values = {pin: levels[net] for pin, net in inputs[instance].items()}
+        if set(values) != {pin for pin, record in cell["pins"].items() if record["direction"] == "input"}:
+            continue
+        for pin, net in outputs[instance].items():
+            function = cell["pins"][pin]["function"]
+            level = evaluate(function, values) if function else None
+            if level is not None and net not in levels:
+                levels[net] = level
+                pending += waiting[net]
+    return levels
 
 
 # TIMER
@@ -786,6 +879,22 @@ def check(args):
     if unknown:
         return 1
     classes = victim_nets(roots, loads, outputs, masters, cells)
+
+    # Nets that reach a clear, preset, latch enable or clock pin and no root
+    # above join the reset class, or the clock class when they reach no clear
+    # or preset.
+    kinds, tree_roots = control_trees(loads, outputs, masters, cells)
+    added = set()
+    for net, found in kinds.items():
+        if net not in classes:
+            classes[net] = "reset" if "reset" in found else "clock"
+            added.add(net)
+    levels = constant_levels(loads, outputs, masters, cells)
+    trees = describe_trees(tree_roots, kinds, added, loads, outputs, masters, cells)
+    for tree in trees:
+        if tree["added"]:
+            print(f"new victims: {tree['added']} nets below the {tree['kind']} {tree['instance']} ({tree['master']}), "
+                  "reaching " + ", ".join(f"{count} {pin}" for pin, count in sorted(tree["pins"].items())) + " pins")
     receivers = {net: [(instance, masters[instance], pin) for instance, pin in loads.get(net, [])] for net in classes}
     pins = sorted({(master, pin) for entries in receivers.values() for _, master, pin in entries})
     print("victim nets: " + ", ".join(f"{sum(1 for kind in classes.values() if kind == name)} {name}"
@@ -814,6 +923,28 @@ def check(args):
         return 1
     write_margins(os.path.join(args.out, "margins.txt"), table, spice_corners)
 
+    # TIE CELL HOLDING
+    # A tie cell has no timing tables, so the resistance that holds its net is
+    # swept in ngspice from the kit's netlist of the cell.
+    driver_pins = {net: (instance, pin) for instance, pins_out in outputs.items() for pin, net in pins_out.items()}
+    ties = {}
+    for net in classes:
+        instance, pin = driver_pins.get(net, (None, None))
+        if instance and not any(record["direction"] == "input" for record in cells[masters[instance]]["pins"].values()):
+            if net not in levels:
+                print(f"FAIL crosstalk noise: {masters[instance]} {instance} has no inputs and no constant function")
+                return 1
+            ties[net] = (masters[instance], pin, levels[net])
+    tie_ohms = {}
+    for record in holdings(set(ties.values()), spice_corners, args.kit, os.path.join(args.out, "holding")):
+        if "error" in record:
+            print(f"FAIL holding resistance of {record['cell']} {record['pin']} at {record['corner']}: "
+                  f"{record['error']}")
+            return 1
+        tie_ohms[(record["cell"], record["pin"], record["corner"])] = record["ohms"]
+        print(f"holding resistance of {record['cell']} {record['pin']} at {record['corner']}: "
+              f"{record['ohms']:.0f} ohm")
+
     # CORNERS
     worst = {}
     bounded_over = set()
@@ -837,7 +968,7 @@ def check(args):
         slews = read_slews(slews_path, settings)
         ports = driving_cells(os.path.join(timer_dir, "constraints.sdc"))
         scale_c, scale_r, pin_net, drivers, detail = read_spef(spef, set(classes))
-        static = constant_nets(drivers, masters, cells_at)
+        static = set(levels)
         corner = {"name": name, "vdd": settings["voltage"], "scale_c": scale_c, "scale_r": scale_r,
                   "pin_net": pin_net, "drivers": drivers, "slews": slews, "static": static,
                   "swing": settings["slew_upper"] - settings["slew_lower"]}
@@ -861,9 +992,15 @@ def check(args):
                 holder = (masters.get(instance), pin)
             else:
                 holder = ports.get(driver)
-            hold = {state: holding_resistance(cells_at, settings, *holder, state) if holder else None
-                    for state in STATES}
-            if None in hold.values():
+            if net in ties:
+                hold = {STATES[ties[net][2]]: tie_ohms[(*ties[net][:2], name)]}
+            else:
+                hold = {state: holding_resistance(cells_at, settings, *holder, state) if holder else None
+                        for state in STATES}
+            # A constant net is judged at its own level only.
+            if net in levels:
+                hold = {state: value for state, value in hold.items() if state == STATES[levels[net]]}
+            if not hold or None in hold.values():
                 print(f"FAIL crosstalk noise: no holding resistance for {net} driven by {driver} at {name}")
                 failed += 1
                 continue
@@ -897,9 +1034,14 @@ def check(args):
 
     # REPORT
     report = os.path.join(args.out, "glitch.txt")
-    code = write_report(report, classes, worst, bounded_over, notes)
+    code, over, complete = write_report(report, classes, worst, bounded_over, trees, notes)
     print(f"report in {report}, run time {time.time() - started:.0f} s")
-    return 1 if failed else code
+    if failed or not complete:
+        return 1
+    print(f"SUMMARY crosstalk-noise: {sum(count for count, _ in over.values())} of "
+          f"{sum(total for _, total in over.values())} nets over their margin (" +
+          ", ".join(f"{kind} {over[kind][0]} of {over[kind][1]}" for kind in CLASSES) + ")")
+    return code
 
 
 def write_margins(path, table, corners):
@@ -932,16 +1074,28 @@ def diagnosis(row):
             f"{model['fastest'] * 1e12:.0f} ps ramp, wire {model['wire']:.0f} ohm; largest aggressors {aggressors}")
 
 
-def write_report(path, classes, worst, bounded_over, notes):
+def coupling_share(model):
+    return model["coupled"] / (model["coupled"] + model["grounded"])
+
+
+def write_report(path, classes, worst, bounded_over, trees, notes):
+    """Report lines and verdicts; returns the exit code, the nets over their
+    margin by class and whether every victim has a result."""
     code = 0
+    over = {}
+    complete = True
     header = (f"  {'net':44s} {'corner':6s} {'held':4s} {'receiver':44s} {'glitch':>7s} {'margin':>7s} "
-              f"{'slack':>7s} {'sharing':>8s} {'resistive':>9s}")
+              f"{'slack':>7s} {'coupling':>8s} {'sharing':>8s} {'resistive':>9s}")
     lines = ["Peak glitch from a transient of each victim net's RC model, in volts, with the charge-sharing",
-             "and resistive bounds of the first check beside it", ""]
+             "and resistive bounds of the first check beside it. Coupling is the share of the net's",
+             "capacitance that couples to switching nets. Aggressor slews come from a timing run with every",
+             "coupling grounded at factor 0, which slightly overstates their speed.", ""]
     for kind in CLASSES:
         rows = sorted((row for net, row in worst.items() if classes[net] == kind), key=lambda row: row["slack"])
         count = sum(1 for name in classes.values() if name == kind)
         failing = [row for row in rows if row["slack"] < 0]
+        over[kind] = (len(failing), count)
+        complete = complete and len(rows) == count
         earlier = sum(1 for net in bounded_over if classes[net] == kind)
         lines.append(f"{kind.upper()} NETS: {count} checked, {count - len(rows)} without a result, "
                      f"{len(failing)} over margin ({earlier} on the smaller of the two bounds)")
@@ -949,10 +1103,13 @@ def write_report(path, classes, worst, bounded_over, notes):
         for row in rows[:20]:
             receiver = f"{row['instance']} {row['pin']}"
             lines.append(f"  {row['net']:44s} {row['corner']:6s} {row['state']:4s} {receiver:44s} "
-                         f"{row['peak']:7.3f} {row['margin']:7.3f} {row['slack']:7.3f} {row['sharing']:8.3f} "
-                         f"{row['devgan']:9.3f}")
+                         f"{row['peak']:7.3f} {row['margin']:7.3f} {row['slack']:7.3f} "
+                         f"{100 * coupling_share(row['model']):7.0f}% {row['sharing']:8.3f} {row['devgan']:9.3f}")
+        shares = ""
         if failing:
-            lines.append("  over margin:")
+            values = sorted(100 * coupling_share(row["model"]) for row in failing)
+            shares = f", coupling {values[0]:.0f} to {values[-1]:.0f}% of their capacitance"
+            lines.append(f"  over margin{shares}:")
         for row in failing:
             lines.append(f"  {describe(row)}")
             lines.append(f"    {diagnosis(row)}")
@@ -967,13 +1124,23 @@ def write_report(path, classes, worst, bounded_over, notes):
         print(f"crosstalk_noise_{kind}_nets {count}")
         print(f"crosstalk_noise_{kind}_over_margin {len(failing)}")
         print(f"crosstalk_noise_{kind}_worst_slack_v {rows[0]['slack']:.3f}")
-        print(f"{'FAIL' if failing else 'PASS'} crosstalk noise on {count} {kind} nets, {len(failing)} over margin; "
-              f"worst {describe(rows[0])}")
+        print(f"{'FAIL' if failing else 'PASS'} crosstalk noise on {count} {kind} nets, {len(failing)} over margin"
+              f"{shares}; worst {describe(rows[0])}")
         code = code or (1 if failing else 0)
-    lines += notes
+
+    lines.append("CONTROL TREES WITH NETS IN NO OTHER CLASS")
+    lines.append(f"  {'root':44s} {'driver':20s} {'nets':>6s} {'new':>6s} {'over':>5s}  control pins")
+    for tree in trees:
+        if not tree["added"]:
+            continue
+        failing = sum(1 for net in tree["nets"] if net in worst and worst[net]["slack"] < 0)
+        pins = ", ".join(f"{count} {pin}" for pin, count in sorted(tree["pins"].items()))
+        lines.append(f"  {tree['instance']:44s} {tree['master']:20s} {len(tree['nets']):6d} {tree['added']:6d} "
+                     f"{failing:5d}  {pins}")
+    lines += [""] + notes
     with open(path, "w") as report_file:
         report_file.write("\n".join(lines) + "\n")
-    return code
+    return code, over, complete
 
 
 def couple(args):

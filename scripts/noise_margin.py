@@ -307,6 +307,79 @@ def sweep(cell, pin, corner, subcircuits, cache, environment):
     return record
 
 
+def holding_sweep(cell, pin, level, corner, subcircuits, out, environment):
+    """Largest ratio of the pull from the held rail to the current that the
+    output of a cell without inputs, such as a tie cell, sinks or sources."""
+    supply = corner["vdd"]
+    record = {"cell": cell, "pin": pin, "corner": corner["name"], "level": level}
+    names = {}
+
+    def node_name(node):
+        if is_supply(node):
+            return "0" if node.upper().startswith("VSS") else "vdd"
+        if node == pin:
+            return "out"
+        return names.setdefault(node, f"n{len(names)}")
+
+    held = supply if level else 0.0
+    pulled = supply / 2
+    lines = [f"{cell} {pin} held {'high' if level else 'low'} at {corner['name']}",
+             f".lib cornerMOSlv.lib {corner['section']}",
+             f".temp {corner['temperature']}",
+             f"vsupply vdd 0 {supply}",
+             f"vforce out 0 {held}"]
+    for index, (_, nodes, model, parameters) in enumerate(flatten(subcircuits, cell)):
+        settings = " ".join(f"{key}={parameters[key]}" for key in sorted(parameters))
+        lines.append(f"x{index} {' '.join(node_name(node) for node in nodes)} {model} {settings}")
+    step = (pulled - held) / SWEEP_POINTS
+    lines += [".control", f"dc vforce {held} {pulled} {step:.6g}", "wrdata hold.txt i(vforce)", "quit",
+              ".endc", ".end"]
+    deck = "\n".join(lines) + "\n"
+    folder = os.path.join(out, corner["name"], f"{cell}.{pin}")
+    os.makedirs(folder, exist_ok=True)
+    shutil.copy(os.path.join(out, ".spiceinit"), folder)
+    with open(os.path.join(folder, "hold.cir"), "w") as deck_file:
+        deck_file.write(deck)
+    try:
+        run = subprocess.run(["ngspice", "-b", "hold.cir"], cwd=folder, env=environment,
+                             capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return dict(record, error=f"ngspice did not run: {error}")
+    with open(os.path.join(folder, "hold.log"), "w") as log_file:
+        log_file.write(run.stdout + run.stderr)
+    results = os.path.join(folder, "hold.txt")
+    if run.returncode != 0 or not os.path.exists(results):
+        return dict(record, error=f"ngspice exit {run.returncode}, see {folder}/hold.log")
+    ratios = []
+    with open(results) as results_file:
+        for line in results_file:
+            try:
+                voltage, current = (float(word) for word in line.split()[:2])
+            except ValueError:
+                return dict(record, error=f"unreadable line {line.strip()!r} in {results}")
+            if abs(voltage - held) >= supply / 60 and current != 0:
+                ratios.append(abs(voltage - held) / abs(current))
+    if not ratios:
+        return dict(record, error=f"no current in {results}")
+    return dict(record, ohms=max(ratios), folder=folder)
+
+
+def holdings(outputs, corners, kit, out):
+    """Holding records of every (cell, pin, level) at every corner."""
+    os.makedirs(out, exist_ok=True)
+    shutil.copy(os.path.join(kit, "libs.tech/ngspice/.spiceinit"), os.path.join(out, ".spiceinit"))
+    environment = dict(os.environ, PDK_ROOT=os.path.dirname(os.path.abspath(kit)), PDK=os.path.basename(kit))
+    subcircuits = read_subcircuits(os.path.join(kit, "libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice"))
+    records = []
+    for cell, pin, level in sorted(outputs):
+        for corner in corners:
+            if cell not in subcircuits:
+                records.append({"cell": cell, "pin": pin, "corner": corner["name"], "error": "no subcircuit in the kit"})
+            else:
+                records.append(holding_sweep(cell, pin, level, corner, subcircuits, out, environment))
+    return records
+
+
 def parse_corner(text):
     name, section, vdd, temperature = text.split(":")
     return {"name": name, "section": section, "vdd": float(vdd), "temperature": float(temperature)}
