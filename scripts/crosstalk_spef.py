@@ -3,15 +3,30 @@
 import argparse
 import os
 import re
+import shlex
+import subprocess
 import sys
 
-parser = argparse.ArgumentParser(description="Bounding SPEF files with coupling capacitance grounded at a factor")
-parser.add_argument("--spef", required=True, help="extracted SPEF with coupling capacitances")
-parser.add_argument("--slews", nargs="*", default=[], help="net slews of the timing runs at the same corner")
-parser.add_argument("--late", required=True, help="SPEF for late arrivals")
-parser.add_argument("--early", help="SPEF for early arrivals")
-parser.add_argument("--uniform-late", type=float, help="one factor for every pair in the late SPEF")
-parser.add_argument("--summary", required=True)
+parser = argparse.ArgumentParser(description="Timing with coupling capacitance grounded at bounding factors")
+commands = parser.add_subparsers(dest="command", required=True)
+
+bound = commands.add_parser("bound", help="baseline and bounding rounds at each corner and mode")
+bound.add_argument("--design", required=True)
+bound.add_argument("--netlist", required=True)
+bound.add_argument("--spef", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True)
+bound.add_argument("--libs", nargs="+", action="append", metavar="CORNER FILE", required=True)
+bound.add_argument("--sdc", nargs="+", action="append", metavar="MODE FILE", required=True)
+bound.add_argument("--timer", required=True, help="command that runs one timing session")
+bound.add_argument("--out", required=True)
+bound.add_argument("--rounds", type=int, default=8)
+bound.add_argument("--uniform-late", type=float, help="one late factor for every pair, early files unchanged")
+bound.add_argument("--summary-name", default="crosstalk-delay")
+
+raised = commands.add_parser("raise", help="copy of a SPEF with the largest coupling at one pin's net raised")
+raised.add_argument("--spef", required=True)
+raised.add_argument("--pin", required=True, help="instance/pin on the victim net")
+raised.add_argument("--add-pf", type=float, required=True)
+raised.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # Opposite switching counts a coupling twice and switching alike drops it.
@@ -24,7 +39,7 @@ EARLY_WIDE = -1.0
 
 
 def fail(text):
-    print(f"FAIL crosstalk SPEF: {text}")
+    print(f"FAIL crosstalk: {text}")
     sys.exit(1)
 
 
@@ -32,194 +47,347 @@ def plain(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-for path in [args.spef] + args.slews:
+# SPEF READER
+# Each net keeps its text, and each capacitance its node, value and the
+# net at its other end (None for a ground).
+class Spef:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+        self.path = path
+        self.head = []
+        self.nets = []
+        self.names = {}
+        self.scale = None
+        node_net = {}
+        net_names = {}
+        section = None
+        net = None
+        with open(path) as spef:
+            for line in spef:
+                if net is None:
+                    if line.startswith("*D_NET"):
+                        net = [line.split()[1], [], [], []]
+                        net_names[net[0]] = plain(self.names.get(net[0], net[0].lstrip("*")))
+                        part = net[1]
+                        continue
+                    if line.startswith("*NAME_MAP"):
+                        section = "map"
+                    elif line.startswith("*C_UNIT"):
+                        words = line.split()
+                        self.scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
+                    elif section == "map" and line.startswith("*"):
+                        words = line.split(maxsplit=1)
+                        if len(words) == 2:
+                            self.names[words[0]] = words[1].strip()
+                        else:
+                            section = None
+                    self.head.append(line)
+                    continue
+                if line.startswith("*CAP"):
+                    part = net[2]
+                elif line.startswith("*RES"):
+                    part = net[3]
+                    part.append(line)
+                elif line.startswith("*END"):
+                    net[3].append(line)
+                    self.nets.append(net)
+                    net = None
+                elif part is net[2]:
+                    if line.strip():
+                        net[2].append(line.split())
+                else:
+                    if part is net[1] and line.startswith(("*I ", "*P ")):
+                        node_net[line.split()[1]] = net[0]
+                    part.append(line)
+        if net is not None:
+            fail(f"{path} ends inside net {net[0]}")
+        if not self.nets:
+            fail(f"{path} holds no net")
+        if self.scale is None:
+            fail(f"{path} has no *C_UNIT line")
+        self.net_names = net_names
+
+        def owner(node):
+            if node in node_net:
+                return node_net[node]
+            prefix = node.split(":")[0]
+            return prefix if prefix in net_names else None
+
+        # Capacitance lines become (node, value, other net or None).
+        for net in self.nets:
+            victim = net[0]
+            caps = []
+            for words in net[2]:
+                if len(words) == 3:
+                    caps.append((words[1], float(words[2]), None))
+                elif len(words) == 4:
+                    if owner(words[1]) == victim:
+                        node, other = words[1], words[2]
+                    elif owner(words[2]) == victim:
+                        node, other = words[2], words[1]
+                    else:
+                        fail(f"coupling {' '.join(words)} touches no node of net {victim}")
+                    caps.append((node, float(words[3]), owner(other) or "?"))
+                else:
+                    fail(f"unreadable capacitance {' '.join(words)} in net {victim}")
+            net[2] = caps
+
+    def write(self, path, factor):
+        with open(path, "w") as output:
+            output.writelines(self.head)
+            for net, factors in zip(self.nets, factor):
+                order = []
+                node_caps = {}
+                for (node, value, _), scale in zip(net[2], factors):
+                    if node not in node_caps:
+                        order.append(node)
+                        node_caps[node] = 0.0
+                    node_caps[node] += scale * value
+                output.write(f"*D_NET {net[0]} {sum(node_caps.values()):.7g}\n")
+                output.writelines(net[1])
+                output.write("*CAP\n")
+                for index, node in enumerate(order, 1):
+                    output.write(f"{index} {node} {node_caps[node]:.7g}\n")
+                output.writelines(net[3])
+
+
+# FAULT COPY
+if args.command == "raise":
+    spef = Spef(args.spef)
+    instance, pin = args.pin.rsplit("/", 1)
+    index = {plain(name): key for key, name in spef.names.items()}.get(instance)
+    node = f"{index}:{pin}"
+    victim = next((net for net in spef.nets if any(line.split()[1:2] == [node] for line in net[1])), None)
+    if index is None or victim is None:
+        fail(f"no net at pin {args.pin} in {args.spef}")
+    couplings = [i for i, cap in enumerate(victim[2]) if cap[2] is not None]
+    if not couplings:
+        fail(f"net {spef.net_names[victim[0]]} at {args.pin} has no coupling")
+    largest = max(couplings, key=lambda i: victim[2][i][1])
+    node, value, other = victim[2][largest]
+
+    # Only the one line changes, so every other coupling stays a coupling.
+    header = f"*D_NET {victim[0]} "
+    with open(args.spef) as spef_text, open(args.out, "w") as output:
+        inside = False
+        position = -1
+        for line in spef_text:
+            if line.startswith(header):
+                inside = True
+                line = f"{header}{float(line.split()[2]) + args.add_pf / spef.scale:.7g}\n"
+            elif inside and line.startswith("*CAP"):
+                position = 0
+                output.write(line)
+                continue
+            elif inside and line.startswith(("*RES", "*END")):
+                inside = False
+                position = -1
+            elif inside and position >= 0 and line.strip():
+                if position == largest:
+                    words = line.split()
+                    words[-1] = f"{float(words[-1]) + args.add_pf / spef.scale:.7g}"
+                    line = " ".join(words) + "\n"
+                position += 1
+            output.write(line)
+    print(f"raised the coupling of {spef.net_names[victim[0]]} to {spef.net_names.get(other, other)} "
+          f"from {value * spef.scale:.4f} pF to {value * spef.scale + args.add_pf:.4f} pF")
+    sys.exit(0)
+
+# SESSIONS
+spefs = {corner: path for corner, path in args.spef}
+libs = {entry[0]: entry[1:] for entry in args.libs}
+sdcs = {entry[0]: entry[1:] for entry in args.sdc}
+corners = list(spefs)
+modes = list(sdcs)
+for path in [args.netlist] + [f for files in list(libs.values()) + list(sdcs.values()) for f in files]:
     if not os.path.isfile(path):
         fail(f"missing {path}")
+os.makedirs(args.out, exist_ok=True)
+
+
+def session(name, mode, corner, late, early, baseline):
+    """Start one timer run, which writes name.txt, name.log and slews_name.txt."""
+    base = os.path.join(args.out, name)
+    environment = dict(os.environ, DESIGN_NAME=args.design, CROSSTALK_MODE=mode, CROSSTALK_CORNER=corner,
+                       CROSSTALK_LATE_SPEF=late, CROSSTALK_EARLY_SPEF=early, CROSSTALK_OUT=base,
+                       CROSSTALK_SLEWS=os.path.join(args.out, f"slews_{name}.txt"),
+                       CROSSTALK_BASELINE=baseline, CROSSTALK_LIBS=" ".join(libs[corner]),
+                       CROSSTALK_SDC=" ".join(sdcs[mode]), CROSSTALK_NETLIST=args.netlist)
+    log = open(base + ".log", "w")
+    return name, subprocess.Popen(shlex.split(args.timer), env=environment, stdout=log,
+                                  stderr=subprocess.STDOUT), log
+
+
+def finish(running):
+    """Wait for the runs, keep their verdict lines and stop on a run that broke."""
+    lines = []
+    for name, process, log in running:
+        process.wait()
+        log.close()
+        with open(os.path.join(args.out, name + ".log")) as text:
+            own = [line.rstrip("\n") for line in text]
+        verdict = [line for line in own if line.startswith("VERDICT ")]
+        lines += [line for line in own if line.startswith(("BASELINE ", "PASS ", "FAIL ", "NONE ", "ENDPOINTS "))]
+        if not verdict:
+            for line in own:
+                if line.startswith("FAIL "):
+                    print(line)
+            fail(f"timing run {name} stopped before its verdict, see {name}.log")
+    return lines
+
 
 # NET SLEWS
-# Per net: the fastest slew at a driver pin, the slowest at any pin, and
-# whether every pin is constant. Both modes' runs are merged.
-fastest = {}
-slowest = {}
-quiet = {}
-for slew_file in args.slews:
-    lines = 0
-    with open(slew_file) as slews:
-        for line in slews:
-            words = line.rstrip("\n").split("\t")
-            if len(words) != 4:
-                fail(f"{slew_file}: unreadable line {line.strip()!r}")
-            name, driver, slowest_pin, constant = words
-            if driver != "-":
-                fastest[name] = min(float(driver), fastest.get(name, float("inf")))
-            if slowest_pin != "-":
-                slowest[name] = max(float(slowest_pin), slowest.get(name, 0.0))
-            quiet[name] = quiet.get(name, True) and constant == "1"
-            lines += 1
-    if lines == 0:
-        fail(f"{slew_file} holds no net")
-
-# NAMES AND CONNECTIONS
-names = {}
-node_net = {}
-net_names = {}
-section = None
-net = None
-with open(args.spef) as spef:
-    for line in spef:
-        if line.startswith("*NAME_MAP"):
-            section = "map"
-            continue
-        if line.startswith("*D_NET"):
-            net = line.split()[1]
-            net_names[net] = plain(names.get(net, net.lstrip("*")))
-            section = None
-            continue
-        if line.startswith("*CONN"):
-            section = "conn"
-            continue
-        if line.startswith(("*CAP", "*RES", "*END", "*PORTS")):
-            section = None
-            continue
-        if section == "map" and line.startswith("*"):
-            index, name = line.split(maxsplit=1)
-            names[index] = name.strip()
-        elif section == "conn" and line.startswith(("*I ", "*P ")):
-            node_net[line.split()[1]] = net
-if not net_names:
-    fail(f"{args.spef} holds no net")
+# Per net: the fastest slew at a driver pin (early), the slowest at any pin
+# (late), and whether every pin is constant. Both modes' runs are merged.
+def read_slews(files):
+    fastest, slowest, quiet = {}, {}, {}
+    for slew_file in files:
+        lines = 0
+        with open(slew_file) as slews:
+            for line in slews:
+                words = line.rstrip("\n").split("\t")
+                if len(words) != 4:
+                    fail(f"{slew_file}: unreadable line {line.strip()!r}")
+                name, driver, slowest_pin, constant = words
+                if driver != "-":
+                    fastest[name] = min(float(driver), fastest.get(name, float("inf")))
+                if slowest_pin != "-":
+                    slowest[name] = max(float(slowest_pin), slowest.get(name, 0.0))
+                quiet[name] = quiet.get(name, True) and constant == "1"
+                lines += 1
+        if lines == 0:
+            fail(f"{slew_file} holds no net")
+    return fastest, slowest, quiet
 
 
-def owner(node):
-    if node in node_net:
-        return node_net[node]
-    prefix = node.split(":")[0]
-    return prefix if prefix in net_names else None
+# PAIR FACTORS
+# Kinds per coupling end: 0 at 1 (constant aggressor), 1 at 2 and 0, 2 at
+# 3 and -1 for a faster aggressor, 3 at 3 and -1 for an untimed net. A
+# wide end stays wide in later rounds.
+FACTORS = {0: (1.0, 1.0), 1: (LATE_FACTOR, EARLY_FACTOR), 2: (LATE_WIDE, EARLY_WIDE), 3: (LATE_WIDE, EARLY_WIDE)}
 
 
-def factors(victim, aggressor):
-    victim_name = net_names[victim]
-    aggressor_name = net_names.get(aggressor)
-    if aggressor_name is not None and quiet.get(aggressor_name, False):
-        return 1.0, 1.0, "quiet"
-    if aggressor_name is None or aggressor_name not in fastest or victim_name not in slowest:
-        return LATE_WIDE, EARLY_WIDE, "unknown"
-    if fastest[aggressor_name] < slowest[victim_name]:
-        return LATE_WIDE, EARLY_WIDE, "faster"
-    return LATE_FACTOR, EARLY_FACTOR, "slower"
-
-
-# BOUNDING FILES
-counts = {"quiet": 0, "unknown": 0, "faster": 0, "slower": 0}
-ground_total = 0.0
-coupling_total = 0.0
-negative_nets = 0
-late = open(args.late, "w")
-early = open(args.early, "w") if args.early else None
-outputs = [late] + ([early] if early else [])
-scale = None
-
-
-def write_all(text):
-    for output in outputs:
-        output.write(text)
-
-
-def write_net(header, conn, caps, rest):
-    global ground_total, coupling_total, negative_nets
-    victim = header.split()[1]
-    order = []
-    late_caps = {}
-    early_caps = {}
-    for words in caps:
-        if len(words) == 3:
-            node, value = words[1], float(words[2])
-            ground_total += value
-            late_factor, early_factor = 1.0, 1.0
-        elif len(words) == 4:
-            first, second, value = words[1], words[2], float(words[3])
-            if owner(first) == victim:
-                node, other = first, second
-            elif owner(second) == victim:
-                node, other = second, first
+def choose(spef, slews, before):
+    fastest, slowest, quiet = slews
+    kinds = []
+    widened = 0
+    for position, net in enumerate(spef.nets):
+        victim = spef.net_names[net[0]]
+        previous = before[position] if before else None
+        own = []
+        for index, (_, _, other) in enumerate(net[2]):
+            if other is None:
+                own.append(None)
+                continue
+            aggressor = spef.net_names.get(other)
+            if aggressor is not None and quiet.get(aggressor, False):
+                kind = 0
+            elif aggressor is None or aggressor not in fastest or victim not in slowest:
+                kind = 3
+            elif fastest[aggressor] < slowest[victim]:
+                kind = 2
             else:
-                fail(f"coupling {' '.join(words)} touches no node of net {victim}")
-            coupling_total += value
-            late_factor, early_factor, kind = factors(victim, owner(other))
-            counts[kind] += 1
-            if args.uniform_late is not None:
-                late_factor = args.uniform_late
+                kind = 1
+            if previous is not None:
+                if previous[index] >= 2 and kind < 2:
+                    kind = previous[index]
+                elif previous[index] == 1 and kind >= 2:
+                    widened += 1
+            own.append(kind)
+        kinds.append(own)
+    return kinds, widened
+
+
+def counts(spef, kinds):
+    tally = [0, 0, 0, 0]
+    for own in kinds:
+        for kind in own:
+            if kind is not None:
+                tally[kind] += 1
+    return tally
+
+
+def write_bound(spef, kinds, corner, uniform=None):
+    late = os.path.join(args.out, f"late_{corner}.spef")
+    early = os.path.join(args.out, f"early_{corner}.spef")
+    if uniform is not None:
+        spef.write(late, [[1.0 if kind is None else uniform for kind in own] for own in kinds])
+        return late, spef.path
+    spef.write(late, [[1.0 if kind is None else FACTORS[kind][0] for kind in own] for own in kinds])
+    spef.write(early, [[1.0 if kind is None else FACTORS[kind][1] for kind in own] for own in kinds])
+    return late, early
+
+
+report = []
+label = {corner: f"{corner}: " for corner in corners}
+parsed = {corner: Spef(spefs[corner]) for corner in corners}
+for corner in corners:
+    spef = parsed[corner]
+    coupling = sum(c[1] for net in spef.nets for c in net[2] if c[2] is not None)
+    wire = sum(c[1] for net in spef.nets for c in net[2])
+    report.append(f"{label[corner]}coupling {coupling * spef.scale:.2f} pF of {wire * spef.scale:.2f} pF wire "
+                  f"capacitance summed over the nets ({100 * coupling / wire:.1f}%)")
+
+# BASELINE
+# The SPEF as it is, read for early and late arrivals alike.
+running = [session(f"baseline_{mode}_{corner}", mode, corner, spefs[corner], spefs[corner], "")
+           for corner in corners for mode in modes]
+baseline_lines = finish(running)
+slews = {corner: [os.path.join(args.out, f"slews_baseline_{mode}_{corner}.txt") for mode in modes]
+         for corner in corners}
+
+# BOUNDING ROUNDS
+# Round k takes each victim's slowest slew from the late and each
+# aggressor's fastest driver slew from the early arrivals of round k-1,
+# and ends when no coupling end widens.
+kinds = {corner: None for corner in corners}
+final_lines = None
+rounds = 0
+while True:
+    widened = {}
+    for corner in corners:
+        spef = parsed[corner]
+        if args.uniform_late is not None:
+            kinds[corner] = [[None if c[2] is None else 1 for c in net[2]] for net in spef.nets]
         else:
-            fail(f"unreadable capacitance {' '.join(words)} in net {victim}")
-        if node not in late_caps:
-            order.append(node)
-            late_caps[node] = 0.0
-            early_caps[node] = 0.0
-        late_caps[node] += late_factor * value
-        early_caps[node] += early_factor * value
-    for output, node_caps in ((late, late_caps), (early, early_caps)):
-        if output is None:
-            continue
-        total = sum(node_caps.values())
-        if output is early and total < 0:
-            negative_nets += 1
-        output.write(f"*D_NET {victim} {total:.7g}\n")
-        output.writelines(conn)
-        output.write("*CAP\n")
-        for index, node in enumerate(order, 1):
-            output.write(f"{index} {node} {node_caps[node]:.7g}\n")
-        output.writelines(rest)
+            kinds[corner], widened[corner] = choose(spef, read_slews(slews[corner]), kinds[corner])
+    if rounds > 0 and (args.uniform_late is not None or sum(widened.values()) == 0):
+        break
+    for corner in widened:
+        quiet, narrow, faster, untimed = counts(parsed[corner], kinds[corner])
+        ends = quiet + narrow + faster + untimed
+        step = f"{widened[corner]} widened" if rounds else "from the baseline"
+        report.append(f"{label[corner]}round {rounds + 1}: coupling ends {ends}: {narrow} at {LATE_FACTOR:g} and "
+                      f"{EARLY_FACTOR:g}, {faster + untimed} at {LATE_WIDE:g} and {EARLY_WIDE:g} "
+                      f"({100 * (faster + untimed) / ends:.1f}%, {untimed} with an untimed net), "
+                      f"{quiet} to a constant net at 1 ({step})")
+    if rounds == args.rounds:
+        for line in report:
+            print(line)
+        fail(f"the pair factors still widen after {args.rounds} rounds ({sum(widened.values())} coupling ends)")
+    rounds += 1
+    running = []
+    for corner in corners:
+        late, early = write_bound(parsed[corner], kinds[corner], corner, args.uniform_late)
+        for mode in modes:
+            running.append(session(f"bound_{mode}_{corner}", mode, corner, late, early,
+                                   os.path.join(args.out, f"baseline_{mode}_{corner}.txt")))
+    final_lines = finish(running)
+    slews = {corner: [os.path.join(args.out, f"slews_bound_{mode}_{corner}.txt") for mode in modes]
+             for corner in corners}
 
+if args.uniform_late is None:
+    report.append(f"no coupling end widens after round {rounds}, which gives the verdict")
+else:
+    report.append(f"every coupling at {args.uniform_late:g} in the late files, early files as extracted")
 
-with open(args.spef) as spef:
-    header = None
-    for line in spef:
-        if header is None:
-            if line.startswith("*D_NET"):
-                header = line
-                conn, caps, rest = [], [], []
-                part = conn
-            else:
-                if line.startswith("*C_UNIT"):
-                    words = line.split()
-                    scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
-                write_all(line)
-            continue
-        if line.startswith("*CAP"):
-            part = caps
-        elif line.startswith("*RES"):
-            part = rest
-            rest.append(line)
-        elif line.startswith("*END"):
-            rest.append(line)
-            write_net(header, conn, caps, rest)
-            header = None
-        elif part is caps:
-            if line.strip():
-                caps.append(line.split())
-        else:
-            part.append(line)
-    if header is not None:
-        fail(f"{args.spef} ends inside net {header.split()[1]}")
-for output in outputs:
-    output.close()
-if scale is None:
-    fail(f"{args.spef} has no *C_UNIT line")
-
-# SUMMARY
-pairs = sum(counts.values())
-wide = counts["faster"] + counts["unknown"]
-share = coupling_total / (coupling_total + ground_total)
-lines = [
-    f"coupling ends {pairs}: {counts['slower']} at {LATE_FACTOR:g} and {EARLY_FACTOR:g}, "
-    f"{wide} at {LATE_WIDE:g} and {EARLY_WIDE:g} ({counts['faster']} with a faster aggressor, "
-    f"{counts['unknown']} with an untimed net), {counts['quiet']} to a constant net at 1",
-    f"coupling {coupling_total * scale:.2f} pF of {(coupling_total + ground_total) * scale:.2f} pF wire "
-    f"capacitance summed over the nets ({100 * share:.1f}%)",
-    f"nets with a negative early total {negative_nets}",
-]
-if args.uniform_late is not None:
-    lines[0] = f"coupling ends {pairs}, every one at {args.uniform_late:g} in the late file"
-    del lines[2]
-with open(args.summary, "w") as summary:
-    summary.write("\n".join(lines) + "\n")
+# REPORT
+judged = [line for line in final_lines if line.startswith(("PASS ", "FAIL "))]
+failed = sum(line.startswith("FAIL ") for line in judged)
+summary = f"SUMMARY {args.summary_name}: {failed} of {len(judged)} items failed"
+with open(os.path.join(args.out, "report.txt"), "w") as text:
+    text.write("\n".join(report + baseline_lines + final_lines + [summary]) + "\n")
+for line in report + final_lines + [summary]:
+    print(line)
+sys.exit(1 if failed else 0)

@@ -121,6 +121,18 @@ foreach {name filter} $rows {
 puts $table [join [list "every group" {*}$overall] \t]
 close $table
 
+# FAILING ENDPOINTS
+set failing 0
+set total 0.0
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max 0] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {$slack < 0} {
+    incr failing
+    set total [expr {$total + $slack}]
+  }
+}
+
 # NET SLEWS
 # Fastest driver slew, slowest slew at any pin, and whether the net is
 # constant in this mode, for the bounding files.
@@ -168,11 +180,16 @@ if {$::env(CROSSTALK_BASELINE) ne ""} {
   set file [open $::env(CROSSTALK_BASELINE)]
   foreach line [split [string trim [read $file]] \n] {
     set fields [split $line \t]
-    dict set baseline [lindex $fields 0] [lindex $fields 1]
+    if {[lindex $fields 0] eq "endpoints"} {
+      dict set baseline endpoints [lrange $fields 1 2]
+    } else {
+      dict set baseline [lindex $fields 0] [lindex $fields 1]
+    }
   }
   close $file
 }
 set failed 0
+set judged 0
 set file [open $out.txt]
 foreach line [split [string trim [read $file]] \n] {
   lassign [split $line \t] name slack start end
@@ -190,9 +207,23 @@ foreach line [split [string trim [read $file]] \n] {
   } elseif {$slack < 0} {
     puts [format "FAIL %s %s: %+.3f ns%s, %s -> %s" $label $name $slack $against $start $end]
     incr failed
+    incr judged
   } else {
     puts [format "PASS %s %s: %+.3f ns%s" $label $name $slack $against]
+    incr judged
   }
 }
 close $file
+if {!$bound} {
+  puts [format "BASELINE %s endpoints: %d failing, TNS %.3f ns" $label $failing $total]
+  set table [open $out.txt a]
+  puts $table [join [list endpoints $failing [format %.3f $total]] \t]
+  close $table
+} elseif {[dict exists $baseline endpoints]} {
+  puts [format "ENDPOINTS %s: %d failing, TNS %.3f ns (baseline %s, %s ns)" $label $failing $total \
+    {*}[dict get $baseline endpoints]]
+} else {
+  puts [format "ENDPOINTS %s: %d failing, TNS %.3f ns" $label $failing $total]
+}
+puts "VERDICT $label: $failed of $judged items failed"
 exit [expr {$failed > 0}]
