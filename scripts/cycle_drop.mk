@@ -9,23 +9,29 @@ CYCLE_DROP_LIMIT := 3
 # the same activity, and its grid solver 0.180% where sign-off has 0.131% for
 # the same instance powers.
 CYCLE_DROP_SOLVER ?= openroad
+
+# Cycles are kept by their total and by their energy in each region of a 4 x
+# 4 grid over the die, because the drop at a point follows the current near
+# it. Four single-threaded solver runs share the work.
+CYCLE_DROP_REGIONS := 4x4
+CYCLE_DROP_JOBS := 4
 CYCLE_DROP = $(PYTHON) scripts/cycle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --models $(SIM_MODELS) \
   --bench $(OWN_BENCH) $(if $(SIM_PERIOD_NS),--plusargs +period_ns=$(SIM_PERIOD_NS)) --run '$(SIM_BENCH_RUN)' \
   --window-run '$(SIM_WINDOW_RUN)' --window-exit $(SIM_WINDOW_EXIT) --tick-ps $(SIM_TICK_PS) \
   --scope $(DESIGN_NAME)_tb.dut --lefs $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --tech-lef $(TECH_LEF) \
   --libs $(POWER_LIBS) --sdc "$(FUNC_SDC)" --spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef \
-  --solver '$(CYCLE_DROP_SOLVER) -exit -no_splash -threads 4 scripts/cycle_drop.tcl' \
-  --share $(CYCLE_DROP_SHARE) --limit $(CYCLE_DROP_LIMIT)
+  --solver '$(CYCLE_DROP_SOLVER) -exit -no_splash -threads 1 scripts/cycle_drop.tcl' --jobs $(CYCLE_DROP_JOBS) \
+  --regions $(CYCLE_DROP_REGIONS) --share $(CYCLE_DROP_SHARE) --limit $(CYCLE_DROP_LIMIT)
 
 .PHONY: cycle-drop cycle-drop-fails
 
 cycle-drop: scripts/cycle_power.py scripts/cycle_drop.tcl
 	$(CYCLE_DROP) --out $(CYCLE_DROP_DIR)
 
-# The worst cycles of the last run, with their currents scaled, must break
-# the block's share. Doubled currents stay under 1% on every layout (0.49% at
-# most, the grade), and the drop is linear in the currents, so ten times is
-# the smallest round factor that fails all three (1.8% on release 1.5).
+# The cycles that gave the worst drop of each rail in the last run, with
+# their currents scaled, must break the block's share. The drop is linear in
+# the currents, and the worst cycles give more than 0.1% on every layout, so
+# ten times their currents fails all three (2.83% on the grade).
 CYCLE_DROP_SCALE := 10
 cycle-drop-fails: scripts/cycle_power.py scripts/cycle_drop.tcl
 	@mkdir -p $(CYCLE_DROP_DIR)

@@ -28,6 +28,10 @@ SAIF_FIELD = re.compile(r"\((T0|T1|TX|TC|IG)\s+(\d+)\)")
 CONDITION = re.compile(r'internal_power\s*\(\s*\)\s*\{\s*when\s*:\s*"([^"]*)"\s*;?\s*'
                        r'rise_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([\d.eE+-]+)"?\s*\)\s*;?\s*\}\s*'
                        r'fall_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([\d.eE+-]+)"?\s*\)')
+# Region energies are packed into one integer, a field of 10 zJ steps each,
+# so that a cycle's sum over the dump stays a single addition a line.
+QUANTUM_J = 1e-20
+FIELD_BITS = 48
 GRID_ROW = re.compile(r"(VDD|VSS)\s+(.+?)\s+(\d+)\s+(?:(\S+) (um|cuts)\s+)?([\d.]+)(?:\s+([\d.]+)\s+([\d.]+)%)?$")
 
 
@@ -113,6 +117,108 @@ def holds(when, values):
     return eval(text.replace("!", " not ").replace("&", " and ").replace("|", " or "), {"__builtins__": {}})
 
 
+def read_macros(lefs):
+    """Size of every LEF macro, and the rectangles of its power pins on Metal4."""
+    macros = {}
+    for path in lefs:
+        macro = pin = layer = None
+        with open(path) as lef_file:
+            for line in lef_file:
+                words = line.replace(";", " ").split()
+                if words[:1] == ["MACRO"]:
+                    macro, pin = words[1], None
+                    macros[macro] = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "rails": []}
+                elif macro is None or not words:
+                    continue
+                elif words[0] == "SIZE" and pin is None:
+                    macros[macro]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "ORIGIN" and pin is None:
+                    macros[macro]["origin"] = (float(words[1]), float(words[2]))
+                elif words[0] == "PIN":
+                    pin, power = words[1], False
+                elif words[0] == "USE" and pin:
+                    power = words[1] in ("POWER", "GROUND")
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and power and layer == "Metal4":
+                    macros[macro]["rails"].append(tuple(float(word) for word in words[1:5]))
+                elif words[0] == "END" and words[1:] == [pin]:
+                    pin = None
+    return macros
+
+
+def place(box, origin, size, orient):
+    """A macro's rectangle in the layout, for the DEF's placement and orientation."""
+    x0, y0, x1, y1 = box
+    width, height = size
+    corners = []
+    for x, y in ((x0, y0), (x1, y1)):
+        x, y = x + origin[0], y + origin[1]
+        corners.append({"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+                        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient])
+    (a, b), (c, d) = corners
+    return min(a, c), min(b, d), max(a, c), max(b, d)
+
+
+def read_placement(def_path, macros):
+    """Centre of every placed instance, the die, and the Metal4 power pins of the placed macros."""
+    centres = {}
+    rails = []
+    with open(def_path) as def_file:
+        text = def_file.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                                     text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", section, re.M):
+        macro = macros.get(master, {"size": (0.0, 0.0), "origin": (0.0, 0.0), "rails": []})
+        low_x, low_y, high_x, high_y = place((0.0, 0.0) + macro["size"], (0.0, 0.0), macro["size"], orient)
+        x, y = int(x) / units, int(y) / units
+        centres[unescape(name)] = (x + (high_x - low_x) / 2, y + (high_y - low_y) / 2)
+        for box in macro["rails"]:
+            low_x, low_y, high_x, high_y = place(box, macro["origin"], macro["size"], orient)
+            rails.append((x + low_x, y + low_y, x + high_x, y + high_y))
+    return centres, die, rails
+
+
+class Regions:
+    """A grid of equal regions over the die, each a field of a packed energy."""
+
+    def __init__(self, die, columns, rows):
+        self.die, self.columns, self.rows = die, columns, rows
+        self.count = columns * rows
+
+    def of(self, point):
+        if point is None:
+            return None
+        x0, y0, x1, y1 = self.die
+        column = min(self.columns - 1, max(0, int((point[0] - x0) / (x1 - x0) * self.columns)))
+        row = min(self.rows - 1, max(0, int((point[1] - y0) / (y1 - y0) * self.rows)))
+        return row * self.columns + column
+
+    def pack(self, region, energy):
+        return round(energy / QUANTUM_J) << (FIELD_BITS * region)
+
+    def unpack(self, value):
+        fields = []
+        mask = (1 << FIELD_BITS) - 1
+        for _ in range(self.count):
+            field = value & mask
+            if field >> (FIELD_BITS - 1):
+                field -= 1 << FIELD_BITS
+            fields.append(field * QUANTUM_J)
+            value = (value - field) >> FIELD_BITS
+        return fields
+
+    def name(self, region):
+        x0, y0, x1, y1 = self.die
+        column, row = region % self.columns, region // self.columns
+        step_x, step_y = (x1 - x0) / self.columns, (y1 - y0) / self.rows
+        return (f"region c{column}r{row} (x {x0 + column * step_x:.0f}-{x0 + (column + 1) * step_x:.0f}, "
+                f"y {y0 + row * step_y:.0f}-{y0 + (row + 1) * step_y:.0f} um)")
+
+
 def read_supply_nets(def_path):
     """Use and TopMetal1 strap width of each supply net of the routed DEF."""
     with open(def_path) as def_file:
@@ -172,10 +278,11 @@ def saif_toggles(values):
 
 
 class CycleReader:
-    """Energy of every clock cycle from a VCD of the design's nets, read as it grows."""
+    """Energy of every clock cycle, in total and by region, from a VCD of the design's nets, read as it grows."""
 
-    def __init__(self, weights, macros, names, candidates, idle_cycles, resume_cycles):
+    def __init__(self, weights, macros, names, candidates, idle_cycles, resume_cycles, regions):
         self.weights = weights
+        self.regions = regions
         self.macros = macros
         self.names = names
         self.candidates = candidates
@@ -190,7 +297,8 @@ class CycleReader:
         self.windows = []
         self.last_sample = None
         self.resume_end = 0
-        self.heaps = {"run": [], "resume": []}
+        self.heaps = {(pool, region): [] for pool in ("run", "resume") for region in [None] + list(range(regions.count))}
+        self.regional = []
         self.vectors = {}
         self.unmatched = 0
         self.error = None
@@ -215,7 +323,7 @@ class CycleReader:
             return
         self.line_weight = {}
         for ident, names in ids.items():
-            weight = sum(self.weights.get(name, 0.0) for name in names)
+            weight = sum(self.weights.get(name, 0) for name in names)
             if weight:
                 self.line_weight["0" + ident] = self.line_weight["1" + ident] = weight
         bits = {name for names in self.vectors.values() for name in names}
@@ -256,16 +364,23 @@ class CycleReader:
         del self.energy[len(self.starts) - 1:]
 
     def close(self):
-        """Hold the cycle that ends here if it is among the highest so far."""
+        """Hold the cycle that ends here if it is among the highest so far, in total or in a region.
+
+        A region keeps only its highest cycle.
+        """
         cycle = len(self.energy) - 1
+        fields = self.regions.unpack(self.energy[cycle])
+        self.energy[cycle] = sum(fields)
+        self.regional.append(fields)
         pools = ["run"] + (["resume"] if cycle < self.resume_end else [])
         for pool in pools:
-            heap = self.heaps[pool]
-            entry = (self.energy[cycle], cycle)
-            if len(heap) < self.candidates:
-                heapq.heappush(heap, entry)
-            elif entry > heap[0]:
-                heapq.heapreplace(heap, entry)
+            for region, energy in [(None, self.energy[cycle])] + list(enumerate(fields)):
+                heap = self.heaps[(pool, region)]
+                entry = (energy, cycle)
+                if len(heap) < (self.candidates if region is None else 1):
+                    heapq.heappush(heap, entry)
+                elif entry > heap[0]:
+                    heapq.heapreplace(heap, entry)
 
     def block(self, block):
         lines = block.split("\n")
@@ -299,8 +414,8 @@ class CycleReader:
             self.starts.append(int(time_line.lstrip("#")))
             self.accepted.append(valid and ready)
             self.beats.append(out_valid and out_ready)
-            self.energy.append(0.0)
-        energy = sum(map(self.line_weight.get, lines, itertools.repeat(0.0)))
+            self.energy.append(0)
+        energy = sum(map(self.line_weight.get, lines, itertools.repeat(0)))
 
         # A net that leaves an unknown value does not toggle.
         resolved = [ident for ident in values if ident in self.unknown and values[ident] in "01"]
@@ -326,7 +441,7 @@ class CycleReader:
                 value = value.rjust(len(bits), value[0] if value[0] in "xz" else "0")[::-1]
                 before = self.vector_values[ident]
                 if before:
-                    energy += sum(self.weights.get(name, 0.0) for name, old, new in zip(bits, before, value)
+                    energy += sum(self.weights.get(name, 0) for name, old, new in zip(bits, before, value)
                                   if old != new and old in "01" and new in "01")
                 self.vector_values[ident] = value
         if self.energy:
@@ -490,49 +605,77 @@ def run_tool(command, environment, log_path, timeout):
             return "timeout"
 
 
-def power_of(args, activities, out_dir):
-    """Instance and group power of each activity: {name: (instances, groups)}."""
+def chunks(items, count):
+    return [items[index::count] for index in range(count) if items[index::count]]
+
+
+def run_tools(args, environments, out_dir, kind):
+    """The solver once a chunk of work, up to --jobs at a time; returns the exit codes and logs."""
+    logs = [os.path.join(out_dir, f"{kind}_{index}.log") for index in range(len(environments))]
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        codes = list(pool.map(lambda pair: run_tool(args.solver, pair[0], pair[1], args.timeout),
+                              zip(environments, logs)))
+    return codes, logs
+
+
+def power_of(args, activities, out_dir, keep=False):
+    """Power of each activity: {name: (instances, groups)} with keep, else {name: (table, total, groups)}.
+
+    Without keep the instance powers go straight to a table for the grid,
+    since fifty sets of them do not fit in memory.
+    """
     for name, _, _ in activities:
         for kind in ("groups", "instances"):
             if os.path.exists(os.path.join(out_dir, f"{name}_{kind}.json")):
                 os.remove(os.path.join(out_dir, f"{name}_{kind}.json"))
-    environment = {"DROP_STEP": "power", "DROP_LEFS": " ".join(args.lefs), "DROP_LIBS": " ".join(args.libs),
-                   "DROP_DEF": args.def_file, "DROP_SDC": args.sdc, "DROP_SPEF": args.typical_spef,
-                   "DROP_ACTIVITIES": " ".join(" ".join(activity) for activity in activities), "DROP_OUT": out_dir}
-    log = os.path.join(out_dir, "power.log")
-    code = run_tool(args.solver, environment, log, args.timeout)
+    environments = [{"DROP_STEP": "power", "DROP_LEFS": " ".join(args.lefs), "DROP_LIBS": " ".join(args.libs),
+                     "DROP_DEF": args.def_file, "DROP_SDC": args.sdc, "DROP_SPEF": args.typical_spef,
+                     "DROP_ACTIVITIES": " ".join(" ".join(activity) for activity in chunk), "DROP_OUT": out_dir}
+                    for chunk in chunks(activities, args.jobs)]
+    codes, logs = run_tools(args, environments, out_dir, "power")
+    if any(code != 0 for code in codes):
+        print(f"FAIL power run: exits {' '.join(map(str, codes))}, logs in {out_dir}/power_*.log")
+        return None
     results = {}
     for name, _, _ in activities:
         paths = [os.path.join(out_dir, f"{name}_{kind}.json") for kind in ("instances", "groups")]
-        if code != 0 or not all(os.path.exists(path) for path in paths):
-            print(f"FAIL power run: exit {code}, no power of {name}, log in {log}")
+        if not all(os.path.exists(path) for path in paths):
+            print(f"FAIL power run: no power of {name}, logs in {out_dir}/power_*.log")
             return None
         instances, groups = (read_power_json(path) for path in paths)
-        results[name] = ({entry["name"]: entry for entry in instances}, groups)
+        instances = {entry["name"]: entry for entry in instances}
+        if keep:
+            results[name] = (instances, groups)
+            continue
+        table = os.path.join(out_dir, f"{name}_power.tsv")
+        write_power_table(table, instances)
+        results[name] = (table, sum(entry["total"] for entry in instances.values()), groups)
+        os.remove(paths[0])
     return results
 
 
 def solve_grid(args, solutions, volts, out_dir):
     """Static solution of every supply net for each table of instance powers."""
-    environment = {"DROP_STEP": "grid", "DROP_LEFS": " ".join(args.lefs), "DROP_DEF": args.def_file,
-                   "DROP_VOLTS": " ".join(f"{net} {value}" for net, value in volts.items()),
-                   "DROP_SOURCES": args.sources, "DROP_SOLUTIONS": " ".join(" ".join(pair) for pair in solutions),
-                   "DROP_OUT": out_dir}
     for name, _ in solutions:
         for net in volts:
             for kind in ("voltage", "current"):
                 path = os.path.join(out_dir, name, f"{net}.{kind}.csv")
                 if os.path.exists(path):
                     os.remove(path)
-    log = os.path.join(out_dir, "grid.log")
-    code = run_tool(args.solver, environment, log, args.timeout)
+    environments = [{"DROP_STEP": "grid", "DROP_LEFS": " ".join(args.lefs), "DROP_DEF": args.def_file,
+                     "DROP_VOLTS": " ".join(f"{net} {value}" for net, value in volts.items()),
+                     "DROP_SOURCES": args.sources, "DROP_SOLUTIONS": " ".join(" ".join(pair) for pair in chunk),
+                     "DROP_OUT": out_dir}
+                    for chunk in chunks(solutions, args.jobs)]
+    codes, logs = run_tools(args, environments, out_dir, "grid")
     drops = {}
     for name, _ in solutions:
         drops[name] = {}
         for net, level in volts.items():
             path = os.path.join(out_dir, name, f"{net}.voltage.csv")
-            if code != 0 or not os.path.exists(path):
-                print(f"FAIL grid solution {name} {net}: exit {code}, log in {log}")
+            if any(code != 0 for code in codes) or not os.path.exists(path):
+                print(f"FAIL grid solution {name} {net}: exits {' '.join(map(str, codes))}, "
+                      f"logs in {out_dir}/grid_*.log")
                 return None
             worst = None
             with open(path) as voltage_file:
@@ -555,8 +698,59 @@ def write_power_table(path, instances):
             table.write(f"{name}\t{entry['total']:.6e}\n")
 
 
+def current_limits(tech_lef):
+    """DCCURRENTDENSITY AVERAGE of each layer, in mA per um of width on a metal."""
+    limits = {}
+    layer = None
+    with open(tech_lef) as lef_file:
+        for line in lef_file:
+            words = line.split()
+            if len(words) == 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+                limits[layer] = float(words[2])
+    return limits
+
+
+def metal4_shares(args, folder, net):
+    """Largest branch current in the SRAMs' Metal4 power pins, against the pin's own width from its LEF.
+
+    The solver models the pins as Metal4 branches, which the DEF gives no
+    width for. A branch that lies in no pin rectangle is returned as a miss.
+    """
+    worst = None
+    misses = 0
+    with open(os.path.join(folder, f"{net}.current.csv")) as current_file:
+        for line in current_file:
+            if not line.startswith("Metal4,"):
+                continue
+            lower, x0, y0, upper, x1, y1, current = line.rstrip("\n").split(",")
+            if upper != "Metal4":
+                continue
+            x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
+            current = abs(float(current)) * 1000
+            rail = next((box for box in args.rail_index.get(int(min(x0, x1) // 10), [])
+                         if box[0] - 0.001 <= min(x0, x1) and max(x0, x1) <= box[2] + 0.001
+                         and box[1] - 0.001 <= min(y0, y1) and max(y0, y1) <= box[3] + 0.001), None)
+            if rail is None:
+                if current > 0:
+                    misses += 1
+                continue
+            # The width is across the direction of the branch.
+            width = rail[2] - rail[0] if abs(x1 - x0) < abs(y1 - y0) else rail[3] - rail[1]
+            limit = args.current_limits["Metal4"] * width
+            share = 100 * current / limit
+            if worst is None or share > worst[0]:
+                worst = (share, current, limit, f"Metal4 SRAM pin, {width:g} um")
+    return worst, misses
+
+
 def grid_shares(args, folder):
-    """Largest share of the kit's limit on each layer, as scripts/grid_current.py reports the elements."""
+    """Largest share of the kit's limit on each layer, as scripts/grid_current.py reports the elements.
+
+    The SRAMs' Metal4 pins are judged here, with their width from the LEF.
+    Any other element without a width fails.
+    """
     printed = subprocess.run([sys.executable, "scripts/grid_current.py", "--def", args.def_file,
                               "--tech-lef", args.tech_lef, "--ir", folder], capture_output=True, text=True)
     lines = printed.stdout.splitlines()
@@ -571,8 +765,15 @@ def grid_shares(args, folder):
             continue
         net, element, _, _, _, largest, limit, share = match.groups()
         layer = element.split()[0]
-        if share is None:
-            shares.setdefault((layer + " (no width)", net), (None, float(largest), None, element))
+        if share is None and element == "Metal4 to Metal4":
+            worst, misses = metal4_shares(args, folder, net)
+            if misses or worst is None:
+                problems.append(f"{net} Metal4: {misses} branches carry current outside every SRAM power pin, "
+                                f"so they have no width")
+                continue
+            share, largest, limit, element = worst
+        elif share is None:
+            problems.append(f"{net} {element}: {float(largest):.4f} mA in an element without a width")
             continue
         if (layer, net) not in shares or float(share) > shares[(layer, net)][0]:
             shares[(layer, net)] = (float(share), float(largest), float(limit), element)
@@ -586,14 +787,15 @@ def nets_of(text):
     return [plain_name(part.strip()) for part in text.strip("{} \n").split(",") if part.strip()]
 
 
-def toggle_weights(netlist, models, libs, saif_header, saif_nets, instances):
+def toggle_weights(netlist, models, libs, saif_header, saif_nets, instances, regions, centres):
     """Energy of one toggle of each net, and of each SRAM clock cycle, from the average power.
 
     Switching energy goes to a cell's output nets, and so does the internal
     energy of a combinational cell. A register's internal energy is split
     between its clock and its outputs by a least-squares fit over the
     registers of its master. An SRAM's clock cycle costs what its Liberty
-    gives for the state of its enables.
+    gives for the state of its enables. Every energy is packed into the
+    region of the cell that spends it.
     """
     _, cells = read_netlist(netlist)
     outputs = read_outputs(models)
@@ -602,44 +804,50 @@ def toggle_weights(netlist, models, libs, saif_header, saif_nets, instances):
     toggles = {name: saif_toggles(values) for name, values in saif_nets.items()}
     duration_s = saif_duration_ps(saif_header) * 1e-12
     power = {unescape(name): entry for name, entry in instances.items()}
-    weights = collections.defaultdict(float)
+    weights = collections.defaultdict(int)
     macros = []
+    unplaced = []
     known = collections.defaultdict(list)
     pending = []
     registers = collections.defaultdict(list)
 
-    def spread(master, role, watts, nets):
+    def spread(master, role, watts, nets, region):
         count = sum(toggles.get(net, 0) for net in nets)
         if count:
             energy = watts * duration_s / count
             known[(master, role)].append(energy)
             for net in nets:
-                weights[net] += energy
+                weights[net] += regions.pack(region, energy)
         elif nets:
-            pending.append((master, role, nets))
+            pending.append((master, role, nets, region))
 
     for cell in cells:
         entry = power.get(cell["name"])
         if entry is None:
             continue
         master, pins = cell["master"], cell["pins"]
+        region = regions.of(centres.get(cell["name"]))
+        if region is None:
+            unplaced.append(cell["name"])
+            continue
         driven = [net for pin, text in pins.items() if pin in outputs.get(master, ()) for net in nets_of(text)]
         clocked = [net for pin, text in pins.items() if pin in clocks.get(master, ()) for net in nets_of(text)]
-        spread(master, "switching", entry["switching"], driven)
+        spread(master, "switching", entry["switching"], driven, region)
         if master in access:
             # Only clocks that run count: the BIST clock is tied off.
             for pin, conditions in access[master].items():
                 if any(toggles.get(net, 0) for net in nets_of(pins.get(pin, ""))):
-                    macros.append(access_table(conditions, pins))
+                    nets, table = access_table(conditions, pins)
+                    macros.append((nets, {states: regions.pack(region, energy) for states, energy in table.items()}))
         elif clocked:
-            registers[master].append((entry["internal"] * duration_s, clocked, driven))
+            registers[master].append((entry["internal"] * duration_s, clocked, driven, region))
         else:
-            spread(master, "internal", entry["internal"], driven)
+            spread(master, "internal", entry["internal"], driven, region)
 
     # Fit of clock and output toggles, then scaled to each register's own energy.
     for master, rows in registers.items():
         counts = [(sum(toggles.get(net, 0) for net in clocked), sum(toggles.get(net, 0) for net in driven))
-                  for _, clocked, driven in rows]
+                  for _, clocked, driven, _ in rows]
         energies = [row[0] for row in rows]
         sums = [sum(c * c for c, _ in counts), sum(c * q for c, q in counts), sum(q * q for _, q in counts),
                 sum(c * e for (c, _), e in zip(counts, energies)), sum(q * e for (_, q), e in zip(counts, energies))]
@@ -650,24 +858,24 @@ def toggle_weights(netlist, models, libs, saif_header, saif_nets, instances):
             output_energy = (sums[4] * sums[0] - sums[3] * sums[1]) / determinant
         if clock_energy <= 0 or output_energy < 0:
             clock_energy, output_energy = (sums[3] / sums[0] if sums[0] else 0.0), 0.0
-        for (energy, clocked, driven), (c, q) in zip(rows, counts):
+        for (energy, clocked, driven, region), (c, q) in zip(rows, counts):
             fitted = clock_energy * c + output_energy * q
             scale = energy / fitted if fitted > 0 else 1.0
             for net in clocked:
-                weights[net] += clock_energy * scale
+                weights[net] += regions.pack(region, clock_energy * scale)
             for net in driven:
-                weights[net] += output_energy * scale
+                weights[net] += regions.pack(region, output_energy * scale)
 
     # Cells that never switched in the average run take the median of their master.
     missing = 0
-    for master, role, nets in pending:
+    for master, role, nets, region in pending:
         energies = sorted(known[(master, role)])
         if not energies:
             missing += 1
             continue
         for net in nets:
-            weights[net] += energies[len(energies) // 2]
-    return dict(weights), macros, missing
+            weights[net] += regions.pack(region, energies[len(energies) // 2])
+    return dict(weights), macros, missing, unplaced
 
 
 # CYCLE CHOICE
@@ -722,7 +930,7 @@ def describe(record, cycle):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Static drop at the clock cycles of highest current")
+    parser = argparse.ArgumentParser(description="Static drop at the clock cycles of highest current, in total and by region")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--models", nargs="+", required=True)
@@ -741,12 +949,14 @@ def main():
     parser.add_argument("--solver", required=True, help="command that runs scripts/cycle_drop.tcl")
     parser.add_argument("--share", type=float, required=True, help="the block's share of the supply, %%")
     parser.add_argument("--limit", type=float, required=True, help="the specification's drop a rail, %%")
-    parser.add_argument("--candidates", type=int, default=3, help="cycles a category whose power is computed")
+    parser.add_argument("--candidates", type=int, default=3, help="cycles a category kept by their total")
     parser.add_argument("--idle-cycles", type=int, default=128, help="cycles without a sample before a resume")
     parser.add_argument("--resume-cycles", type=int, default=64, help="cycles of a resume window")
     parser.add_argument("--scale", type=float, default=1.0, help="factor on the worst cycles' currents")
     parser.add_argument("--from-run", help="take the worst cycles' powers from this earlier run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--regions", default="4x4", help="columns x rows of the regions over the die")
+    parser.add_argument("--jobs", type=int, default=4, help="solver runs at a time")
     parser.add_argument("--timeout", type=float, default=1800)
     args = parser.parse_args()
     started = time.time()
@@ -768,6 +978,18 @@ def main():
     if not feeds:
         return fail("no feed points from flow/power_sources.py on the DEF")
     volts = {net: value for net, (_, value) in feeds.items()}
+
+    # PLACEMENT AND REGIONS
+    columns, rows = (int(count) for count in args.regions.split("x"))
+    centres, die, rails = read_placement(args.def_file, read_macros(args.lefs))
+    regions = Regions(die, columns, rows)
+    args.current_limits = current_limits(args.tech_lef)
+    if "Metal4" not in args.current_limits:
+        return fail(f"no DCCURRENTDENSITY AVERAGE for Metal4 in {args.tech_lef}")
+    args.rail_index = collections.defaultdict(list)
+    for box in rails:
+        for bucket in range(int(box[0] // 10), int(box[2] // 10) + 1):
+            args.rail_index[bucket].append(box)
     report = [f"typical corner, {supply:g} V; feed points: "
               + ", ".join(f"{net} {count}" for net, (count, _) in sorted(feeds.items()))]
 
@@ -806,7 +1028,7 @@ def main():
     if matched < 0.95 * len(average_nets):
         return fail(f"average window: {matched} of {len(average_nets)} nets driven in the layout")
     scope_name = "/".join(unescape(name) for name in scope)
-    powers = power_of(args, [("average", os.path.join(average_dir, "drivers.saif"), scope_name)], args.out)
+    powers = power_of(args, [("average", os.path.join(average_dir, "drivers.saif"), scope_name)], args.out, True)
     if powers is None:
         return 1
     average_power = sum(entry["total"] for entry in powers["average"][0].values())
@@ -814,8 +1036,10 @@ def main():
 
     # ENERGY OF EVERY CYCLE
     shutil.rmtree(os.path.join(args.out, "cycles"), ignore_errors=True)
-    weights, macros, unweighted = toggle_weights(args.netlist, args.models, args.libs, header, average_nets,
-                                                 powers["average"][0])
+    weights, macros, unweighted, unplaced = toggle_weights(args.netlist, args.models, args.libs, header,
+                                                           average_nets, powers["average"][0], regions, centres)
+    if unplaced:
+        return fail(f"{len(unplaced)} cells of the netlist not placed in the DEF, such as {unplaced[0]}")
     module = os.path.join(args.out, "cycle_dump.sv")
     write_dump_module(module, args.scope)
     records = {}
@@ -823,7 +1047,8 @@ def main():
     chosen = {category: [] for category in CATEGORIES}
     for run in RUNS:
         reader = CycleReader(weights, macros, ("clk_core", "s_axis_tvalid", "s_axis_tready", "m_axis_tvalid",
-                                                "m_axis_tready"), args.candidates, args.idle_cycles, args.resume_cycles)
+                                                "m_axis_tready"), args.candidates, args.idle_cycles, args.resume_cycles,
+                             regions)
         out_dir = os.path.join(args.out, run)
         code, log = run_with_dump(args, sources[run] + [module], reader, out_dir)
         if reader.error:
@@ -840,8 +1065,10 @@ def main():
                       f"cells without an energy, {reader.unmatched} weighted nets not in the dump")
         report.append(f"  resume windows ({args.resume_cycles} cycles from a sample that follows more than "
                       f"{args.idle_cycles} cycles without one) at cycles {windows or 'none'}")
-        chosen[run] = [(run, cycle) for _, cycle in reader.heaps["run"]]
-        chosen["resume"] += [(run, cycle) for _, cycle in reader.heaps["resume"]]
+        records[run]["regional"] = reader.regional
+        for (pool, region), heap in reader.heaps.items():
+            category = run if pool == "run" else "resume"
+            chosen[category] += [(run, cycle, region) for _, cycle in heap]
         problem = write_cycles(args, run, sources[run], reader, drivers, scope_name, activities)
         if problem:
             return fail(problem)
@@ -851,37 +1078,49 @@ def main():
     if cycle_powers is None:
         return 1
 
-    # WORST CYCLE OF EACH CATEGORY
-    worst = {}
+    # HIGHEST CYCLES IN TOTAL AND BY REGION
+    kept = collections.defaultdict(lambda: {"categories": set(), "regions": set(), "total": set()})
+    for category in CATEGORIES:
+        for run, cycle, region in chosen[category]:
+            entry = kept[(run, cycle)]
+            entry["categories"].add(category)
+            (entry["total"] if region is None else entry["regions"]).add(category if region is None else region)
     for category in CATEGORIES:
         rows = []
-        for run, cycle in chosen[category]:
-            instances, groups = cycle_powers[f"{run}_{cycle}"]
-            real = sum(entry["total"] for entry in instances.values())
+        for run, cycle in sorted({(run, cycle) for run, cycle, region in chosen[category] if region is None}):
+            _, real, _ = cycle_powers[f"{run}_{cycle}"]
             length_ps = (records[run]["starts"][cycle + 1] - records[run]["starts"][cycle]) * records[run]["tick_ps"]
             proxy = records[run]["energy"][cycle] / (length_ps * 1e-12)
-            rows.append((real, run, cycle, proxy, groups))
+            rows.append((real, run, cycle, proxy))
         rows.sort(reverse=True)
-        worst[category] = rows[0]
-        report.append(f"{category} candidates (estimate from toggles, then power tool, mW): " + "; ".join(
-            f"{run} cycle {cycle} {proxy * 1e3:.2f} / {real * 1e3:.2f}" for real, run, cycle, proxy, _ in rows))
+        report.append(f"{category} by total (estimate from toggles, then power tool, mW): " + "; ".join(
+            f"{run} cycle {cycle} {proxy * 1e3:.2f} / {real * 1e3:.2f}" for real, run, cycle, proxy in rows))
+    for category in CATEGORIES:
+        report.append(f"{category} by region (highest cycle, its energy in the region in pJ):")
+        for region in range(regions.count):
+            picks = [(run, cycle) for run, cycle, one in chosen[category] if one == region]
+            report.append(f"  {regions.name(region)}: " + ", ".join(
+                f"{run} cycle {cycle} {records[run]['regional'][cycle][region] * 1e12:.1f}" for run, cycle in picks))
 
     solutions = [("average", os.path.join(args.out, "average_power.tsv"))]
     write_power_table(solutions[0][1], powers["average"][0])
     description = {"average": f"average of the workload, {average_power * 1e3:.2f} mW"}
     saved = {}
-    for category, (real, run, cycle, _, groups) in worst.items():
-        name = f"{category}_worst"
-        table = os.path.join(args.out, f"{name}_power.tsv")
-        write_power_table(table, cycle_powers[f"{run}_{cycle}"][0])
+    for (run, cycle), entry in sorted(kept.items()):
+        name = f"{run}_{cycle}"
+        table, real, groups = cycle_powers[name]
         solutions.append((name, table))
         start_ns = records[run]["starts"][cycle] * records[run]["tick_ps"] / 1e3
         parts = ", ".join(f"{label} {groups[group]['total'] * 1e3:.1f}" for group, label in GROUPS)
+        reasons = [f"highest total of {category}" for category in sorted(entry["total"])]
+        if entry["regions"]:
+            reasons.append("highest of " + " ".join(regions.name(region).split(" (")[0].replace("region ", "")
+                                                    for region in sorted(entry["regions"])))
         text = (f"{run} cycle {cycle} at {start_ns:.2f} ns, {real * 1e3:.2f} mW ({parts}), "
-                f"{describe(records[run], cycle)}")
+                f"{describe(records[run], cycle)}; {', '.join(sorted(entry['categories']))}; {'; '.join(reasons)}")
         description[name] = text
         saved[name] = {"table": table, "text": text}
-    with open(os.path.join(args.out, "worst.json"), "w") as saved_file:
+    with open(os.path.join(args.out, "kept.json"), "w") as saved_file:
         json.dump(saved, saved_file, indent=1)
     return judge(args, solutions, description, volts, supply, report, started)
 
@@ -919,9 +1158,11 @@ def judge(args, solutions, description, volts, supply, report, started):
                          f"at {instance} ({x:.1f}, {y:.1f})")
 
     # CURRENT DENSITY
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = dict(zip([name for name, _ in solutions],
+                           pool.map(lambda pair: grid_shares(args, os.path.join(args.out, pair[0])), solutions)))
     shares = {}
-    for name, _ in solutions:
-        shares[name], problems = grid_shares(args, os.path.join(args.out, name))
+    for name, (shares[name], problems) in results.items():
         for problem in problems:
             failed = fail(f"grid currents of {name}: {problem}")
         if shares[name] is None:
@@ -929,24 +1170,37 @@ def judge(args, solutions, description, volts, supply, report, started):
     table = ["largest share of the kit's average current limit, by layer:"]
     for name, _ in solutions:
         for (layer, net), (share, largest, limit, element) in sorted(shares[name].items()):
-            figure = f"{share:.1f}% ({largest:.4f} of {limit:.3f} mA, {element})" if share is not None \
-                else f"{largest:.4f} mA, not judged: the DEF gives no width ({element})"
-            table.append(f"  {name} {net} {layer}: {figure}")
-        judged = [(share, layer, net) for (layer, net), (share, _, _, _) in shares[name].items() if share is not None]
-        share, layer, net = max(judged)
+            table.append(f"  {name} {net} {layer}: {share:.1f}% ({largest:.4f} of {limit:.3f} mA, {element})")
+        share, layer, net = max((share, layer, net) for (layer, net), (share, _, _, _) in shares[name].items())
         lines.append(f"{name}: largest share of a current limit {share:.1f}% ({net} {layer})")
-    with open(os.path.join(args.out, "cycle_drop.txt"), "w") as report_file:
-        report_file.write("\n".join(report + lines + table) + "\n")
-    print("\n".join(report + lines))
+    cycle_names = [name for name, _ in solutions if name != "average"]
+    worst_share = max((shares[name][key][0], name, key) for name in cycle_names for key in shares[name])
+    metal4 = [(shares[name][key][0], name, key[1]) for name in cycle_names for key in shares[name]
+              if key[0] == "Metal4"]
+    if metal4:
+        share, name, net = max(metal4)
+        lines.append(f"Metal4 SRAM pins: largest share {share:.1f}% ({net}, {name})")
 
     # RESULTS
+    results = []
+    worst = {}
     for net in sorted(volts):
         if "average" in drops:
-            print(f"average_drop_{net}_pct {100 * drops['average'][net][0] / supply:.3f}")
-        cycle_names = [name for name, _ in solutions if name != "average"]
+            results.append(f"average_drop_{net}_pct {100 * drops['average'][net][0] / supply:.3f}")
         name = max(cycle_names, key=lambda one: drops[one][net][0])
+        worst[net] = name
+        results.append(f"worst_cycle_drop_{net}_pct {100 * drops[name][net][0] / supply:.3f}")
+        results.append(f"worst_cycle_{net} {name}: {description[name]}")
+    with open(os.path.join(args.out, "cycle_drop.txt"), "w") as report_file:
+        report_file.write("\n".join(report + lines + results + table) + "\n")
+    print("\n".join(report + lines + results))
+    if not args.from_run:
+        with open(os.path.join(args.out, "worst.json"), "w") as saved_file:
+            json.dump({name: {"table": dict(solutions)[name], "text": description[name]}
+                       for name in sorted(set(worst.values()))}, saved_file, indent=1)
+
+    for net, name in sorted(worst.items()):
         percent = 100 * drops[name][net][0] / supply
-        print(f"worst_cycle_drop_{net}_pct {percent:.3f}")
         if percent > args.limit:
             failed = fail(f"worst-cycle drop {net} {percent:.3f}% is over the specification's {args.limit:g}% "
                           f"a rail ({description[name]})")
@@ -958,9 +1212,15 @@ def judge(args, solutions, description, volts, supply, report, started):
                   f"{args.limit:g}% a rail ({description[name]})")
     if "average" in shares:
         for (layer, net), (share, _, _, element) in sorted(shares["average"].items()):
-            if share is not None and share > 100:
+            if share > 100:
                 failed = fail(f"grid current {net} {layer} at average power uses {share:.1f}% of the kit's limit")
-    print(f"cycle drop run time {time.time() - started:.0f} s")
+    elapsed = time.time() - started
+    print(f"cycle drop run time {elapsed:.0f} s")
+    summary = ", ".join(f"{net} {100 * drops[name][net][0] / supply:.3f}% ({name}, at "
+                        f"{drops[name][net][1]})" for net, name in sorted(worst.items()))
+    print(f"SUMMARY cycle-drop: worst drop {summary} over {len(cycle_names)} cycles, "
+          f"share {args.share:g}%; largest current share {worst_share[0]:.1f}% ({worst_share[2][1]} "
+          f"{worst_share[2][0]}, {worst_share[1]}); {elapsed:.0f} s")
     return failed
 
 
