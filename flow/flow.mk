@@ -359,7 +359,9 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # 1.5 keeps as its base layers, and release 1.5 are signed off again with
 # the project's own checks, and the wide-line derivative, a macro of its
 # own, with its whole sign-off and own checks, its reason run, its
-# random-start sweep and its mutants. make signoff-every signs off every
+# random-start sweep and its mutants. Last come the crosstalk, wire-current
+# and worst-cycle drop analyses of releases 1.5 and 2.0 and of the grade
+# (scripts/analyses.mk). make signoff-every signs off every
 # configuration again, in about four and a half hours.
 .PHONY: signoff signoff-every signoff-route layout-hashes
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
@@ -377,6 +379,7 @@ signoff: final
 	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
+	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses
 
 signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
@@ -391,6 +394,7 @@ signoff-every: final views
 	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
+	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses
 	sha256sum -c $(LAYOUT_HASHES)
 
 # Writes the hash list from the layouts just built, after a run that signed
