@@ -811,3 +811,107 @@ fast models with fast figures, and every port budget met by a wrapper of the
 models with the chip's sinks at the stated latency; ``ID``, ``WIDTH`` and
 the frame gap at W = 1024 in the interface note, the integration notes and
 the specification. It did not run sign-off, the bench or a chip-level DRC.
+
+Layout analyses
+---------------
+
+A fresh review read the methods and assumptions of the crosstalk, wire
+current and worst-cycle drop checks as a chip's sign-off engineer would, with
+their scripts, their outputs on the three layouts and the draft notes. It
+recomputed figures by hand and with scripts of its own: the charge and current
+of a clock net, the limits against the SG13G2 Process Specification, the
+failing endpoint counts, and each check with other slews or classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - 1,096 nets that hold ``RESET_B`` high through buffer trees from a tie
+       cell, on about 5,900 flops, belonged to no victim class of the noise
+       check. With its own method, 12 of them exceed the reset margin on
+       release 1.5 (``net692``, 0.527 V against 0.455 V) and 6 on the grade.
+     - serious
+     - Every net that reaches an asynchronous set or reset pin is a victim
+       of the reset class, whatever its root.
+     - ``crosstalk-noise`` (R17).
+   * - A2
+     - Aggressor slews came from a run with every coupling counted once.
+       Taken with the coupling removed, 11 test nets of release 2.0 exceed
+       their margin (``net12312``, 0.559 V against 0.481 V), where the
+       check passed it with 0.011 V to spare.
+     - serious
+     - Aggressor slews come from a run with every coupling at factor 0,
+       which slightly overstates their speed.
+     - ``crosstalk-noise`` (R17).
+   * - A3
+     - A pending check that stopped on a missing input was reported as open
+       and ``make signoff`` went on: the crosstalk check run on a missing
+       views folder printed ``OPEN metal-analyses/crosstalk-delay``.
+     - serious
+     - A listed check counts as open only with its ``SUMMARY`` line, which
+       it prints when every part ran to its verdict.
+     - scripts/analyses.mk; the same missing folder now fails (R17).
+   * - A4
+     - The crosstalk factors were chosen from the slews of the ordinary run.
+       Under the bound victims slow down and aggressors speed up, and with
+       slews from the bound 86% of coupling ends take 3 and -1, not 61%;
+       release 2.0's shift setup then fails at -0.034 ns where the check
+       read +0.338 ns.
+     - moderate
+     - The factors are chosen again from the bound's slews until no pair
+       widens.
+     - ``crosstalk-delay`` (R17).
+   * - A5
+     - The crosstalk failing run used a uniform factor of 4 late and the
+       plain SPEF early, so it would still fail with the factor choice or
+       the early file broken.
+     - moderate
+     - Failing runs through the real factor path, one on setup and one on
+       hold, each naming its path.
+     - ``crosstalk-delay-fails`` (R17).
+   * - A6
+     - The worst-cycle drop kept the cycles of highest total power, but drop
+       follows local current: on the grade a 33 mW resume cycle gives 0.246%
+       where the 96 mW cycle gives 0.214%. Metal4 grid elements were printed
+       as not judged.
+     - moderate
+     - Cycles are also kept by the current of each of 16 regions of the die,
+       which raised the worst drop on every layout (0.325% at most), and
+       Metal4 elements are judged. The regions are still not a bound, which
+       the notes state.
+     - ``cycle-drop`` (R17).
+   * - A7
+     - The notes gave release 1.5's shift hold under the bound as -0.134 ns,
+       the input-port row, where the worst is -0.186 ns.
+     - moderate
+     - The table gives the worst of every group.
+     - Integration notes (R17).
+   * - A8
+     - The notes' list of what is not analysed left out the unjudged RMS
+       current, the glitch carried through buffers, switching windows, the
+       noise slews of functional mode only and the drop's typical corner.
+     - moderate
+     - The notes list each.
+     - Integration notes (R17).
+   * - A9
+     - The worst net's 0.224 pF was called wire where it includes pins
+       (0.213 pF of wire); the noise nets' coupling share was given as 60 to
+       80% where it is 56 to 78%; the drop's failing run only judges saved
+       powers again.
+     - minor
+     - Wording corrected; the failing run's reach is stated.
+     - Integration notes, signoff/pending (R17).
+
+The review found these sound: the SPEF capacitance scale in every script,
+the limits against section 2.15 of the process specification, the wire
+current method and every figure of its table, the slew thresholds, holding
+resistance and ramp alignment of the noise check, and every crosstalk figure
+but A7, with the failing endpoint counts. It did not read the bench and power
+modules that the checks import, the drop's energy weighting, or the trial's
+estimates.

@@ -411,8 +411,11 @@ derivative too:
   cost 0.1 to 0.2 ns of setup, so the release keeps the layout above (R16).
 * The 84 spare groups (1,656 cells, 21,163 um2) exceed the 19,846 um2 that
   the outline counted, so the starting utilization is 54.09% (R15).
-* Crosstalk, dynamic drop and electromigration were not analysed, and
-  sign-off's DRC leaves out density and reads the SRAMs as black boxes (R15).
+* The crosstalk bounds fail (functional setup -5.188 ns, shift recovery
+  -0.063 ns, hold -0.220 ns, 10 nets over their glitch margin), and sign-off's
+  DRC leaves out density and reads the SRAMs as black boxes (R15, R17). Wire
+  current and the worst-cycle drop pass (Crosstalk, wire current and
+  worst-cycle drop).
 * Idle power on 1024-pixel lines was not measured, and the drop was solved at
   the sustained workload's power only, about 2% below theirs.
 
@@ -754,17 +757,370 @@ The chip times its scan path in shift mode with the shift models. There every
 port has the scan shift budget of 0 to 10 ns (see Port budgets and loads), and
 ``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of chain k.
 
+Crosstalk, wire current and worst-cycle drop
+--------------------------------------------
+
+Sign-off times the block with each coupling capacitance grounded once, judges
+the grid's static drop at average power, and does not look at the current in
+signal and clock wires. We analyse these on the hand-off netlist and SPEF of
+three layouts: release 1.5, the 160 MHz grade and release 2.0. ``make
+metal-analyses``, ``make grade-analyses`` and ``make wide-analyses`` run the
+four checks of scripts/analyses.mk on each layout's views, each with its
+failing run, and ``make signoff`` runs all three. A check that fails while
+signoff/pending lists it is reported as open. Figures come from R17.
+
+The hand-off SPEF is the flow's extraction with the platform's rules. It reads
+release 1.5's functional setup 0.123 ns below sign-off's own extraction
+(+0.757 against +0.880 ns), so every crosstalk figure below is counted from
+the flow's baseline, which the table gives.
+
+Crosstalk delay
+~~~~~~~~~~~~~~~
+
+Each coupling capacitance is moved to ground at the victim's node with a
+bounding factor, and the block is timed in OpenSTA with the sign-off
+constraints (5% OCV, uncertainty, propagated clocks):
+
+* Setup and recovery are checked at slow on a late SPEF, in which each coupling
+  counts twice (the aggressor switches against the victim). Hold and removal
+  are checked at fast on an early SPEF, in which it counts zero (the aggressor
+  switches with the victim). A net that is constant in both modes (ties,
+  ``scan_en``, ``test_mode``) counts once.
+* Where the aggressor's fastest driver slew is below the victim's slowest pin
+  slew, the factors widen to 3 and -1. The first round takes both slews from
+  the ordinary run. Each later round takes the victim's slew from the late
+  arrivals and the aggressor's from the early arrivals of the round before, so
+  that slowed victims and sped-up aggressors choose the factors, and a pair
+  once widened stays wide. The verdict comes from the round after which no pair
+  widens: 5 or 6 rounds, against a limit of 8, which fails the check. In the
+  end about 86% of coupling ends take the wider factors.
+* Late arrivals read the late SPEF and early ones the early SPEF (OCV
+  analysis), so clock nets get the same factors with the launch clock late and
+  the capture clock early for setup, and the reverse for hold. Setup takes no
+  clock-pessimism credit, because its two edges need not see the same
+  aggressors.
+* The timer takes a net whose early total comes out negative at its pin load
+  alone (about 10,000 nets a corner), so the hold bound reaches only as far as
+  removing all wire capacitance.
+
+Coupling is 52.5 to 53.5% of the wire capacitance in all three layouts. The
+worst slack under the bound, against the flow's baseline, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.5
+     - 160 MHz grade
+     - Release 2.0
+   * - Functional setup at slow
+     - -3.965 (+0.757)
+     - -2.922 (+0.480)
+     - -5.188 (+0.402)
+   * - Endpoints failing it, TNS
+     - 3,008, -2,379
+     - 3,705, -2,994
+     - 3,732, -5,296
+   * - Shift setup and recovery at slow
+     - +1.660 (+2.397)
+     - +0.966 (+1.422)
+     - -0.063 (+1.144)
+   * - Functional hold at fast
+     - -0.241 (+0.058)
+     - -0.223 (+0.058)
+     - -0.204 (+0.069)
+   * - Endpoints failing it
+     - 1,670
+     - 676
+     - 1,809
+   * - Shift hold at fast
+     - -0.309 (+0.058)
+     - -0.328 (+0.058)
+     - -0.220 (+0.069)
+
+All three layouts fail. On release 1.5 the window-bank entries, the output
+FIFO words and the port operands lead the setup misses, and the line
+buffers' SRAM data inputs and the scan data pins the hold misses. Release
+2.0's shift miss is the recovery of ``rst_core_n`` at
+``u_line_buffer.g_buffer[0].enable_register``. The worst setup path runs from
+``u_line_buffer.g_buffer[3].captured[55]``, an ``sg13g2_sdfrbpq_1`` that
+drives a load of 0.224 pF (0.213 pF of wire) with a 1.15 ns slew, and of
+0.502 pF with a 2.56 ns slew under the bound. On the first version of the
+bound, with factors from the ordinary slews alone, the added stage delay
+summed over the failing paths put 44% of it on 100 nets and 89% on 1,000.
+They are long nets (median 515 um for the top 200, against 33 um for the
+design) driven by X1 cells (``sdfrbpq_1``, ``buf_1``, ``inv_1``,
+``a22oi_1``, ``nand2_1``), with 55 to 84% of their wire capacitance in
+coupling. The clock tree, which is routed without a spacing rule and switches
+faster than any data net, is the largest single aggressor. No switching-window
+refinement was applied. The loss on the worst nets comes from their own bus
+neighbours, which switch in the same window.
+
+The cause lies in the layout, not in single nets, so no ECO of these releases
+can meet the bound. The trial of R17 estimated on the first version of the
+bound, on release 1.5, that shielding the 300 worst data nets still leaves
+-1.70 ns, that shielding every clock net cuts the setup misses from 1,936 to
+706 and the hold misses from 528 to 24, and that both together leave 207
+accumulate-loop endpoints at up to -1.20 ns. A layout that meets the bound
+needs a spacing or shield rule on the clock tree, spacing on the line
+buffers' read and write buses, buffering of every long net that an X1 cell
+drives (``a22oi``, ``nand3`` and ``nand4`` have no stronger size), and a
+placement that brings the crossbar's port registers nearer to the banks'
+operand registers. Until then the chip must treat the three layouts as
+carrying crosstalk delay that sign-off's margin does not cover.
+
+The failing runs add 1.25 pF to the largest coupling of the net into
+``u_ahb_port.xfer_wdata[0]``, with an input delay of -1.0 ns on ``hwdata[0]``
+so that only the early file's factor can break its hold, and must fail setup
+and hold on that path through the whole check; a third counts every coupling
+four times.
+
+Crosstalk noise
+~~~~~~~~~~~~~~~
+
+The nets whose glitch breaks the function are checked: every clock net from
+``clk_core`` and ``clk_fabric`` through buffers, inverters, clock gates and
+multiplexers, the resets ``rst_core_n``, ``u_core_reset.u_release.q`` (after
+the release synchronizer) and ``rst_fabric_n`` with their buffers and the
+test bypass multiplexer, and ``scan_en`` and ``test_mode`` with their buffer
+trees. Every other net that reaches a clear, preset or clock pin of a used
+cell (from the Liberty's ``ff`` groups and clock attributes) joins them,
+followed back through combinational cells to a flop, a port or a tie cell.
+That adds the buffer tree of the tie-high cell that holds ``RESET_B`` of the
+flops without a reset (1,061 to 1,137 nets over 5,349 to 5,934 flops) and the
+tie-low nets of the SRAMs' ``A_BIST_CLK``. The netlists hold no latch. About
+5,000 nets a layout are checked, each at slow and fast.
+
+* Each net's RC network comes from the SPEF, with the receivers' Liberty pin
+  capacitances. A linear holding resistor joins the driver node to the held
+  rail. It is the largest slope of the driver's Liberty delay and transition
+  tables against load, which overstates the resistance that holds a quiet net
+  near its rail. A tie cell, which has no tables, holds through the largest
+  ratio of voltage to current of an ngspice sweep of its netlist up to Vdd/2.
+* Every coupling capacitance goes to an ideal ramp from 0 to Vdd, all in the
+  same direction. Each ramp lasts the aggressor's fastest slew over 0.6, from
+  a timing run with every coupling grounded at factor 0, which slightly
+  overstates the aggressors' speed. All ramps end at the same instant, which
+  is the worst alignment for a victim with one time constant. Nets that never
+  switch, found by carrying the tie levels through the netlist, count as
+  ground, and as victims are judged at their own level.
+* ngspice solves each net's transient, and the peak at each receiver is held
+  below that receiver's DC noise margin: VIL for a net held low and Vdd - VIH
+  for one held high, at the unity-gain points of a DC sweep of the kit's
+  netlist of the receiving cell, for every sensitizing state of its other
+  inputs (``mos_ss`` at 125 C, ``mos_ff`` at -40 C). The margins lie between
+  0.45 and 0.62 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, worst glitch against its margin (V), nets over
+     - Release 1.5
+     - 160 MHz grade
+     - Release 2.0
+   * - Clock
+     - 0.534 / 0.468, 1 of 2,443
+     - 0.265 / 0.470, 0 of 1,488
+     - 0.320 / 0.468, 0 of 2,412
+   * - Resets, synchronized, port and tie trees
+     - 0.737 / 0.537, 21 of 1,264
+     - 0.778 / 0.565, 17 of 1,234
+     - 0.492 / 0.477, 1 of 1,290
+   * - ``scan_en`` and ``test_mode``
+     - 0.925 / 0.568, 25 of 1,560
+     - 0.855 / 0.583, 29 of 1,548
+     - 0.555 / 0.481, 9 of 1,427
+
+All three layouts fail. Every reset net over its margin lies in the tie-high
+tree that holds ``RESET_B``, and every test net over it is a branch of the
+``scan_en`` tree. They are repair buffers and inverters of size 1 or 2 over
+the line-buffer flops, with 40 to 216 fF of coupling, 51 to 77% of their
+capacitance. The synchronized and port reset trees pass. A re-solve with
+size-4 drivers clears release 2.0's 10 nets and all but 4 of the others,
+whose long wires need spacing or a split, and local tie cells for each group
+of flops would remove the tie-high tree. These changes need the new layout
+that the crosstalk delay needs, so none is applied. The one clock net over
+its margin on release 1.5 owes half its coupling to a net of the same gated
+tree, which cannot switch while it is held, a credit the check does not
+take. In functional mode ``scan_en`` is constant and its receivers sample it
+only at a clock edge, and an estimate that keeps only the aggressors able to
+switch near that edge cleared the test nets of the first version of this
+check; the check takes no such credit.
+
+Signal and clock wire current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current in every routed wire piece and via of the signal and clock nets is
+held to the SG13G2 Process Specification, section 2.15 (Maximum Current
+Densities, 11 years at 105 C), with no credit for AC recovery: the rectified
+average is held to the DC limit. Every signal wire is at the default width and
+every via has one cut, so the limits that apply are 0.6 mA a wire on Metal2 to
+Metal5 and 0.4 mA a via on Via1 to Via4.
+
+* Each transition moves a charge of 1.32 V times the net's ground capacitance,
+  twice its coupling and its load pins. Wire capacitance comes from the slow
+  SPEF, pin capacitance from the fast Liberty.
+* Clock nets switch twice in every period of their clock, gated or not.
+  Other nets switch at their rate in the busy window of the workload run on
+  the routed netlist, which the check runs itself.
+* The RMS current takes each transition as a square pulse lasting the
+  driver's slew at fast.
+* Every piece first gets the whole net's charge. Where that comes above half
+  the limit, the routed DEF gives the net's tree from the driver pin, and each
+  piece carries the pins downstream of it and a length share of the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - 160 MHz grade
+     - Release 2.0
+   * - Worst average against the limit, Via1 to Via3
+     - 0.305
+     - 0.392
+     - 0.276
+   * - Metal2, Metal3, Metal4, Metal5
+     - 0.162, 0.162, 0.204, 0.110
+     - 0.159, 0.160, 0.247, 0.153
+     - 0.133, 0.145, 0.184, 0.144
+   * - Via4
+     - 0.164
+     - 0.368
+     - 0.274
+   * - Worst RMS against the same limit
+     - 2.95, 46 clock nets over 1
+     - 3.23, 186 clock nets over 1
+     - 2.47, 52 clock nets over 1
+
+Every layout passes, and no net comes above half its limit. The worst figure
+of each layout is a clock driver's single-cut via stack, which carries the
+net's whole charge. The specification gives no RMS (self-heating) limit, so
+the RMS figures are not judged. ``--hold-rms`` holds them to the DC limit
+and lists the clock nets over it. Double-cut vias at the clock buffers'
+outputs would halve them. Glitches are not counted, because the workload runs
+without delays. The worst other signal net is at 0.053 of its limit.
+
+Above 105 C
+~~~~~~~~~~~
+
+The specification's limits hold for 11 years at 105 C and give nothing at the
+slow corner's 125 C. Under Black's equation with a current exponent of 2 and,
+as we assume here, no activation energy, a wire at a ratio r of its limit
+lasts 1/r^2 times as long, which is the room left for a derating to 125 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Release 1.5
+     - 160 MHz grade
+     - Release 2.0
+   * - Signal and clock wires, worst r and 1/r^2
+     - 0.305, 10.7
+     - 0.392, 6.5
+     - 0.276, 13.1
+   * - Grid, Metal1 rail in the worst cycle scaled to fast, r and 1/r^2
+     - 0.332, 9.1
+     - 0.357, 7.8
+     - 0.265, 14.2
+
+The grid's ratio is its Metal1 rail in the worst cycle, scaled from typical to
+fast by 1.12 (estimate), which overstates its average. A derating that the
+chip's reliability rules set for 125 C, with its activation energy, must stay
+within these factors.
+
+Worst-cycle drop
+~~~~~~~~~~~~~~~~
+
+Sign-off solves the grid at the workload's average power. The worst-cycle
+check solves it again at the ``clk_core`` cycles that draw the most current.
+
+* Power is typical (1.2 V, 25 C, typical Liberty of cells and SRAMs), as in
+  sign-off's drop, on the views' extraction and the routed grid, with ideal
+  sources at the chip's TopMetal2 crossings (325 VDD and 300 VSS feed points,
+  435 and 406 on release 2.0). At average power the check gives 0.133% VDD on
+  release 1.5 and 0.117% VDD and 0.181% VSS on release 2.0, where sign-off
+  reads 0.131%, 0.119% and 0.182%. The grade reads 0.194% against sign-off's
+  0.206%, because its own activity spreads differently over the instances.
+  Fed sign-off's instance powers, the same grid gives sign-off's figure.
+* The workload and collision runs on the routed netlist are dumped whole, and
+  each cycle's energy is estimated from its toggles, weighted by each
+  driver's energy a toggle in the average run, with each SRAM cycle priced
+  by the state of its enables. Each energy is booked to one of 16 regions of
+  the die (4 by 4) at its cell's place. The resume windows are the 64 cycles
+  from each sample accepted after more than 128 cycles without one: the first
+  frame after bring-up, the second frame after the frame gap, and each of the
+  collision run's frames after its table load.
+* For each run and for the resume windows the three cycles of highest total
+  energy and the highest cycle of each region are kept, 58 to 64 cycles a
+  layout. Each is dumped again alone, priced per instance in OpenROAD, and
+  the grid is solved with its currents. The static drop at a point is the sum
+  of the load currents times their transfer resistance to it, which is
+  largest for near loads, so the region's highest cycle is the likely worst
+  there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop (% of 1.2 V)
+     - Release 1.5
+     - 160 MHz grade
+     - Release 2.0
+   * - Average power, VDD / VSS (sign-off's)
+     - 0.133 / 0.120 (0.131 / 0.120)
+     - 0.194 / 0.155 (0.206 / 0.166)
+     - 0.117 / 0.181 (0.119 / 0.182)
+   * - Worst cycle, VDD
+     - 0.232, collision cycle 52091, 16.1 mW
+     - 0.283, workload cycle 72896, 19.7 mW
+     - 0.325, workload cycle 59497, 64.0 mW
+   * - Worst cycle, VSS
+     - 0.257, collision cycle 52108, 17.4 mW
+     - 0.232, collision cycle 52540, 23.0 mW
+     - 0.260, workload cycle 38216, 64.5 mW
+   * - Grid element, largest share of its limit, worst cycle
+     - 29.6%
+     - 31.9%
+     - 23.7%
+
+Every layout stays far inside the block's 1% share and the 3% a rail. The
+cycles of highest total power, 83 to 103 mW with five to eight SRAM accesses
+at once, give only 0.16 to 0.21%. On release 1.5 and the grade the worst
+drops lie in the last 20 um at the east edge, in cycles of low total power
+after a frame ends, when the output side still sends rows, and on release 2.0
+at the west edge and in the centre gap. Cycles are counted from the run's
+first ``clk_core`` edge. The SRAMs' Metal4 supply pins carry at most 3.0% of
+their limit.
+
+This is a static drop at one cycle's power, not a dynamic drop. It leaves out
+the on-die decoupling, the package and the chip's grid above the feed points,
+and the time within the cycle: each cycle's energy is spread over the period,
+so the peak just after the clock edge is higher. The simulation has no
+delays, so glitches are not counted, and the power is typical, about 1.12
+times less than at fast (estimate). The regions are not a bound: in only 6 to
+9 of the 16 regions did the region's own cycle give its worst drop, and on
+release 1.5 and the grade each rail's worst came from a cycle kept for a
+neighbouring region of the same east column, so a cycle whose current spreads
+over a column can still be missed. The failing run scales the worst cycles'
+currents by 10, the smallest round factor that breaks the 1% share on every
+layout (doubled currents reach 0.65% at most), and must fail it.
+
 Not analysed
 ------------
 
 The following were not analysed for the block, and the chip's flow must cover
 them where they matter:
 
-* crosstalk delay and noise (the sign-off timing counts coupling capacitance
-  to ground);
-* dynamic voltage drop and its effect on timing (only the static drop was judged);
-* electromigration of signal and clock wires (the grid's currents were checked
-  against the kit's limits, which hold at 105 C, below the slow corner's 125 C);
+* crosstalk with switching windows, aggressor correlation or glitch width,
+  and a glitch carried through a buffer to the next net (the checks above
+  bound without them);
+* dynamic voltage drop within a cycle, with the on-die decoupling and the
+  package, and its effect on timing;
+* the RMS (self-heating) current of clock nets, for which the kit gives no
+  limit, and the current inside the cells and the SRAMs;
+* the older releases 1.0 to 1.4, which share release 1.5's routing style and
+  can be expected to fail the crosstalk bound alike;
 * metal density and fill, which the chip's fill covers;
 * timing with the PDK's own standard-cell Liberty, and corners other than slow,
   typical and fast.

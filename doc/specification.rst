@@ -605,7 +605,11 @@ at 105 C. The document gives the via limits per via. The LEF carries the same
 figures in a field whose unit for a cut layer is mA per square micron, so a tool
 that reads the LEF literally would allow a 0.19 um cut only 0.014 mA (design
 review, S3). The document gives no limit at 125 C, the slow corner's temperature.
-The worst element, the Metal1 rail beside a stack, uses 18% of its limit.
+The worst element, the Metal1 rail beside a stack, uses 18% of its limit in this
+estimate of R07. On the released layouts the grid solutions of R17 (typical
+power) give it 10.7% on release 1.5, 24.0% on the 160 MHz grade and 12.8% on
+release 2.0 at average power, and 29.6%, 31.9% and 23.7% in their worst cycles,
+about 1.12 times more at fast (estimate).
 
 The specification's 3% a rail covers the whole supply path, and the drops of chip
 and block add. We give the block 1% (12 mV at 1.2 V), from its TopMetal1 pins to

@@ -179,3 +179,13 @@ unless the column says otherwise.
      - 0
      - 726,413 (40,878 cells)
      - `R16 <r16_wide_release.rst>`_
+   * - R17
+     - 6fd9dfc
+     - crosstalk delay and noise, wire current and worst-cycle drop checks on the released layouts of releases 1.5 and 2.0 and the grade; spacing trial T1 on release 1.5 (not routed); no layout changed
+     - crosstalk bound, func setup: -3.965 (1.5), -2.922 (grade), -5.188 (2.0); sign-off figures unchanged
+     - -2,379, -2,994, -5,296 under the bound
+     - crosstalk bound: -0.309, -0.328, -0.220 (shift)
+     - not run (layouts unchanged)
+     - not run (layouts unchanged)
+     - unchanged
+     - `R17 <r17_crosstalk_current_drop.rst>`_
