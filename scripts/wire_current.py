@@ -182,6 +182,16 @@ def read_def(path, vias, cut_layers):
     return units, components, ports, nets
 
 
+TAPER = "taper"
+
+
+def wire_width(width, layer, net, widths):
+    """Width of a wire piece in um: its own, the layer's, or the net's rule."""
+    if width == TAPER:
+        return widths[layer]
+    return width / net["units"] if width else net["rule"].get(layer, widths[layer])
+
+
 def routing(words, at, vias, cut_layers):
     """Wires as (layer, width or None, x1, y1, x2, y2) and vias as (name, x, y)."""
     wires = []
@@ -221,6 +231,10 @@ def routing(words, at, vias, cut_layers):
                 wires.append((layer, width, previous[0], previous[1], x, y))
             previous = (x, y)
             at = end + 1
+        elif word == "TAPER":
+            # A tapered piece of a net with a rule has the layer's own width.
+            width = TAPER
+            at += 1
         elif word == "RECT":
             at = words.index(")", at) + 1
         elif word == "VIRTUAL":
@@ -342,7 +356,7 @@ def downstream_capacitance(net, driver, pin_caps, wire_cap, widths, vias, layer_
         else:
             stops = sorted({x for x, y in nodes[layer] if y == y1 and min(x1, x2) <= x <= max(x1, x2)})
             points = [(x, y1) for x in stops]
-        wide = width / units if width else net["rule"].get(layer, widths[layer])
+        wide = wire_width(width, layer, net, widths)
         for first, second in zip(points, points[1:]):
             length = abs(second[0] - first[0]) + abs(second[1] - first[1])
             index = len(pieces)
@@ -461,7 +475,7 @@ def layer_limits(net, widths, vias, cut_layers):
     for layer, width, *_ in wires:
         if layer not in METAL_LIMITS:
             raise KeyError(layer)
-        size = width / net["units"] if width else net["rule"].get(layer, widths[layer])
+        size = wire_width(width, layer, net, widths)
         limits[layer] = min(limits.get(layer, math.inf), wire_limit(layer, size))
     for via, *_ in placed_vias:
         cut = [layer for layer in vias[via]["layers"] if layer in cut_layers]
