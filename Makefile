@@ -39,6 +39,7 @@ include scripts/views.mk
 -include release_2_0/release_2_0.mk
 -include release_2_0/bench.mk
 -include release_2_0/signoff.mk
+-include release_2_1/release_2_1.mk
 include scripts/analyses.mk
 
 SIGNOFF ?= signoff

@@ -94,6 +94,25 @@ sagaing_pre_metal,setup_slack_ns,0.879717
 sagaing_pre_metal,synth_cells,41859
 sagaing_pre_metal,timed_endpoints,28755
 sagaing_pre_metal,wire_length_um,3.17458e+06
+sagaing_pre_sized,bench_busy_from_ns,51604
+sagaing_pre_sized,bench_busy_to_ns,520352
+sagaing_pre_sized,bench_cycles_per_position,16
+sagaing_pre_sized,bench_frame_gap_cycles,147
+sagaing_pre_sized,bench_idle_from_ns,521616
+sagaing_pre_sized,bench_idle_to_ns,542616
+sagaing_pre_sized,cell_area_um2,726502
+sagaing_pre_sized,core_area_um2,3.24598e+06
+sagaing_pre_sized,die_area_um2,3.32615e+06
+sagaing_pre_sized,excepted_endpoints,1176
+sagaing_pre_sized,exceptions,20
+sagaing_pre_sized,hold_slack_ns,0.060094
+sagaing_pre_sized,max_delays_ns,7
+sagaing_pre_sized,period_ns,7.1428
+sagaing_pre_sized,power_mw,25.8022
+sagaing_pre_sized,setup_slack_ns,0.440208
+sagaing_pre_sized,synth_cells,40794
+sagaing_pre_sized,timed_endpoints,28889
+sagaing_pre_sized,wire_length_um,3.33546e+06
 sagaing_pre_spare,bench_busy_from_ns,51604
 sagaing_pre_spare,bench_busy_to_ns,520352
 sagaing_pre_spare,bench_cycles_per_position,16
