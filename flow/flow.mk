@@ -359,10 +359,11 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # 1.5 keeps as its base layers, and release 1.5 are signed off again with
 # the project's own checks, and the wide-line derivative, a macro of its
 # own, with its whole sign-off and own checks, its reason run, its
-# random-start sweep and its mutants. Last come the crosstalk, wire-current
-# and worst-cycle drop analyses of releases 1.5 and 2.0 and of the grade
-# (scripts/analyses.mk). make signoff-every signs off every
-# configuration again, in about four and a half hours.
+# random-start sweep and its mutants, and release 2.1, its sizing fix, with
+# its sign-off, own checks and the size stage's failing run. Last come the
+# crosstalk, wire-current and worst-cycle drop analyses of releases 1.5, 2.0
+# and 2.1 and of the grade (scripts/analyses.mk). make signoff-every signs
+# off every configuration again, in about four and a half hours.
 .PHONY: signoff signoff-every signoff-route layout-hashes
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -370,7 +371,7 @@ SIGNOFF_ARGS ?=
 LAYOUT_HASHES := runs/layouts.sha256
 
 signoff: final
-	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout metal-layout wide-views
+	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout metal-layout wide-views sized-views
 	sha256sum -c $(LAYOUT_HASHES)
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
@@ -379,7 +380,8 @@ signoff: final
 	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
-	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses
+	$(MAKE) --no-print-directory sized-signoff sized-fails
+	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses sized-analyses
 
 signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
@@ -394,7 +396,8 @@ signoff-every: final views
 	$(MAKE) --no-print-directory wide-eco-advance wide-advance-fails wide-sram-inputs wide-sram-inputs-fails
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
-	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses
+	$(MAKE) --no-print-directory sized-signoff sized-fails
+	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses sized-analyses
 	sha256sum -c $(LAYOUT_HASHES)
 
 # Writes the hash list from the layouts just built, after a run that signed
@@ -406,7 +409,7 @@ layout-hashes:
 	  build/release_1_4/final/$(DESIGN_NAME).def build/release_1_4/final/$(DESIGN_NAME).gds \
 	  build/release_1_5/final/$(DESIGN_NAME).def build/release_1_5/final/$(DESIGN_NAME).gds \
 	  $(WIDE_HANDOFF_DEF) $(WIDE_HANDOFF_GDS) $(addprefix $(WIDE_ROOT)/views/$(DESIGN_NAME),.v _slow.spef _fast.spef \
-	  _func.sdc _shift.sdc) > $(LAYOUT_HASHES)
+	  _func.sdc _shift.sdc) $(SIZED_FINAL_DEF) $(SIZED_FINAL_GDS) > $(LAYOUT_HASHES)
 
 # Timing and the tree alone, between layouts
 signoff-route: final

@@ -1,17 +1,17 @@
 # LAYOUT ANALYSES
 # Crosstalk, wire current and worst-cycle drop, which sign-off does not
-# judge, run on the hand-off views of release 1.5, the 160 MHz grade and
-# release 2.0. Each analysis adds its check and its failing run to
-# ANALYSIS_CHECKS and reads the standard variables (VIEWS_DIR, FUNC_SDC,
-# SHIFT_SDC, the libraries, OWN_DEF, OWN_DIR, OWN_BENCH), which each
-# release's targets below set. The checks list no layout file as a
+# judge, run on the hand-off views of release 1.5, the 160 MHz grade,
+# release 2.0 and release 2.1. Each analysis adds its check and its failing
+# run to ANALYSIS_CHECKS and reads the standard variables (VIEWS_DIR,
+# FUNC_SDC, SHIFT_SDC, the libraries, OWN_DEF, OWN_DIR, OWN_BENCH), which
+# each release's targets below set. The checks list no layout file as a
 # prerequisite, so that they never start a layout build: the targets that
 # run them build the views first.
 ANALYSIS_CHECKS ?=
 ANALYSIS_LAYOUT ?= base
 ANALYSIS_PENDING := signoff/pending
 
-.PHONY: analyses metal-analyses grade-analyses wide-analyses
+.PHONY: analyses metal-analyses grade-analyses wide-analyses sized-analyses
 
 # Every check runs, even after one fails. A check that fails while
 # signoff/pending lists it (as LAYOUT-analyses/CHECK) is open and does not
@@ -47,6 +47,8 @@ GRADE_ANALYSIS = $(GRADE_MAKE) OWN_BENCH=$(ECO_SRC)/tb/$(DESIGN_NAME)_tb.sv SIM_
   ANALYSIS_LAYOUT=grade
 WIDE_ANALYSIS = $(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv \
   ANALYSIS_LAYOUT=wide
+SIZED_ANALYSIS = $(WIDE_MAKE) $(SIZED_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  ANALYSIS_LAYOUT=sized
 
 metal-analyses: metal-views
 	$(METAL_ANALYSIS) analyses
@@ -57,6 +59,9 @@ grade-analyses: grade-views
 wide-analyses: wide-views
 	$(WIDE_ANALYSIS) analyses
 
+sized-analyses: sized-views
+	$(SIZED_ANALYSIS) analyses
+
 # One check on one layout, on views already built: make metal-analysis-TARGET
 metal-analysis-%:
 	$(METAL_ANALYSIS) $*
@@ -66,3 +71,6 @@ grade-analysis-%:
 
 wide-analysis-%:
 	$(WIDE_ANALYSIS) $*
+
+sized-analysis-%:
+	$(SIZED_ANALYSIS) $*
