@@ -419,6 +419,65 @@ derivative too:
 * Idle power on 1024-pixel lines was not measured, and the drop was solved at
   the sustained workload's power only, about 2% below theirs.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a sizing fix against crosstalk noise. Its
+RTL, bench, netlist connections, outline, ports, pins, pin order, supply
+straps, feed points and clock trees are release 2.0's, so it replaces release
+2.0 in the chip without any change outside the macro, and its LEF equals
+release 2.0's. The fix is a scripted stage on release 2.0's final database
+(flow/size_eco.tcl with the edit list eco/release_2_1.tcl, ``make
+sized-layout``):
+
+* Fourteen drivers in the ``scan_en`` tree and the tie-high tree that holds
+  ``RESET_B`` become size 4 (``sg13g2_buf_4``, ``sg13g2_inv_4``): the ten
+  whose glitch broke the receiver's margin on release 2.0 (R17) and four more
+  within 25 mV of it. Nine of them move to the nearest free sites, by one row
+  or up to 3.84 um along theirs. No other cell moves, fill apart.
+* The two longest of them, 1,160 and 1,297 um to the line buffers' capture
+  gates, still failed after the resize, because their wire resistance leaves
+  the far end to the coupling. They are routed again with a rule of double
+  width and double spacing on Metal2 to Metal5.
+* The 27 nets on the resized cells are routed again, with no router or
+  antenna violation.
+
+Sign-off holds the layout to release 2.0's with a frozen check (the ports,
+the logic, the clock tree, the placement apart from the nine moved cells,
+the pins, the pin order and the outline) and goals of no added or removed
+cell, at most 14 resized and at most 9 moved. ``make sized-views`` builds the
+views into build/release_2_1/views, and the LEF and the four models are
+committed in views/release_2_1 (``make sized-views-update``). Figures come
+from R18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup slack at slow, hold slack at fast (sign-off)
+     - +0.420 ns, +0.059 ns
+     - +0.440 ns, +0.060 ns
+   * - Port skew of ``clk_core`` at slow
+     - 0.108 ns
+     - 0.112 ns
+   * - Power, sustained workload at typical
+     - 25.80 mW
+     - 25.80 mW
+   * - Cell area
+     - 726,413 um2
+     - 726,502 um2
+   * - Nets over their glitch margin, of 5,129
+     - 10
+     - 0
+
+The Liberty models differ from release 2.0's because the router moved 157
+neighbouring nets aside, 11 of them clock nets: at slow by up to 14 ps on
+``m_axis_tready``'s setup and 6 ps on the ``clk_core`` arcs in functional
+mode, and by up to 22 ps at the scan ports in shift. The crosstalk delay
+bound fails on release 2.1 as on release 2.0 (Crosstalk delay).
+
 Views
 -----
 
@@ -763,11 +822,12 @@ Crosstalk, wire current and worst-cycle drop
 Sign-off times the block with each coupling capacitance grounded once, judges
 the grid's static drop at average power, and does not look at the current in
 signal and clock wires. We analyse these on the hand-off netlist and SPEF of
-three layouts: release 1.5, the 160 MHz grade and release 2.0. ``make
-metal-analyses``, ``make grade-analyses`` and ``make wide-analyses`` run the
-four checks of scripts/analyses.mk on each layout's views, each with its
-failing run, and ``make signoff`` runs all three. A check that fails while
-signoff/pending lists it is reported as open. Figures come from R17.
+four layouts: release 1.5, the 160 MHz grade, release 2.0 and release 2.1.
+``make metal-analyses``, ``make grade-analyses``, ``make wide-analyses`` and
+``make sized-analyses`` run the four checks of scripts/analyses.mk on each
+layout's views, each with its failing run, and ``make signoff`` runs all
+four. A check that fails while signoff/pending lists it is reported as open.
+Figures come from R17, and those of release 2.1 from R18.
 
 The hand-off SPEF is the flow's extraction with the platform's rules. It reads
 release 1.5's functional setup 0.123 ns below sign-off's own extraction
@@ -918,34 +978,42 @@ tie-low nets of the SRAMs' ``A_BIST_CLK``. The netlists hold no latch. About
      - Release 1.5
      - 160 MHz grade
      - Release 2.0
+     - Release 2.1
    * - Clock
      - 0.534 / 0.468, 1 of 2,443
      - 0.265 / 0.470, 0 of 1,488
+     - 0.320 / 0.468, 0 of 2,412
      - 0.320 / 0.468, 0 of 2,412
    * - Resets, synchronized, port and tie trees
      - 0.737 / 0.537, 21 of 1,264
      - 0.778 / 0.565, 17 of 1,234
      - 0.492 / 0.477, 1 of 1,290
+     - 0.536 / 0.579, 0 of 1,290
    * - ``scan_en`` and ``test_mode``
      - 0.925 / 0.568, 25 of 1,560
      - 0.855 / 0.583, 29 of 1,548
      - 0.555 / 0.481, 9 of 1,427
+     - 0.455 / 0.481, 0 of 1,427
 
-All three layouts fail. Every reset net over its margin lies in the tie-high
-tree that holds ``RESET_B``, and every test net over it is a branch of the
-``scan_en`` tree. They are repair buffers and inverters of size 1 or 2 over
-the line-buffer flops, with 40 to 216 fF of coupling, 51 to 77% of their
-capacitance. The synchronized and port reset trees pass. A re-solve with
-size-4 drivers clears release 2.0's 10 nets and all but 4 of the others,
-whose long wires need spacing or a split, and local tie cells for each group
-of flops would remove the tie-high tree. These changes need the new layout
-that the crosstalk delay needs, so none is applied. The one clock net over
-its margin on release 1.5 owes half its coupling to a net of the same gated
-tree, which cannot switch while it is held, a credit the check does not
-take. In functional mode ``scan_en`` is constant and its receivers sample it
-only at a clock edge, and an estimate that keeps only the aggressors able to
-switch near that edge cleared the test nets of the first version of this
-check; the check takes no such credit.
+Releases 1.5 and 2.0 and the grade fail. Every reset net over its margin lies
+in the tie-high tree that holds ``RESET_B``, and every test net over it is a
+branch of the ``scan_en`` tree. They are repair buffers and inverters of size
+1 or 2 over the line-buffer flops, with 40 to 216 fF of coupling, 51 to 77% of
+their capacitance. The synchronized and port reset trees pass. A re-solve with
+size-4 drivers clears release 2.0's 10 nets and all but 4 of the others, whose
+long wires need spacing or a split, and local tie cells for each group of
+flops would remove the tie-high tree. Release 2.1 applies the fix to release
+2.0 (Release 2.1): fourteen drivers at size 4, and a rule of double width and
+spacing on its two longest branches, which the resize alone left over their
+margin once they were routed again. It passes with 0 of 5,129 nets over their
+margin, the worst 26 mV inside it (0.455 V against 0.481 V at a clock gate's
+``SCE``), and the reset trees 43 mV inside theirs (R18). Releases 1.5 and the
+grade keep their misses. The one clock net over its margin on release 1.5 owes
+half its coupling to a net of the same gated tree, which cannot switch while
+it is held, a credit the check does not take. In functional mode ``scan_en``
+is constant and its receivers sample it only at a clock edge, and an estimate
+that keeps only the aggressors able to switch near that edge cleared the test
+nets of the first version of this check; the check takes no such credit.
 
 Signal and clock wire current
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

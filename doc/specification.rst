@@ -2600,3 +2600,30 @@ that run left, and also runs alone with ``+test=NAME``:
   ``make wide-reset-sweep`` over seeds 1 to 40 (R15): 33 pass without the start
   pulse and 40 with it, and ``make wide-reset-sweep-fails`` shows that the
   pulse leaves a real reset fault failing on every seed.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a layout fix against crosstalk noise. Its
+function, registers, ``ID``, ports, pins, outline, timing budgets and bench
+are release 2.0's, and nothing seen at the ports or registers changes.
+
+The noise check of run record R17 found ten nets of release 2.0 whose glitch
+passes the margin of a receiving pin: one branch of the tie-high tree that
+holds ``RESET_B`` of the flops without a reset, and nine branches of the
+``scan_en`` tree. A glitch there resets a flop or makes it take its scan
+input in functional mode. The fix is at the driver and the wire:
+
+* Every driver of these nets, and of the four ``scan_en`` branches within
+  25 mV of their margin, becomes the size-4 cell of the same function, which
+  holds the net to its rail through a quarter to a half of the resistance of
+  the size-1 or size-2 cell it replaces.
+* The two branches to the line buffers' capture gates run over 1,100 um, and
+  their own wire resistance leaves the far end to the coupling. They get a
+  routing rule of double width and double spacing on Metal2 to Metal5.
+
+The stage runs on release 2.0's final database and holds every other cell in
+place. Nine resized cells move to the nearest free sites, by one row or
+along it, and only the 27 nets on the resized cells are routed again. Sign-off
+holds the result to release 2.0's layout with its frozen check, and release
+2.1 passes the noise check with every net inside its margin (R18).

@@ -189,3 +189,13 @@ unless the column says otherwise.
      - not run (layouts unchanged)
      - unchanged
      - `R17 <r17_crosstalk_current_drop.rst>`_
+   * - R18
+     - ba8676b to 21cf3a6
+     - release 2.1: sizing fix of release 2.0 against crosstalk noise (14 drivers at size 4, 2 nets with double width and spacing, 9 cells moved), views, sign-off with --release, the four analyses
+     - +0.440 (slow, sign-off); crosstalk bound -5.219
+     - 0 (sign-off); -5,442 under the bound
+     - +0.060 (fast, sign-off); crosstalk bound -0.209
+     - not run
+     - 0
+     - 726,502
+     - `R18 <r18_release_2_1.rst>`_
