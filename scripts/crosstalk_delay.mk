@@ -4,7 +4,9 @@
 # for late arrivals at the slow corner's setup, low for early ones at the
 # fast corner's hold. A first run with the SPEF as it is gives the baseline
 # and the slews that choose each pair's factors, and the factors are chosen
-# again from the slews under the bound until no pair widens.
+# again from the slews under the bound until no pair widens. A window round
+# then gives 1 to each pair whose switching windows under that bound cannot
+# meet in the mode and corner, and gives the verdict.
 PYTHON ?= python3
 STA ?= sta
 CROSSTALK_DIR = $(OWN_DIR)/crosstalk
@@ -66,7 +68,29 @@ crosstalk_four_times = \
   grep -E '^FAIL crosstalk setup func slow every group: -[0-9.]+ ns .*, [^ ]+ -> [^ ]+$$' \
     $(CROSSTALK_FAULT_DIR)/four_times.log
 
+# The flops of m_axis_tvalid and m_axis_tlast launch on the same clk_core
+# edge, so the windows of their outputs meet. 0.15 pF between the two nets,
+# on the tvalid side, leaves the output port passing in the baseline, where
+# it counts once, as it would under a window test that takes every pair for
+# quiet. The window round must keep the pair at its bound and fail setup on
+# the tvalid path, after refining other pairs.
+CROSSTALK_WINDOW_VICTIM = u_pixel_output.m_axis_tvalid$$_DFF_PP0_/Q
+CROSSTALK_WINDOW_AGGRESSOR = u_pixel_output.m_axis_tlast$$_DFF_PP0_/Q
+CROSSTALK_WINDOW_PATH = u_pixel_output\.m_axis_tvalid\$$_DFF_PP0_/Q -> m_axis_tvalid
+crosstalk_windows_meet = \
+  $(PYTHON) scripts/crosstalk_spef.py raise --spef $(call CROSSTALK_SPEF,slow) --pin '$(CROSSTALK_WINDOW_VICTIM)' \
+    --aggressor '$(CROSSTALK_WINDOW_AGGRESSOR)' --add-pf 0.15 --out $(CROSSTALK_FAULT_DIR)/coupled_slow.spef && \
+  ! $(crosstalk_bound) --spef slow $(CROSSTALK_FAULT_DIR)/coupled_slow.spef --sdc func $(FUNC_SDC) \
+    --out $(CROSSTALK_FAULT_DIR)/coupled > $(CROSSTALK_FAULT_DIR)/coupled.log && \
+  grep -E '^BASELINE crosstalk setup func slow output port: \+[0-9.]+ ns, $(CROSSTALK_WINDOW_PATH)$$' \
+    $(CROSSTALK_FAULT_DIR)/coupled/report.txt && \
+  grep -E '^slow: func window round: [1-9][0-9]* coupling ends refined to 1' $(CROSSTALK_FAULT_DIR)/coupled.log && \
+  grep -E '^the window round gives the verdict$$' $(CROSSTALK_FAULT_DIR)/coupled.log && \
+  grep -E '^FAIL crosstalk setup func slow output port: -[0-9.]+ ns .*, $(CROSSTALK_WINDOW_PATH)$$' \
+    $(CROSSTALK_FAULT_DIR)/coupled.log
+
 crosstalk-delay-fails: $(CROSSTALK_SCRIPTS)
 	@mkdir -p $(CROSSTALK_FAULT_DIR)
 	@$(crosstalk_raised) || { echo "FAIL crosstalk-delay-fails: the raised coupling passes"; exit 1; }
 	@$(crosstalk_four_times) || { echo "FAIL crosstalk-delay-fails: coupling four times passes setup"; exit 1; }
+	@$(crosstalk_windows_meet) || { echo "FAIL crosstalk-delay-fails: the window round clears meeting windows"; exit 1; }

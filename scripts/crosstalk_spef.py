@@ -26,6 +26,7 @@ raised = commands.add_parser("raise", help="copy of a SPEF with the largest coup
 raised.add_argument("--spef", required=True)
 raised.add_argument("--pin", required=True, help="instance/pin on the victim net")
 raised.add_argument("--add-pf", type=float, required=True)
+raised.add_argument("--aggressor", help="instance/pin on a net to couple to, in place of the largest coupling")
 raised.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -155,38 +156,55 @@ class Spef:
 # FAULT COPY
 if args.command == "raise":
     spef = Spef(args.spef)
-    instance, pin = args.pin.rsplit("/", 1)
-    index = {plain(name): key for key, name in spef.names.items()}.get(instance)
-    node = f"{index}:{pin}"
-    victim = next((net for net in spef.nets if any(line.split()[1:2] == [node] for line in net[1])), None)
-    if index is None or victim is None:
-        fail(f"no net at pin {args.pin} in {args.spef}")
-    couplings = [i for i, cap in enumerate(victim[2]) if cap[2] is not None]
-    if not couplings:
-        fail(f"net {spef.net_names[victim[0]]} at {args.pin} has no coupling")
-    largest = max(couplings, key=lambda i: victim[2][i][1])
-    node, value, other = victim[2][largest]
+    instances = {plain(name): key for key, name in spef.names.items()}
 
-    # Only the one line changes, so every other coupling stays a coupling.
+    def pin_net(text):
+        instance, pin = text.rsplit("/", 1)
+        node = f"{instances.get(instance)}:{pin}"
+        net = next((net for net in spef.nets if any(line.split()[1:2] == [node] for line in net[1])), None)
+        if instance not in instances or net is None:
+            fail(f"no net at pin {text} in {args.spef}")
+        return node, net
+
+    node, victim = pin_net(args.pin)
+    if args.aggressor:
+        aggressor_node, aggressor = pin_net(args.aggressor)
+        if aggressor is victim:
+            fail(f"pins {args.pin} and {args.aggressor} share one net")
+        largest, value, other = None, 0.0, aggressor[0]
+    else:
+        couplings = [i for i, cap in enumerate(victim[2]) if cap[2] is not None]
+        if not couplings:
+            fail(f"net {spef.net_names[victim[0]]} at {args.pin} has no coupling")
+        largest = max(couplings, key=lambda i: victim[2][i][1])
+        node, value, other = victim[2][largest]
+
+    # Only the one line changes or is added, so every other coupling stays
+    # a coupling.
     header = f"*D_NET {victim[0]} "
+    added = args.add_pf / spef.scale
     with open(args.spef) as spef_text, open(args.out, "w") as output:
         inside = False
         position = -1
         for line in spef_text:
             if line.startswith(header):
                 inside = True
-                line = f"{header}{float(line.split()[2]) + args.add_pf / spef.scale:.7g}\n"
+                line = f"{header}{float(line.split()[2]) + added:.7g}\n"
             elif inside and line.startswith("*CAP"):
                 position = 0
                 output.write(line)
                 continue
             elif inside and line.startswith(("*RES", "*END")):
+                if largest is None:
+                    if position < 0:
+                        fail(f"net {spef.net_names[victim[0]]} has no capacitance section")
+                    output.write(f"{position + 1} {node} {aggressor_node} {added:.7g}\n")
                 inside = False
                 position = -1
             elif inside and position >= 0 and line.strip():
                 if position == largest:
                     words = line.split()
-                    words[-1] = f"{float(words[-1]) + args.add_pf / spef.scale:.7g}"
+                    words[-1] = f"{float(words[-1]) + added:.7g}"
                     line = " ".join(words) + "\n"
                 position += 1
             output.write(line)
@@ -206,12 +224,14 @@ for path in [args.netlist] + [f for files in list(libs.values()) + list(sdcs.val
 os.makedirs(args.out, exist_ok=True)
 
 
-def session(name, mode, corner, late, early, baseline):
-    """Start one timer run, which writes name.txt, name.log and slews_name.txt."""
+def session(name, mode, corner, late, early, baseline, windows=False):
+    """Start one timer run, which writes name.txt, name.log, slews_name.txt and windows_name.txt."""
     base = os.path.join(args.out, name)
     environment = dict(os.environ, DESIGN_NAME=args.design, CROSSTALK_MODE=mode, CROSSTALK_CORNER=corner,
-                       CROSSTALK_LATE_SPEF=late, CROSSTALK_EARLY_SPEF=early, CROSSTALK_OUT=base,
+                       CROSSTALK_SPEF=spefs[corner], CROSSTALK_LATE_SPEF=late, CROSSTALK_EARLY_SPEF=early,
+                       CROSSTALK_OUT=base,
                        CROSSTALK_SLEWS=os.path.join(args.out, f"slews_{name}.txt"),
+                       CROSSTALK_WINDOWS=os.path.join(args.out, f"windows_{name}.txt") if windows else "",
                        CROSSTALK_BASELINE=baseline, CROSSTALK_LIBS=" ".join(libs[corner]),
                        CROSSTALK_SDC=" ".join(sdcs[mode]), CROSSTALK_NETLIST=args.netlist)
     log = open(base + ".log", "w")
@@ -261,15 +281,72 @@ def read_slews(files):
     return fastest, slowest, quiet
 
 
+# SWITCHING WINDOWS
+# Per net: its rise and fall windows in one mode and corner, an empty list
+# for a net that is constant there, and None for a net that can switch at
+# any time.
+def read_windows(path):
+    period = None
+    spans = {}
+    tally = {}
+    with open(path) as windows:
+        for line in windows:
+            words = line.rstrip("\n").split("\t")
+            if len(words) == 2 and words[0] == "period" and period is None:
+                period = float(words[1])
+                continue
+            if len(words) != 6 or period is None:
+                fail(f"{path}: unreadable line {line.strip()!r}")
+            name, status = words[:2]
+            tally[status] = tally.get(status, 0) + 1
+            if status == "window":
+                rise_low, rise_high, fall_low, fall_high = map(float, words[2:])
+                spans[name] = [(rise_low, rise_high), (fall_low, fall_high)]
+            elif status == "constant":
+                spans[name] = []
+            elif status in ("reset", "other clock", "untimed", "long"):
+                spans[name] = None
+            else:
+                fail(f"{path}: unknown window status {status!r} of {name}")
+    if period is None or period <= 0 or not spans:
+        fail(f"{path} holds no clk_core period or no net")
+    return period, spans, tally
+
+
+def overlap(first, second, period):
+    """Whether two windows shorter than the period meet at some cycle."""
+    start = (second[0] - first[0]) % period
+    return start <= first[1] - first[0] or start + second[1] - second[0] >= period
+
+
+def apart(victim, aggressor, period):
+    if victim is None or aggressor is None:
+        return False
+    return not any(overlap(own, other, period) for own in victim for other in aggressor)
+
+
 # PAIR FACTORS
 # Kinds per coupling end: 0 at 1 (constant aggressor), 1 at 2 and 0, 2 at
-# 3 and -1 for a faster aggressor, 3 at 3 and -1 for an untimed net. A
-# wide end stays wide in later rounds.
-FACTORS = {0: (1.0, 1.0), 1: (LATE_FACTOR, EARLY_FACTOR), 2: (LATE_WIDE, EARLY_WIDE), 3: (LATE_WIDE, EARLY_WIDE)}
+# 3 and -1 for a faster aggressor, 3 at 3 and -1 for an untimed net, 4 at 1
+# for an aggressor whose windows miss the victim's. A wide end stays wide
+# in later rounds without windows.
+FACTORS = {0: (1.0, 1.0), 1: (LATE_FACTOR, EARLY_FACTOR), 2: (LATE_WIDE, EARLY_WIDE), 3: (LATE_WIDE, EARLY_WIDE),
+           4: (1.0, 1.0)}
+RANK = {0: 0, 4: 0, 1: 1, 2: 2, 3: 2}
+
+
+def slew_kind(victim, aggressor, slews):
+    fastest, slowest, quiet = slews
+    if aggressor is not None and quiet.get(aggressor, False):
+        return 0
+    if aggressor is None or aggressor not in fastest or victim not in slowest:
+        return 3
+    if fastest[aggressor] < slowest[victim]:
+        return 2
+    return 1
 
 
 def choose(spef, slews, before):
-    fastest, slowest, quiet = slews
     kinds = []
     widened = 0
     for position, net in enumerate(spef.nets):
@@ -280,15 +357,7 @@ def choose(spef, slews, before):
             if other is None:
                 own.append(None)
                 continue
-            aggressor = spef.net_names.get(other)
-            if aggressor is not None and quiet.get(aggressor, False):
-                kind = 0
-            elif aggressor is None or aggressor not in fastest or victim not in slowest:
-                kind = 3
-            elif fastest[aggressor] < slowest[victim]:
-                kind = 2
-            else:
-                kind = 1
+            kind = slew_kind(victim, spef.net_names.get(other), slews)
             if previous is not None:
                 if previous[index] >= 2 and kind < 2:
                     kind = previous[index]
@@ -299,8 +368,31 @@ def choose(spef, slews, before):
     return kinds, widened
 
 
+def choose_windowed(spef, bound, windows, before):
+    """Kinds of one mode and corner, with the coupling ends that rise or change against before."""
+    period, spans, _ = windows
+    kinds = []
+    rose = changed = 0
+    for net, full, previous in zip(spef.nets, bound, before):
+        victim = spef.net_names[net[0]]
+        own = []
+        for (_, _, other), kind, was in zip(net[2], full, previous):
+            if other is None:
+                own.append(None)
+                continue
+            if kind != 0 and apart(spans.get(victim), spans.get(spef.net_names.get(other)), period):
+                kind = 4
+            if RANK[kind] > RANK[was]:
+                rose += 1
+            if RANK[kind] != RANK[was]:
+                changed += 1
+            own.append(kind)
+        kinds.append(own)
+    return kinds, rose, changed
+
+
 def counts(spef, kinds):
-    tally = [0, 0, 0, 0]
+    tally = [0, 0, 0, 0, 0]
     for own in kinds:
         for kind in own:
             if kind is not None:
@@ -308,9 +400,9 @@ def counts(spef, kinds):
     return tally
 
 
-def write_bound(spef, kinds, corner, uniform=None):
-    late = os.path.join(args.out, f"late_{corner}.spef")
-    early = os.path.join(args.out, f"early_{corner}.spef")
+def write_bound(spef, kinds, name, uniform=None):
+    late = os.path.join(args.out, f"late_{name}.spef")
+    early = os.path.join(args.out, f"early_{name}.spef")
     if uniform is not None:
         spef.write(late, [[1.0 if kind is None else uniform for kind in own] for own in kinds])
         return late, spef.path
@@ -355,7 +447,7 @@ while True:
     if rounds > 0 and (args.uniform_late is not None or sum(widened.values()) == 0):
         break
     for corner in widened:
-        quiet, narrow, faster, untimed = counts(parsed[corner], kinds[corner])
+        quiet, narrow, faster, untimed, _ = counts(parsed[corner], kinds[corner])
         ends = quiet + narrow + faster + untimed
         step = f"{widened[corner]} widened" if rounds else "from the baseline"
         report.append(f"{label[corner]}round {rounds + 1}: coupling ends {ends}: {narrow} at {LATE_FACTOR:g} and "
@@ -372,22 +464,80 @@ while True:
         late, early = write_bound(parsed[corner], kinds[corner], corner, args.uniform_late)
         for mode in modes:
             running.append(session(f"bound_{mode}_{corner}", mode, corner, late, early,
-                                   os.path.join(args.out, f"baseline_{mode}_{corner}.txt")))
+                                   os.path.join(args.out, f"baseline_{mode}_{corner}.txt"),
+                                   args.uniform_late is None))
     final_lines = finish(running)
     slews = {corner: [os.path.join(args.out, f"slews_bound_{mode}_{corner}.txt") for mode in modes]
              for corner in corners}
 
 if args.uniform_late is None:
-    report.append(f"no coupling end widens after round {rounds}, which gives the verdict")
+    report.append(f"no coupling end widens after round {rounds}, which gives the verdict without windows")
 else:
-    report.append(f"every coupling at {args.uniform_late:g} in the late files, early files as extracted")
+    report.append(f"every coupling at {args.uniform_late:g} in the late files, early files as extracted, "
+                  f"no window round")
+
+# WINDOW ROUND
+# A pair whose windows under the converged bound cannot meet in a mode and
+# corner gets 1 in that mode's late and early files, and every other pair
+# keeps the bound's factors. The round is a bound too: factors at or above
+# those of the real switching give later late arrivals, earlier early ones
+# and so wider windows than the real ones. Factors that fall should then
+# narrow the windows, so every refined pair must still be apart in the
+# refined round's own windows, and one that meets there fails the check.
+# The slew rule is not applied again, because the timer's slews do not
+# always fall with the factors and pairs at a tie would rise. Rounds on
+# their own windows were not kept either, because each leans on the
+# timer's monotonicity once more and they gained only 0.02 ns.
+unrefined_lines = final_lines if args.uniform_late is None else []
+refined_kinds = {}
+if args.uniform_late is None:
+    running = []
+    for corner in corners:
+        for mode in modes:
+            windows = read_windows(os.path.join(args.out, f"windows_bound_{mode}_{corner}.txt"))
+            refined_kinds[mode, corner], _, _ = choose_windowed(parsed[corner], kinds[corner], windows,
+                                                                  kinds[corner])
+            quiet, narrow, faster, untimed, refined = counts(parsed[corner], refined_kinds[mode, corner])
+            _, _, tally = windows
+            report.append(f"{label[corner]}{mode} windows: {tally.get('window', 0)} nets with windows, "
+                          f"{tally.get('constant', 0)} constant, at any time {tally.get('other clock', 0)} "
+                          f"reached by clk_fabric, {tally.get('reset', 0)} in reset trees, "
+                          f"{tally.get('long', 0)} as long as the period, {tally.get('untimed', 0)} untimed")
+            report.append(f"{label[corner]}{mode} window round: {refined} coupling ends refined to 1, {narrow} at "
+                          f"{LATE_FACTOR:g} and {EARLY_FACTOR:g}, {faster + untimed} at {LATE_WIDE:g} and "
+                          f"{EARLY_WIDE:g}, {quiet} to a constant net at 1")
+            late, early = write_bound(parsed[corner], refined_kinds[mode, corner], f"{mode}_{corner}")
+            running.append(session(f"window_{mode}_{corner}", mode, corner, late, early,
+                                   os.path.join(args.out, f"baseline_{mode}_{corner}.txt"), True))
+    final_lines = finish(running)
+
+    # DESCENT
+    rose = {}
+    for corner in corners:
+        for mode in modes:
+            windows = read_windows(os.path.join(args.out, f"windows_window_{mode}_{corner}.txt"))
+            _, rose[mode, corner], changed = choose_windowed(parsed[corner], kinds[corner], windows,
+                                                             refined_kinds[mode, corner])
+            report.append(f"{label[corner]}{mode} windows of the refined round: {rose[mode, corner]} refined "
+                          f"coupling ends meet again, {changed - rose[mode, corner]} more apart and left at the "
+                          f"bound's factors")
+    if sum(rose.values()):
+        for line in report:
+            print(line)
+        fail(f"{sum(rose.values())} refined coupling ends meet in the windows of the refined round, "
+             f"so the windows do not descend")
+    report.append("the window round gives the verdict")
 
 # REPORT
 judged = [line for line in final_lines if line.startswith(("PASS ", "FAIL "))]
 failed = sum(line.startswith("FAIL ") for line in judged)
+first = sum(line.startswith("FAIL ") for line in unrefined_lines)
+if unrefined_lines:
+    report.append(f"without windows {first} of {len(judged)} items failed")
+unrefined = [f"UNREFINED {line}" for line in unrefined_lines]
 summary = f"SUMMARY {args.summary_name}: {failed} of {len(judged)} items failed"
 with open(os.path.join(args.out, "report.txt"), "w") as text:
-    text.write("\n".join(report + baseline_lines + final_lines + [summary]) + "\n")
-for line in report + final_lines + [summary]:
+    text.write("\n".join(report + baseline_lines + unrefined + final_lines + [summary]) + "\n")
+for line in report + unrefined + final_lines + [summary]:
     print(line)
 sys.exit(1 if failed else 0)

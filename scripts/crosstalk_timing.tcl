@@ -6,8 +6,8 @@ set delay [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 set label "crosstalk $check $mode $corner"
 
-set inputs [list $::env(CROSSTALK_NETLIST) $::env(CROSSTALK_LATE_SPEF) $::env(CROSSTALK_EARLY_SPEF) \
-  {*}$::env(CROSSTALK_LIBS) {*}$::env(CROSSTALK_SDC)]
+set inputs [list $::env(CROSSTALK_NETLIST) $::env(CROSSTALK_SPEF) $::env(CROSSTALK_LATE_SPEF) \
+  $::env(CROSSTALK_EARLY_SPEF) {*}$::env(CROSSTALK_LIBS) {*}$::env(CROSSTALK_SDC)]
 if {$::env(CROSSTALK_BASELINE) ne ""} {
   lappend inputs $::env(CROSSTALK_BASELINE)
 }
@@ -20,22 +20,25 @@ foreach input $inputs {
 
 # DESIGN AND PARASITICS
 # The late file serves the late arrivals of data and clocks and the early
-# file the early ones, in the timer's on-chip-variation analysis.
+# file the early ones, in the timer's on-chip-variation analysis. The SDC
+# picks the register whose clock the port budgets refer to from the timing
+# it finds, so every run reads the SPEF as extracted before the SDC and the
+# bound's files after it, which replace it. Every run then keeps the same
+# register, and the port windows follow the factors.
 foreach lib $::env(CROSSTALK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(CROSSTALK_NETLIST)
 link_design $::env(DESIGN_NAME)
 set_operating_conditions -analysis_type on_chip_variation
-if {$bound} {
-  read_spef -max $::env(CROSSTALK_LATE_SPEF)
-  read_spef -min $::env(CROSSTALK_EARLY_SPEF)
-} else {
-  read_spef $::env(CROSSTALK_LATE_SPEF)
-}
+read_spef $::env(CROSSTALK_SPEF)
 set ::clock_tree_built 1
 foreach sdc_file $::env(CROSSTALK_SDC) {
   read_sdc $sdc_file
+}
+if {$bound} {
+  read_spef -max $::env(CROSSTALK_LATE_SPEF)
+  read_spef -min $::env(CROSSTALK_EARLY_SPEF)
 }
 
 # Open outputs of spare cells have no wire, so only a driver with a load
@@ -172,6 +175,122 @@ if {$::env(CROSSTALK_SLEWS) ne ""} {
       [expr {$slowest eq {} ? "-" : $slowest}] $constant] \t]
   }
   close $slews
+}
+
+# SWITCHING WINDOWS
+# Per net, a rise and a fall window over all its pins, from the earliest
+# arrival less the ramp to the latest arrival plus the ramp, from the
+# ideal rising edge of clk_core. Early arrivals come from the early file
+# and late ones from the late file.
+if {$::env(CROSSTALK_WINDOWS) ne ""} {
+  set core_clock [get_clocks -quiet clk_core]
+  if {[llength $core_clock] != 1} {
+    puts "FAIL $label: no clock clk_core for the switching windows"
+    exit 1
+  }
+  set period [get_property $core_clock period]
+  set rising [sta::time_sta_ui [lindex [[lindex $core_clock 0] waveform] 0]]
+
+  # The ramp on either side is 1.25 slews, the half swing of a 30 to 70%
+  # slew as the SRAMs measure it, which covers the cells' 20 to 80% too.
+  set ramp 1.25
+
+  # RESET TREES
+  # rst_core_n and rst_fabric_n assert at any time, so every net back from
+  # a clear or preset pin to a register, a macro or a port has no window.
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set reset_nets [dict create]
+  set pins [all_registers -async_pins]
+  while {[llength $pins]} {
+    set upstream {}
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL} || [dict exists $reset_nets [get_full_name $net]]} {
+        continue
+      }
+      dict set reset_nets [get_full_name $net] 1
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [$driver instance]
+        if {![dict exists $registers [get_full_name $cell]] && ![get_property $cell is_macro]} {
+          lappend upstream {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+        }
+      }
+    }
+    set pins $upstream
+  }
+
+  # A pin without an arrival reads as INF. OpenSTA also gives a pin that
+  # no clock reaches an unclocked arrival, which only its empty clock
+  # domains show.
+  set windows [open $::env(CROSSTALK_WINDOWS) w]
+  puts $windows "period\t$period"
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    set terminals [get_pins -quiet -of_objects $net]
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend terminals [sta::get_port_pin $port]
+    }
+    set status [expr {[llength $terminals] ? "constant" : "untimed"}]
+    set span [dict create rise {} fall {}]
+    foreach terminal $terminals {
+      if {[sta::pin_sim_logic_value $terminal] in {0 1}} {
+        continue
+      }
+      set status window
+      if {[dict exists $reset_nets $name]} {
+        set status reset
+        break
+      }
+      set domains [lmap clock [get_property $terminal clock_domains] {get_name $clock}]
+      if {[llength $domains] == 0} {
+        set status untimed
+        break
+      }
+      if {$domains ne "clk_core"} {
+        set status "other clock"
+        break
+      }
+      foreach transition {rise fall} {
+        set early [get_property $terminal arrival_min_$transition]
+        set late [get_property $terminal arrival_max_$transition]
+        set slew [get_property $terminal slew_max_$transition]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 \
+          || abs($late) > 1e6} {
+          set status untimed
+          break
+        }
+        lassign [dict get $span $transition] low high
+        set from [expr {$early - $rising - $ramp * $slew}]
+        set to [expr {$late - $rising + $ramp * $slew}]
+        if {$low eq "" || $from < $low} {
+          set low $from
+        }
+        if {$high eq "" || $to > $high} {
+          set high $to
+        }
+        dict set span $transition [list $low $high]
+      }
+      if {$status ne "window"} {
+        break
+      }
+    }
+    set fields [list $name $status - - - -]
+    if {$status eq "window"} {
+      lassign [dict get $span rise] rise_low rise_high
+      lassign [dict get $span fall] fall_low fall_high
+      if {$rise_high - $rise_low >= $period || $fall_high - $fall_low >= $period} {
+        lset fields 1 long
+      } else {
+        set fields [list $name window {*}[lmap time [list $rise_low $rise_high $fall_low $fall_high] \
+          {format %.6f $time}]]
+      }
+    }
+    puts $windows [join $fields \t]
+  }
+  close $windows
 }
 
 # VERDICT
