@@ -827,7 +827,8 @@ four layouts: release 1.5, the 160 MHz grade, release 2.0 and release 2.1.
 ``make sized-analyses`` run the four checks of scripts/analyses.mk on each
 layout's views, each with its failing run, and ``make signoff`` runs all
 four. A check that fails while signoff/pending lists it is reported as open.
-Figures come from R17, and those of release 2.1 from R18.
+Figures come from R17, and the crosstalk delay and every figure of release
+2.1 from R18.
 
 The hand-off SPEF is the flow's extraction with the platform's rules. It reads
 release 1.5's functional setup 0.123 ns below sign-off's own extraction
@@ -862,9 +863,28 @@ constraints (5% OCV, uncertainty, propagated clocks):
 * The timer takes a net whose early total comes out negative at its pin load
   alone (about 10,000 nets a corner), so the hold bound reaches only as far as
   removing all wire capacitance.
+* After the rounds converge, each net gets a rise and a fall window in each
+  mode and corner, from its earliest arrival (early SPEF) less 1.25 slews to
+  its latest arrival (late SPEF) plus 1.25 slews over all its pins, measured
+  from the ideal rising edge of ``clk_core`` and compared modulo its period.
+  A net has no window, and may switch at any time, when a pin has no
+  arrival, no clock domain or a domain other than ``clk_core``, when it lies
+  in a reset tree back from a clear or preset pin, or when its window is as
+  long as the period. A pair whose windows cannot meet gets factor 1 in that
+  mode's late and early files, and every other pair keeps the bound's
+  factors. This is still a bound, because the bound's factors give later
+  late arrivals, earlier early ones and so wider windows than the real
+  switching. One window round gives the verdict, and the check fails if a
+  refined pair meets again in the refined round's own windows (none did).
+  The round refines 7 to 10% of the coupling ends.
+* Every session reads the extracted SPEF before the constraints and the
+  bound's files after them. The port budgets count from the mean arrival of
+  a reference register that the constraints choose from the timing they
+  find, so every run keeps the register that the flow's timing chooses.
 
-Coupling is 52.5 to 53.5% of the wire capacitance in all three layouts. The
-worst slack under the bound, against the flow's baseline, in ns:
+Coupling is 52.5 to 53.5% of the wire capacitance in every layout. The worst
+slack under the bound with switching windows, against the flow's baseline, in
+ns (R18):
 
 .. list-table::
    :header-rows: 1
@@ -873,32 +893,54 @@ worst slack under the bound, against the flow's baseline, in ns:
      - Release 1.5
      - 160 MHz grade
      - Release 2.0
+     - Release 2.1
    * - Functional setup at slow
-     - -3.965 (+0.757)
-     - -2.922 (+0.480)
-     - -5.188 (+0.402)
+     - -3.919 (+0.757)
+     - -2.854 (+0.480)
+     - -5.171 (+0.402)
+     - -5.199 (+0.403)
    * - Endpoints failing it, TNS
-     - 3,008, -2,379
-     - 3,705, -2,994
-     - 3,732, -5,296
+     - 2,944, -2,227
+     - 3,457, -2,726
+     - 3,719, -5,203
+     - 3,725, -5,347
    * - Shift setup and recovery at slow
      - +1.660 (+2.397)
      - +0.966 (+1.422)
      - -0.063 (+1.144)
+     - -0.066 (+1.144)
    * - Functional hold at fast
-     - -0.241 (+0.058)
-     - -0.223 (+0.058)
-     - -0.204 (+0.069)
+     - -0.237 (+0.058)
+     - -0.218 (+0.058)
+     - -0.142 (+0.069)
+     - -0.153 (+0.069)
    * - Endpoints failing it
-     - 1,670
-     - 676
-     - 1,809
+     - 1,028
+     - 509
+     - 893
+     - 1,117
    * - Shift hold at fast
-     - -0.309 (+0.058)
-     - -0.328 (+0.058)
-     - -0.220 (+0.069)
+     - -0.236 (+0.058)
+     - -0.254 (+0.058)
+     - -0.154 (+0.069)
+     - -0.207 (+0.069)
 
-All three layouts fail. On release 1.5 the window-bank entries, the output
+Without the windows the same check reads -3.965, -2.922, -5.188 and
+-5.219 ns of functional setup and -0.241, -0.223, -0.204 and
+-0.209 ns of functional hold, so the windows gain at most 0.07 ns
+of setup. They gain more in hold, up to 0.07 ns of slack and a quarter to a
+half of the failing endpoints, since hold paths are short and their
+aggressors often switch at another time. Release 2.1 reads 11 and 53 ps
+worse than release 2.0 in functional and shift hold under the bound, at
+ports: the router moved 11 clock nets of release 2.0 aside, and the
+constraints then choose another reference register for the core ports'
+budgets (``u_window_sequencer.tag_output[0]`` in place of
+``u_cal_table.g_word[8].data[12]`` at fast), which sign-off's own timing
+takes too. R17's figures differ in shift hold (-0.309, -0.328
+and -0.220 ns) because its runs let the port reference register move with
+the bound.
+
+Every layout fails. On release 1.5 the window-bank entries, the output
 FIFO words and the port operands lead the setup misses, and the line
 buffers' SRAM data inputs and the scan data pins the hold misses. Release
 2.0's shift miss is the recovery of ``rst_core_n`` at
@@ -912,9 +954,9 @@ They are long nets (median 515 um for the top 200, against 33 um for the
 design) driven by X1 cells (``sdfrbpq_1``, ``buf_1``, ``inv_1``,
 ``a22oi_1``, ``nand2_1``), with 55 to 84% of their wire capacitance in
 coupling. The clock tree, which is routed without a spacing rule and switches
-faster than any data net, is the largest single aggressor. No switching-window
-refinement was applied. The loss on the worst nets comes from their own bus
-neighbours, which switch in the same window.
+faster than any data net, is the largest single aggressor. The loss on the
+worst nets comes from their own bus neighbours, which switch in the same
+window, so the windows leave it in place.
 
 The cause lies in the layout, not in single nets, so no ECO of these releases
 can meet the bound. The trial of R17 estimated on the first version of the
@@ -933,7 +975,11 @@ The failing runs add 1.25 pF to the largest coupling of the net into
 ``u_ahb_port.xfer_wdata[0]``, with an input delay of -1.0 ns on ``hwdata[0]``
 so that only the early file's factor can break its hold, and must fail setup
 and hold on that path through the whole check; a third counts every coupling
-four times.
+four times. A fourth adds 0.15 pF between the outputs of the ``m_axis_tvalid``
+and ``m_axis_tlast`` flops, which launch on the same edge, so their windows
+meet: the window round must keep that pair at its bound and fail setup on the
+``m_axis_tvalid`` port, which it passes in the baseline and would pass under
+a window test that took every pair as apart.
 
 Crosstalk noise
 ~~~~~~~~~~~~~~~
@@ -1180,9 +1226,9 @@ Not analysed
 The following were not analysed for the block, and the chip's flow must cover
 them where they matter:
 
-* crosstalk with switching windows, aggressor correlation or glitch width,
-  and a glitch carried through a buffer to the next net (the checks above
-  bound without them);
+* crosstalk with aggressor correlation or glitch width, windows in the
+  glitch check, and a glitch carried through a buffer to the next net (the
+  checks above bound without them);
 * dynamic voltage drop within a cycle, with the on-die decoupling and the
   package, and its effect on timing;
 * the RMS (self-heating) current of clock nets, for which the kit gives no

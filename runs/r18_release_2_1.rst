@@ -75,9 +75,12 @@ Results
    * - Cell area, wire length
      - 726,413 um2, 3.3348 m
      - 726,502 um2, 3.3355 m
-   * - Crosstalk delay bound: func setup, shift setup, func hold, shift hold
+   * - Crosstalk delay bound as in R17: func setup, shift setup, func hold, shift hold
      - -5.188, -0.063, -0.204, -0.220 ns
      - -5.219, -0.066, -0.209, -0.209 ns
+   * - The same with switching windows (commit 24bfa9c)
+     - -5.171, -0.063, -0.142, -0.154 ns
+     - -5.199, -0.066, -0.153, -0.207 ns
    * - Wire current, worst ratio (1/r^2)
      - 0.276 (13.1)
      - 0.276 (13.1)
@@ -87,8 +90,17 @@ Results
 
 The crosstalk delay figures of release 2.1 come from the same check as R17's
 (scripts at commit be40c0a) and fail by as much as release 2.0's, on the
-same paths. The 31 ps more of setup under the bound were not traced to a
-net.
+same paths, with switching windows too (Switching windows, below). The 31 ps
+more of setup under the bound were not traced to a net. Hold under the bound
+with windows is 11 and 53 ps worse than release 2.0's at two port paths
+(``m_axis_tready`` to ``u_pixel_output.beat_taken`` and ``scan_in[1]`` to
+``u_line_buffer.g_buffer[0].captured[40]``). The router moved 11 clock nets
+of release 2.0 aside, among them ``_00533_``, which clocks
+``beat_taken``, and with the arrivals a few picoseconds apart the
+constraints choose another reference register for the core ports' budgets:
+``u_window_sequencer.tag_output[0]`` in place of
+``u_cal_table.g_word[8].data[12]`` at fast. Sign-off's timing takes the same
+register and passes.
 
 Sign-off and checks
 -------------------
@@ -128,6 +140,63 @@ The four analyses ran on release 2.1's views with their failing runs
 ``TAPER`` keyword, which a net with a routing rule carries where it narrows
 at a pin, and now reads such a piece at the layer's own width (commit
 ba8676b).
+
+Switching windows
+-----------------
+
+R17's crosstalk delay bound applied no switching windows. The check now
+adds a window round after the bound converges (integration notes,
+Crosstalk delay): a pair whose windows under the bound cannot meet in a mode
+and corner is counted once, and every other pair keeps the bound's factors
+(commit 24bfa9c). Two ways of doing more were tried and not kept:
+
+- Taking the slew rule again in the window round raised 5 coupling ends on
+  release 1.5, because the timer's slews do not always fall with the
+  factors (up to 16 ps slower at a slow pin), and pairs at a tie flip.
+- Further rounds on the refined windows raised 98 ends at shift fast in
+  round 3. The cause was in the constraints: the port budgets count from a
+  reference register that the SDC picks from the timing it finds, and on
+  release 2.0 the refined run picked ``u_line_buffer.g_buffer[2].captured[37]``
+  in place of ``u_cal_table.g_word[1].data[0]``, which moved every
+  ``s_axis_tdata`` window out by about 55 ps. Each session now reads the
+  extracted SPEF before the SDC, so every run keeps the flow's register.
+  With that fixed, full rounds on release 1.5 converged in 6 rounds and
+  gained only 0.019 ns of setup over the single round, so the check keeps
+  one round.
+
+The window round refines 7 to 10% of the coupling ends, and no refined pair
+meets again in the refined round's windows. Worst slack without and with the
+windows, in ns, from the working build at commit 24bfa9c::
+
+    check              release 1.5        grade              release 2.0        release 2.1
+    func setup, slow   -3.965 -> -3.919   -2.922 -> -2.854   -5.188 -> -5.171   -5.219 -> -5.199
+    shift setup, slow  +1.660 -> +1.660   +0.966 -> +0.966   -0.063 -> -0.063   -0.066 -> -0.066
+    func hold, fast    -0.241 -> -0.237   -0.223 -> -0.218   -0.204 -> -0.142   -0.209 -> -0.153
+    shift hold, fast   -0.243 -> -0.236   -0.317 -> -0.254   -0.226 -> -0.154   -0.278 -> -0.207
+    items failed       15 -> 15 of 50     16 -> 16           21 -> 19           21 -> 19
+    check run time     7 min 32 s         6 min 28 s         7 min 40 s         7 min 7 s
+
+Release 2.0's accumulate-loop hold clears in both modes. Everything else
+that failed still fails, on the same worst paths. The window-free shift hold
+differs from R17's (-0.309, -0.328 and -0.220 ns) because of the reference
+register alone. The new failing run couples 0.15 pF between the outputs of
+the ``m_axis_tvalid`` and ``m_axis_tlast`` flops, whose windows meet, and
+must fail on the port that passes in its baseline::
+
+    BASELINE crosstalk setup func slow output port: +1.143 ns, u_pixel_output.m_axis_tvalid$_DFF_PP0_/Q -> m_axis_tvalid
+    FAIL crosstalk setup func slow output port: -0.659 ns (baseline +1.143 ns), u_pixel_output.m_axis_tvalid$_DFF_PP0_/Q -> m_axis_tvalid
+
+On release 2.1 the same input reads +0.007 ns without the windows and
+-0.011 ns with them, since the output budgets count from the reference
+register's clock arrival, which the refined factors move; the run still
+fails as it must, but with little to spare there. A copy of the check whose
+overlap test calls every pair apart passed this input on release 1.5, before
+the reference-register fix; that was not
+repeated after the fix or on the other layouts. Two weaknesses stay: the
+timer is not quite monotone in load (one window of release 1.5 grew 18.8 ps
+against falling factors, likely from the early files' negative
+capacitances), and ``scan_in[0]`` to ``scan_in[6]`` have no clock domain in
+functional mode, so they take no window, which is conservative.
 
 Not run
 -------

@@ -190,11 +190,11 @@ unless the column says otherwise.
      - unchanged
      - `R17 <r17_crosstalk_current_drop.rst>`_
    * - R18
-     - ba8676b to 21cf3a6
-     - release 2.1: sizing fix of release 2.0 against crosstalk noise (14 drivers at size 4, 2 nets with double width and spacing, 9 cells moved), views, sign-off with --release, the four analyses
-     - +0.440 (slow, sign-off); crosstalk bound -5.219
-     - 0 (sign-off); -5,442 under the bound
-     - +0.060 (fast, sign-off); crosstalk bound -0.209
+     - ba8676b to 24bfa9c
+     - release 2.1: sizing fix of release 2.0 against crosstalk noise (14 drivers at size 4, 2 nets with double width and spacing, 9 cells moved), views, sign-off with --release, the four analyses; switching windows in the crosstalk delay bound on all four layouts
+     - +0.440 (slow, sign-off); crosstalk bound with windows -5.199 (2.1), -3.919 (1.5), -2.854 (grade), -5.171 (2.0)
+     - 0 (sign-off); -5,347 under the bound (2.1)
+     - +0.060 (fast, sign-off); crosstalk bound with windows -0.207 (2.1, shift)
      - not run
      - 0
      - 726,502
