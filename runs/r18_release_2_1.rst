@@ -198,6 +198,28 @@ against falling factors, likely from the early files' negative
 capacitances), and ``scan_in[0]`` to ``scan_in[6]`` have no clock domain in
 functional mode, so they take no window, which is conservative.
 
+Runs from clean clones
+----------------------
+
+CI from a clean clone of commit 27e0a61 with an empty HOME (.ci/run) took
+19 minutes 8 seconds beside the run below and ended with exit 0. CI had
+failed on the commit before this record's first with a failed compile of
+the low-power bench while the disk stood at 99% full; with old build
+folders removed the same commit passed CI in 17 minutes 35 seconds.
+
+``make signoff`` from a clean clone of commit 21cf3a6 with an empty HOME and
+build folder ran for 3 hours 8 minutes and was then stopped for the end of
+the session, inside release 2.1's own checks. Up to there it rebuilt every
+layout, matched all 21 files of runs/layouts.sha256, release 2.1's included,
+and printed SIGNOFF PASS for sagaing_pre_spare (32 checks), sagaing_pre_metal
+(32), sagaing_pre_wide (31) and sagaing_pre_sized (32), with the own checks,
+reason runs, sweeps and mutants of releases 1.5 and 2.0 passing on the way.
+Release 2.1's own checks, its failing runs and its analyses ran in full in
+the first clean clone above, and the windowed crosstalk check in the working
+build. The analyses of the four layouts, which ``make signoff`` runs one
+after the other at about 45 minutes each, were not reached, so a whole run
+now takes about 6 to 7 hours.
+
 Not run
 -------
 
