@@ -229,3 +229,6 @@ Not run
   of release 1.5's nets would still fail at size 4 in a re-solve, so their
   fix needs spacing or local tie cells, and each layout needs a point
   release of its own.
+- ``make signoff`` was not run to its end; the analyses at its end ran
+  from the first clean clone (release 2.1, window-free crosstalk check) and
+  from the working build (the windowed check on all four layouts).
