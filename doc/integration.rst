@@ -638,11 +638,14 @@ that.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 140 MHz and ``clk_fabric`` at 50 MHz, asynchronous to each
-other. In scan shift both run at 25 MHz from the same pins, with ``scan_en`` and
-``test_mode`` high. Insertion delays from the clock pin at a clock edge of 0 ns
-transition. The earliest sink and the latest register come from the Liberty
-models, the mean from the flow's timing of the routed wires at nominal RC:
+``clk_core`` is rated at 140 MHz and ``clk_fabric`` at 50 MHz, asynchronous to each
+other. Either clock may run at any frequency up to its rated one, in any ratio; the
+wait-state counts are those at 140 and 50 MHz. ``clk_fabric`` may stop while no
+transfer and no reset is in progress. In scan shift both run at 25 MHz from the
+same pins, with ``scan_en`` and ``test_mode`` high. Insertion delays from the
+clock pin at a clock edge of 0 ns transition. The earliest sink and the latest
+register come from the Liberty models, the mean from the flow's timing of the
+routed wires at nominal RC:
 
 .. list-table::
    :header-rows: 1

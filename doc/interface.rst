@@ -149,19 +149,24 @@ carries whole frames of H rows of W pixels.
 After the last position of a frame, (W-1, H-1), the engine drains the window and
 the line buffers to the pixel stream. ``s_axis_tready`` is low from the acceptance
 of the last position until the drain has ended. With the sink always ready the gap
-between the last beat of one frame and the first of the next is
-32/LANES + 3W/2 + 35 cycles (3W/2 + 51 at LANES = 2); the bench prints it as
-``FIGURE frame_gap_cycles``. A frame opened by an early frame mark takes the W and H
-of the cycle in which the marked beat was accepted.
+between the acceptance of the last sample beat of one frame and that of the first
+of the next is 32/LANES + 3W/2 + 35 cycles (3W/2 + 51 at LANES = 2); the bench
+prints it as ``FIGURE frame_gap_cycles``. With the sink always ready, the beat
+after an early frame mark that pads k positions is accepted
+(k+1) x 32/LANES + 3W/2 + 34 cycles after the marked beat, and the beat after an
+early line mark on the last line k x 32/LANES + 3W/2 + 36 cycles after it. A
+frame opened by an early frame mark takes the W and H of the cycle in which the
+marked beat was accepted.
 
 ``s_axis_tready`` is high only in a cycle at whose end the sample register will be
 free. Under sustained traffic that is the cycle that issues the last element pair of
 the position in progress, so one beat is taken every 32/LANES cycles. It is low
 while the engine is in reset, during padding, for one extra cycle for each table
 access, whose lane slot delays the next position, and whenever the output stage has no
-room for the pixel that a new position will evict. A dropped beat is followed by
-one cycle with ``s_axis_tready`` low, so dropped beats are taken at most every
-other cycle. Entering padding costs one cycle before the first padded position.
+room for the pixel that a new position will evict (the first 3W+4 positions of a
+frame evict none). A dropped beat is followed by one cycle with ``s_axis_tready``
+low, so dropped beats are taken at most every other cycle. Entering padding costs
+one cycle before the first padded position.
 
 Pixel stream
 ------------
@@ -215,19 +220,23 @@ transfers only. A transfer starts in an address phase with ``hsel``,
 ``htrans[1]`` and ``hready`` high. Every register and the table live on
 ``clk_core``, so each transfer is carried across by a four-phase request and
 acknowledge and takes wait states (``hreadyout`` low) in its data phase: five to seven
-``clk_fabric`` cycles for a register and seven to fifteen for a table word, whose slot
-may wait one position. An error ends
-with the AHB-Lite two-cycle ERROR response (``hresp`` high with ``hreadyout`` low,
-then both high). Read data of an ERROR response is 0.
+``clk_fabric`` cycles for a register, and seven to fifteen for a table word at
+LANES = 2 and seven to 21 at LANES = 1, whose slot may wait one position. An error
+ends with the AHB-Lite two-cycle ERROR response (``hresp`` high with ``hreadyout``
+low, then both high). Read data of an ERROR response is 0.
 
 A transfer ends with ERROR when:
 
 * ``hsize`` is not 2 (word) or ``haddr[1:0]`` is not 0;
 * the address is not in the register map;
-* it writes a read-only register, a setting with a value outside its range, or a
-  table word with an offset outside -48..+48;
-* the engine is in reset (the register port sees ``rst_core_n`` through its own
-  synchronizer), unless the acknowledge had already reached the register port.
+* it writes a read-only register, a setting whose whole 32-bit value is outside
+  its range, or a table word with an offset outside -48..+48;
+* the engine is in reset, unless the acknowledge had already reached the
+  register port. The port samples ``rst_core_n`` through its synchronizer at
+  the ``clk_fabric`` edge that ends a read's address phase, or at the edge after
+  it for a write. A transfer within one ``clk_fabric`` cycle of either edge of
+  the reset may go either way, and a write that passes is served after the
+  release.
 
 A refused write changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -263,14 +272,18 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - [0] frame open, [1] drain in progress, [2] output has beats waiting
+     - [0] frame open, from its first position until its last position has
+       issued (0 during the drain), [1] drain in progress, [2] output has beats
+       waiting: a beat offered on ``m_axis`` or pixels held in the output stage,
+       half a beat included; other bits read 0
    * - 0x010
      - ``ERRORS``
      - RW1C
      - 0
      - Sticky: [0] ``line_missing``, [1] ``line_early``, [2] ``frame_early``,
-       [3] ``dropped``, [4] ``error_response``, [5] ``output_stall``. Writing 1
-       clears a bit. Bits 4 and 5 from release 1.5; earlier releases read 0
+       [3] ``dropped``, [4] ``error_response``, [5] ``output_stall``; other bits
+       read 0. Writing 1 clears a bit. Bits 4 and 5 from release 1.5; earlier
+       releases read 0
    * - 0x014
      - ``DROPPED``
      - RW
@@ -289,8 +302,9 @@ Register map
   read-only register, a setting out of range, a table word with an offset out of
   range). A transfer that the register port refuses by itself (not a word,
   misaligned, or the engine in reset) never reaches the engine and leaves the
-  bit as it is. A refused write whose request reached the engine before
-  ``rst_fabric_n`` cut it sets the bit, although the bus sees no response.
+  bit as it is. A refused write that ``rst_fabric_n`` cuts more than one
+  ``clk_core`` cycle after the port raised its request (*Where requests meet*)
+  sets the bit, although the bus sees no response.
 - ``output_stall`` is set in every ``clk_core`` cycle in which
   ``s_axis_tvalid`` is high and ``s_axis_tready`` is low for want of output
   room, which is either of:
@@ -309,9 +323,13 @@ Register map
   While padding is issued with the sample register empty, ``s_axis_tready``
   follows the output room, and a low one sets the bit.
 
-A read of ``ERRORS`` shows every flag that was set before the read's address
-phase and none that is set after its data phase. A stall or an ERROR answer in
-between may or may not show, and then shows in the next read.
+Bits 0 to 3 and ``DROPPED`` change within three ``clk_core`` cycles of the cycle in
+which the engine takes up the beat that sets or counts them, which is the cycle
+after its acceptance, or the end of its wait for a beat that waits behind padding
+or, with a missing line mark, for output room. A read of ``ERRORS`` shows every
+flag that was set before the read's address phase and none that is set after its
+data phase. A stall or an ERROR answer in between may or may not show, and then
+shows in the next read.
 
 ``WIDTH`` and ``HEIGHT`` are read by the engine only when a frame opens, so a write
 during a frame takes effect at the next frame. A write that lands in the same
@@ -386,11 +404,14 @@ Where requests meet
        the cycle in which the port sees the reset, the transfer ends OKAY with the
        data held before the reset; otherwise it ends with ERROR. A write whose
        request reached the engine before the reset may or may not have taken
-       effect; a register or table word afterwards holds its old or its new value
+       effect; a table word afterwards holds its old or its new value, and every
+       register its reset value
    * - ``rst_fabric_n`` and a transfer in progress
-     - The register port drops its request. The engine completes its half with the
-       held address and data, so a write whose request had reached the engine takes
-       effect. A read is discarded
+     - The register port drops its request, which it raises at the third
+       ``clk_fabric`` edge of a write's data phase (the second for a read). A
+       write cut before that edge has no effect, and one cut more than one
+       ``clk_core`` cycle after it takes effect, since the engine completes its
+       half with the held address and data. A read is discarded
    * - ``rst_core_n`` and the streams
      - Both streams stop at once: ``s_axis_tready`` and ``m_axis_tvalid`` fall, the
        frame in progress and the window are lost, and the next frame starts with a

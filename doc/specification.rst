@@ -214,9 +214,10 @@ review, R3).
 The drain starts with a flush of six cycles after the last pair of the frame, so
 that its adds are written. Four evict-only swaps follow, then rows H-3 to H-1 are
 read from the line buffers at one word, one beat, per cycle. With the sink always
-ready the gap from the last beat of a frame to the first of the next is
-32/LANES + 3W/2 + 35 cycles. The zero columns 0 to 3 of line 0 are preloaded while
-the drain reads, so the window is ready when the next frame opens.
+ready the gap between the acceptance of the last sample beat of one frame and that
+of the first of the next is 32/LANES + 3W/2 + 35 cycles. The zero columns 0 to 3
+of line 0 are preloaded while the drain reads, so the window is ready when the
+next frame opens.
 
 Pipeline
 --------
@@ -257,10 +258,10 @@ captured by a register at its pins, and half selection follows in the next stage
 Admission and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A position evicts exactly one finished pixel. A position enters only when the
-sequencer holds a credit for the output space that it and the positions already
-in flight will fill, so output backpressure stalls the sample stream and never the
-pipeline in flight.
+Every position from the (3W+5)th of a frame on evicts exactly one finished pixel,
+and the first 3W+4 evict none. A position enters only when the sequencer holds a
+credit for the output space that it and the positions already in flight will fill,
+so output backpressure stalls the sample stream and never the pipeline in flight.
 
 A register-port access to the table takes one lane cycle. Its slot is granted one
 cycle ahead, because ``s_axis_tready`` comes from a register, and only for a cycle
@@ -274,8 +275,10 @@ prediction needs no term for it.
 
 Without table traffic the rule costs nothing, and a position still takes 32/LANES
 cycles. With positions back to back a request waits at most 16 cycles for its slot
-at LANES = 2, which is 114 ns or 5.7 ``clk_fabric`` cycles. The register port adds
-up to six wait states for it (design review, S7).
+at LANES = 2, which is 114 ns or 5.7 ``clk_fabric`` cycles, and 32 at LANES = 1,
+11.4 ``clk_fabric`` cycles. The register port adds up to six wait states for it at
+LANES = 2 (design review, S7) and up to 12 at LANES = 1, so a table word takes
+seven to fifteen wait states at LANES = 2 and seven to 21 at LANES = 1.
 
 Clocks
 ------
@@ -1953,10 +1956,10 @@ synthesized afresh, so its ``ERRORS`` bits 4 and 5 come from the RTL.
 
 The drain between frames reads rows H-3 to H-1 at one word a cycle, so the gap
 grows with W. It takes about 3W/2 + 40 cycles, 1,576 at W = 1024. With the
-sink always ready the gap from the last beat of a frame to the first of the
-next stays 32/LANES + 3W/2 + 35 cycles, which is 1,587 cycles or 11.3 us at
-W = 1024. It must fall in the scanner's frame flyback, as before (design
-review, R3).
+sink always ready the gap between the acceptance of the last sample beat of one
+frame and that of the first of the next stays 32/LANES + 3W/2 + 35 cycles,
+which is 1,587 cycles or 11.3 us at W = 1024. It must fall in the scanner's
+frame flyback, as before (design review, R3).
 
 Read path
 ~~~~~~~~~
