@@ -32,14 +32,17 @@ include scripts/views.mk
 -include scripts/cycle_drop.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include release_1_2/release_1_2.mk
 -include release_1_3/release_1_3.mk
 -include release_1_3/proof.mk
 -include release_1_4/release_1_4.mk
 -include release_1_5/release_1_5.mk
+-include release_1_6/release_1_6.mk
 -include release_2_0/release_2_0.mk
 -include release_2_0/bench.mk
 -include release_2_0/signoff.mk
 -include release_2_1/release_2_1.mk
+-include release_2_2/release_2_2.mk
 include scripts/analyses.mk
 
 SIGNOFF ?= signoff

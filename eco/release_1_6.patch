@@ -1,0 +1,52 @@
+diff -ru a/rtl/cal_table.sv b/rtl/cal_table.sv
+--- a/rtl/cal_table.sv
++++ b/rtl/cal_table.sv
+@@ -103,14 +103,13 @@
+   assign miss = issue_read & ~hit;
+ 
+   // PIN REGISTERS
+-  always_ff @(posedge unit_clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      memory_enable <= 1'b0;
+-      memory_write <= 1'b0;
+-    end else begin
+-      memory_enable <= table_slot | miss;
+-      memory_write <= write_slot;
+-    end
++  // The enable and write pins take no asynchronous clear, so that a core
++  // reset never moves them between two SRAM clock edges and an access in
++  // progress completes whole. Reset holds their inputs low, and the unit
++  // clock runs in reset, so both fall at the first edge after it asserts.
++  always_ff @(posedge unit_clk) begin
++    memory_enable <= table_slot | miss;
++    memory_write <= write_slot;
+   end
+ 
+   clock_gate u_pin_gate (
+diff -ru a/rtl/line_buffer.sv b/rtl/line_buffer.sv
+--- a/rtl/line_buffer.sv
++++ b/rtl/line_buffer.sv
+@@ -88,15 +88,19 @@
+     assign request = staged_read[buffer] | staged_write[buffer];
+ 
+     // PIN CONTROL
++    // As in the calibration table, the enable and write pins change only at
++    // a clock edge. The request stage is cleared by reset, so they fall at
++    // the first edge after it asserts.
++    always_ff @(posedge unit_clk) begin
++      enable_register <= request;
++      memory_write <= staged_write[buffer];
++    end
++
+     always_ff @(posedge unit_clk or negedge rst_n) begin
+       if (!rst_n) begin
+-        enable_register <= 1'b0;
+-        memory_write <= 1'b0;
+         access_register <= 1'b0;
+         return_register <= 1'b0;
+       end else begin
+-        enable_register <= request;
+-        memory_write <= staged_write[buffer];
+         access_register <= staged_read[buffer] & ~staged_write[buffer];
+         return_register <= access_register;
+       end

@@ -1,0 +1,111 @@
+# SRAM ENABLE AND WRITE REGISTERS
+# The enable and write registers of the eight SRAMs lose their asynchronous
+# clear. Each one's RESET_B leaves its unit's reset tree for the nearest
+# tie-high net of a register of the same SRAM that takes no reset (address,
+# data or mask), so the new wire is a few microns long. A reset that falls
+# just before the edge that loads them must not find the enable or write
+# register at 1 with the address or data register left as it was, so each
+# takes its D from the net that enables the clock gate of its address or
+# data register, where synthesis gave them copies through buffers.
+proc constant_level {net} {
+  # The level of a net driven from a tie cell through buffers and
+  # inverters, or an error for any other net
+  set invert 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "metal fix: [$net getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    switch -glob $master {
+      sg13g2_tiehi {
+        return [expr {1 ^ $invert}]
+      }
+      sg13g2_tielo {
+        return [expr {0 ^ $invert}]
+      }
+      sg13g2_buf_* {}
+      sg13g2_inv_* {
+        set invert [expr {1 ^ $invert}]
+      }
+      default {
+        error "metal fix: [$net getName] is driven by $master, not from a tie cell"
+      }
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc nearest_tie_high {cell prefix} {
+  # The RESET_B net of the nearest cell whose name starts with the prefix,
+  # among those held high with room for one more load
+  lassign [[find_cell $cell] getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[loads $net] >= $::env(METAL_MAX_FANOUT) || [catch {constant_level $net} level] || $level != 1} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "metal fix: no tie-high net with room near $cell"
+  }
+  return $best
+}
+
+proc release_clear {cell prefix} {
+  if {[catch {constant_level [pin_net $cell RESET_B]}] == 0} {
+    error "metal fix: $cell has no reset on RESET_B"
+  }
+  move_pin $cell RESET_B [nearest_tie_high $cell $prefix]
+}
+
+proc signal_root {net} {
+  # The net that a chain of buffers and inverters starts from, and the
+  # number of inversions on the way
+  set invert 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set invert [expr {1 ^ $invert}]
+    } else {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list [$net getName] $invert]
+}
+
+proc share_gate_net {cell gate} {
+  # The register takes its D from the net on its clock gate's enable, so
+  # that no buffer delay lies between the two captures. Both nets must carry
+  # the same signal.
+  set data [pin_net $cell D]
+  set enable [pin_net $gate GATE]
+  if {$data eq $enable} {
+    return
+  }
+  if {[signal_root $data] ne [signal_root $enable]} {
+    error "metal fix: $cell/D and $gate/GATE carry different signals"
+  }
+  move_pin $cell D $enable
+}
