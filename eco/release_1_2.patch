@@ -1,9 +1,25 @@
 diff -ru a/rtl/cal_table.sv b/rtl/cal_table.sv
 --- a/rtl/cal_table.sv
 +++ b/rtl/cal_table.sv
-@@ -62,14 +62,13 @@
+@@ -54,22 +54,27 @@
+   always_ff @(posedge unit_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       served <= 1'b0;
+-      table_slot <= 1'b0;
+     end else begin
+       served <= table_request & (served | table_slot_next);
+-      table_slot <= table_slot_next;
+     end
    end
  
++  // The slot takes no asynchronous clear, because it selects the pin
++  // address: cleared between two edges, it would move the address of a write
++  // whose enable and write registers still load. Reset clears the request,
++  // so the slot falls at the first edge after it asserts.
++  always_ff @(posedge unit_clk) begin
++    table_slot <= table_slot_next;
++  end
++
    // PIN REGISTERS
 -  always_ff @(posedge unit_clk or negedge rst_n) begin
 -    if (!rst_n) begin
@@ -15,8 +31,8 @@ diff -ru a/rtl/cal_table.sv b/rtl/cal_table.sv
 -    end
 +  // The enable and write pins take no asynchronous clear, so that a core
 +  // reset never moves them between two SRAM clock edges and an access in
-+  // progress completes whole. Reset holds their inputs low, and the unit
-+  // clock runs in reset, so both fall at the first edge after it asserts.
++  // progress completes whole. Reset clears their inputs, and the unit clock
++  // runs in reset, so both fall by the second edge after it asserts.
 +  always_ff @(posedge unit_clk) begin
 +    memory_enable <= table_slot | issue_read;
 +    memory_write <= table_slot & table_write;

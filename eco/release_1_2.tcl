@@ -1,19 +1,15 @@
 source eco/sram_pins.tcl
 
-# CALIBRATION TABLE
-# The table loads its data with the address, through the pin gate, so the
-# write register has no gate of its own to share.
-set enable {u_cal_table.memory_enable$_DFF_PP0_}
-set write {u_cal_table.memory_write$_DFF_PP0_}
-release_clear $enable u_cal_table.
-release_clear $write u_cal_table.
-share_gate_net $enable u_cal_table.u_pin_gate.u_cell
-
-# LINE BUFFERS
-for {set buffer 0} {$buffer < 7} {incr buffer} {
-  set unit "u_line_buffer.g_buffer\\\[$buffer\\\]"
-  release_clear "$unit.enable_register\$_DFF_PP0_" "$unit."
-  release_clear "$unit.memory_write\$_DFF_PP0_" "$unit."
-  share_gate_net "$unit.enable_register\$_DFF_PP0_" "$unit.u_address_gate.u_cell"
-  share_gate_net "$unit.memory_write\$_DFF_PP0_" "$unit.u_data_gate.u_cell"
+# NOISY TIE NETS
+# The tie-high nets of the grade whose coupled glitch passes the margin of
+# RESET_B (run record R17) take no new load: a glitch there would clear an
+# enable or write register in mid-cycle.
+set ::noisy_ties {
+  net1407 net365 net523 net526 net603 net609 net743 net751 net752 net7883
+  net7934 net7936 net7939 net7940 net7941 net7942 net7967
 }
+
+# PIN REGISTERS
+# The table loads its data with the address, through the pin gate, so its
+# write register has no gate of its own to share.
+release_sram_pins ""

@@ -1,18 +1,14 @@
 source eco/sram_pins.tcl
 
-# CALIBRATION TABLE
-set enable {u_cal_table.memory_enable$_DFF_PP0_}
-set write {u_cal_table.memory_write$_DFF_PP0_}
-release_clear $enable u_cal_table.
-release_clear $write u_cal_table.
-share_gate_net $enable u_cal_table.u_pin_gate.u_cell
-share_gate_net $write u_cal_table.u_write_gate.u_cell
-
-# LINE BUFFERS
-for {set buffer 0} {$buffer < 7} {incr buffer} {
-  set unit "u_line_buffer.g_buffer\\\[$buffer\\\]"
-  release_clear "$unit.enable_register\$_DFF_PP0_" "$unit."
-  release_clear "$unit.memory_write\$_DFF_PP0_" "$unit."
-  share_gate_net "$unit.enable_register\$_DFF_PP0_" "$unit.u_address_gate.u_cell"
-  share_gate_net "$unit.memory_write\$_DFF_PP0_" "$unit.u_data_gate.u_cell"
+# NOISY TIE NETS
+# The tie-high nets of release 1.5 whose coupled glitch passes the margin of
+# RESET_B (run record R17) take no new load: a glitch there would clear an
+# enable or write register in mid-cycle.
+set ::noisy_ties {
+  net1233 net1509 net1560 net382 net383 net384 net389 net390 net455 net545
+  net552 net692 net695 net701 net727 net8811 net8820 net8821 net8823 net8824
+  net8830
 }
+
+# PIN REGISTERS
+release_sram_pins u_cal_table.u_write_gate.u_cell

@@ -1,8 +1,8 @@
 # SRAM ENABLE AND WRITE REGISTERS
 # The enable and write registers of the eight SRAMs lose their asynchronous
 # clear. Each one's RESET_B leaves its unit's reset tree for the nearest
-# tie-high net of a register of the same SRAM that takes no reset (address,
-# data or mask), so the new wire is a few microns long. A reset that falls
+# short tie-high net of a register of the same SRAM that takes no reset
+# (address, data or mask). A reset that falls
 # just before the edge that loads them must not find the enable or write
 # register at 1 with the address or data register left as it was, so each
 # takes its D from the net that enables the clock gate of its address or
@@ -54,6 +54,16 @@ proc nearest_tie_high {cell prefix} {
     if {[loads $net] >= $::env(METAL_MAX_FANOUT) || [catch {constant_level $net} level] || $level != 1} {
       continue
     }
+    if {[lsearch -exact $::noisy_ties [$net getName]] >= 0} {
+      continue
+    }
+
+    # A long tie-high net couples a large glitch from its neighbours, and a
+    # new branch adds to it, so only short ones take the load.
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire getLength] > 150 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
     lassign [$inst getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -68,10 +78,20 @@ proc nearest_tie_high {cell prefix} {
 }
 
 proc release_clear {cell prefix} {
-  if {[catch {constant_level [pin_net $cell RESET_B]}] == 0} {
+  set old [pin_net $cell RESET_B]
+  if {[catch {constant_level $old}] == 0} {
     error "metal fix: $cell has no reset on RESET_B"
   }
   move_pin $cell RESET_B [nearest_tie_high $cell $prefix]
+
+  # A reset buffer left without loads gives up its output net, as a spare
+  # cell has none.
+  if {[loads $old] == 0} {
+    set driver [$old getFirstOutput]
+    lappend ::moves "[[$driver getInst] getName]/[[$driver getMTerm] getName] [$old getName] -> (open)"
+    $driver disconnect
+    odb::dbNet_destroy $old
+  }
 }
 
 proc signal_root {net} {
@@ -108,4 +128,27 @@ proc share_gate_net {cell gate} {
     error "metal fix: $cell/D and $gate/GATE carry different signals"
   }
   move_pin $cell D $enable
+}
+
+proc release_sram_pins {write_gate} {
+  # The calibration table's slot register selects the pin address, so it
+  # loses its clear too. Where the table loads its data through a gate of
+  # its own, the write register shares that gate's enable net.
+  set enable {u_cal_table.memory_enable$_DFF_PP0_}
+  set write {u_cal_table.memory_write$_DFF_PP0_}
+  release_clear {u_cal_table.table_slot$_DFF_PP0_} u_cal_table.
+  release_clear $enable u_cal_table.
+  release_clear $write u_cal_table.
+  share_gate_net $enable u_cal_table.u_pin_gate.u_cell
+  if {$write_gate ne ""} {
+    share_gate_net $write $write_gate
+  }
+
+  for {set buffer 0} {$buffer < 7} {incr buffer} {
+    set unit "u_line_buffer.g_buffer\\\[$buffer\\\]"
+    release_clear "$unit.enable_register\$_DFF_PP0_" "$unit."
+    release_clear "$unit.memory_write\$_DFF_PP0_" "$unit."
+    share_gate_net "$unit.enable_register\$_DFF_PP0_" "$unit.u_address_gate.u_cell"
+    share_gate_net "$unit.memory_write\$_DFF_PP0_" "$unit.u_data_gate.u_cell"
+  }
 }

@@ -165,8 +165,8 @@ sync-run-%:
 	$(LOW_POWER_MAKE) $(SYNC_VARIABLES) $*
 
 # METAL STAGE FAULTS
-# The edit list must stop on a register whose clear is already gone, as it
-# is on release 1.6's own layout, on a unit with no tie-high net to offer,
+# The edit commands must stop on a register whose clear is already gone, as
+# it is on release 1.6's own layout, on a unit with no tie-high net to offer,
 # and on a register and a clock gate whose nets carry different signals.
 SYNC_FAULTS := $(SYNC_ROOT)/faults
 
@@ -175,13 +175,13 @@ SYNC_FAULTS := $(SYNC_ROOT)/faults
 sync-stage-fails: flow/metal_eco.tcl eco/sram_pins.tcl $(SYNC_EDITS) $(SYNC_DB)
 	@mkdir -p $(SYNC_FAULTS)/again $(SYNC_FAULTS)/tie $(SYNC_FAULTS)/gate
 	! $(call SYNC_RUN,$(SYNC_FAULTS)/again,$(SYNC_DB),$(SYNC_EDITS)) > /dev/null
-	@grep -m1 "metal fix: u_cal_table.memory_enable\$$_DFF_PP0_ has no reset on RESET_B" $(SYNC_FAULTS)/again/metal.log
-	sed 's/^release_clear $$enable u_cal_table.$$/release_clear $$enable u_core_registers.xfer_ack/' $(SYNC_EDITS) \
-	  > $(SYNC_FAULTS)/tie/edits.tcl
+	@grep -m1 "metal fix: u_cal_table.table_slot\$$_DFF_PP0_ has no reset on RESET_B" $(SYNC_FAULTS)/again/metal.log
+	printf 'source eco/sram_pins.tcl\nset ::noisy_ties {}\nrelease_clear %s u_core_registers.xfer_ack\n' \
+	  '{u_cal_table.memory_enable$$_DFF_PP0_}' > $(SYNC_FAULTS)/tie/edits.tcl
 	! $(call SYNC_RUN,$(SYNC_FAULTS)/tie,$(SYNC_START_DB),$(SYNC_FAULTS)/tie/edits.tcl) > /dev/null
 	@grep -m1 "metal fix: no tie-high net with room near u_cal_table.memory_enable" $(SYNC_FAULTS)/tie/metal.log
-	sed 's/^share_gate_net $$write u_cal_table.u_write_gate.u_cell$$/share_gate_net $$write u_cal_table.u_pin_gate.u_cell/' \
-	  $(SYNC_EDITS) > $(SYNC_FAULTS)/gate/edits.tcl
+	printf 'source eco/sram_pins.tcl\nset ::noisy_ties {}\nshare_gate_net %s u_cal_table.u_pin_gate.u_cell\n' \
+	  '{u_cal_table.memory_write$$_DFF_PP0_}' > $(SYNC_FAULTS)/gate/edits.tcl
 	! $(call SYNC_RUN,$(SYNC_FAULTS)/gate,$(SYNC_START_DB),$(SYNC_FAULTS)/gate/edits.tcl) > /dev/null
 	@grep -m1 "metal fix: u_cal_table.memory_write.* carry different signals" $(SYNC_FAULTS)/gate/metal.log
 

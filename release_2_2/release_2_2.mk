@@ -1,11 +1,12 @@
 # RELEASE 2.2
 # Release 2.1 with release 1.6's change: the enable and write registers of
 # the eight SRAMs lose their asynchronous clear, by a metal-only change on a
-# copy of release 2.1's final database with release 1.6's edit list. The
+# copy of release 2.1's final database with release 1.6's edit commands. The
 # RTL is release 2.0's with eco/release_1_6.patch, the bench release 2.0's
 # with eco/release_2_2_bench.patch.
 WIDE_SYNC_ROOT := build/release_2_2
 WIDE_SYNC_BENCH_PATCH := eco/release_2_2_bench.patch
+WIDE_SYNC_EDITS := eco/release_2_2.tcl
 WIDE_SYNC_SRC := $(WIDE_SYNC_ROOT)/src
 WIDE_SYNC_STAMP := $(WIDE_SYNC_SRC)/applied.txt
 WIDE_SYNC_DESIGN := $(WIDE_SYNC_ROOT)/design.json
@@ -30,10 +31,10 @@ wide-sync-source: $(WIDE_SYNC_STAMP)
 WIDE_SYNC_DIR := $(WIDE_SYNC_ROOT)/metal
 WIDE_SYNC_DB := $(WIDE_SYNC_DIR)/$(DESIGN_NAME).odb
 
-$(WIDE_SYNC_DB) $(WIDE_SYNC_DIR)/metal.txt &: flow/metal_eco.tcl flow/checks.tcl eco/sram_pins.tcl $(SYNC_EDITS) \
+$(WIDE_SYNC_DB) $(WIDE_SYNC_DIR)/metal.txt &: flow/metal_eco.tcl flow/checks.tcl eco/sram_pins.tcl $(WIDE_SYNC_EDITS) \
     $(SIZED_FINAL_DEF)
 	@mkdir -p $(WIDE_SYNC_DIR)
-	$(call SYNC_RUN,$(WIDE_SYNC_DIR),$(SIZED_FINAL_DB),$(SYNC_EDITS)) > /dev/null \
+	$(call SYNC_RUN,$(WIDE_SYNC_DIR),$(SIZED_FINAL_DB),$(WIDE_SYNC_EDITS)) > /dev/null \
 	  || { grep "CHECK\|Error" $(WIDE_SYNC_DIR)/metal.log; exit 1; }
 	@grep -v "^  " $(WIDE_SYNC_DIR)/metal.txt
 

@@ -1,7 +1,7 @@
 # LAYOUT ANALYSES
 # Crosstalk, wire current and worst-cycle drop, which sign-off does not
 # judge, run on the hand-off views of release 1.5, the 160 MHz grade,
-# release 2.0 and release 2.1. Each analysis adds its check and its failing
+# releases 2.0 and 2.1, and releases 1.6, 1.2 and 2.2. Each analysis adds its check and its failing
 # run to ANALYSIS_CHECKS and reads the standard variables (VIEWS_DIR,
 # FUNC_SDC, SHIFT_SDC, the libraries, OWN_DEF, OWN_DIR, OWN_BENCH), which
 # each release's targets below set. The checks list no layout file as a
@@ -11,7 +11,8 @@ ANALYSIS_CHECKS ?=
 ANALYSIS_LAYOUT ?= base
 ANALYSIS_PENDING := signoff/pending
 
-.PHONY: analyses metal-analyses grade-analyses wide-analyses sized-analyses
+.PHONY: analyses metal-analyses grade-analyses wide-analyses sized-analyses sync-analyses grade-sync-analyses \
+  wide-sync-analyses
 
 # Every check runs, even after one fails. A check that fails while
 # signoff/pending lists it (as LAYOUT-analyses/CHECK) is open and does not
@@ -49,6 +50,12 @@ WIDE_ANALYSIS = $(WIDE_MAKE) $(WIDE_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(D
   ANALYSIS_LAYOUT=wide
 SIZED_ANALYSIS = $(WIDE_MAKE) $(SIZED_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SRC)/tb/$(DESIGN_NAME)_tb.sv \
   ANALYSIS_LAYOUT=sized
+SYNC_ANALYSIS = $(LOW_POWER_MAKE) $(SYNC_VARIABLES) OWN_BENCH=$(SYNC_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  ANALYSIS_LAYOUT=sync
+GRADE_SYNC_ANALYSIS = $(GRADE_MAKE) $(GRADE_SYNC_VIEW_VARIABLES) OWN_BENCH=$(GRADE_SYNC_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  SIM_PERIOD_NS=$(GRADE_PERIOD) ANALYSIS_LAYOUT=grade-sync
+WIDE_SYNC_ANALYSIS = $(WIDE_MAKE) $(WIDE_SYNC_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SYNC_SRC)/tb/$(DESIGN_NAME)_tb.sv \
+  ANALYSIS_LAYOUT=wide-sync
 
 metal-analyses: metal-views
 	$(METAL_ANALYSIS) analyses
@@ -62,6 +69,15 @@ wide-analyses: wide-views
 sized-analyses: sized-views
 	$(SIZED_ANALYSIS) analyses
 
+sync-analyses: sync-views
+	$(SYNC_ANALYSIS) analyses
+
+grade-sync-analyses: grade-sync-views
+	$(GRADE_SYNC_ANALYSIS) analyses
+
+wide-sync-analyses: wide-sync-views
+	$(WIDE_SYNC_ANALYSIS) analyses
+
 # One check on one layout, on views already built: make metal-analysis-TARGET
 metal-analysis-%:
 	$(METAL_ANALYSIS) $*
@@ -74,3 +90,12 @@ wide-analysis-%:
 
 sized-analysis-%:
 	$(SIZED_ANALYSIS) $*
+
+sync-analysis-%:
+	$(SYNC_ANALYSIS) $*
+
+grade-sync-analysis-%:
+	$(GRADE_SYNC_ANALYSIS) $*
+
+wide-sync-analysis-%:
+	$(WIDE_SYNC_ANALYSIS) $*

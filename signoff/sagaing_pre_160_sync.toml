@@ -26,6 +26,18 @@ sdc = ["constraints/sagaing_pre_160.sdc", "constraints/sagaing_pre_func.sdc"]
 name = "shift"
 sdc = ["constraints/sagaing_pre_160.sdc", "constraints/sagaing_pre_shift.sdc"]
 
+# SRAM MODELS
+# The bench's models of the macros watch the enable and write pins beside
+# the kit's behavioural core, so that every simulation checks that they
+# change only just after a rising edge of the macro's clock.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/release_1_2/src/tb/sram_macros.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["build/release_1_2/src/tb/sram_macros.sv"]
+
 # THE GRADE HELD
 # A metal-only change keeps every cell of the grade, fill included, with its
 # master, place and orientation, and the block's ports, pin shapes and
