@@ -44,6 +44,7 @@ include scripts/views.mk
 -include release_2_1/release_2_1.mk
 -include release_2_2/release_2_2.mk
 include scripts/analyses.mk
+include scripts/reset_edge.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -100,8 +101,9 @@ bench:
 CI_TARGETS := model bench eco-bench eco-reason early-synth equiv-place
 CI_WIDE_TARGETS :=
 ifdef PLACED_DEF
-CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason
-CI_WIDE_TARGETS += wide-bench wide-reason wide-ci
+CI_TARGETS += ci-place checks grade-bench grade-ci lp-bench lp-ci lp-equiv-1-1 metal-bench metal-reason sync-reason \
+  grade-sync-reason
+CI_WIDE_TARGETS += wide-bench wide-reason wide-ci wide-sync-reason
 endif
 .PHONY: ci ci-main ci-wide
 ci:

@@ -138,3 +138,4 @@ grade-sync-signoff-own: grade-sync-views $(GRADE_SYNC_STAMP)
 	$(GRADE_MAKE) -k -j1 $(GRADE_SYNC_VIEW_VARIABLES) OWN_BENCH=$(GRADE_SYNC_SRC)/tb/$(DESIGN_NAME)_tb.sv \
 	  RESET_X_RTL="$(GRADE_SYNC_RTL_FILES)" SIM_PERIOD_NS=$(GRADE_PERIOD) signoff-own
 	$(MAKE) --no-print-directory grade-sync-equiv grade-sync-equiv-fails
+-include release_1_2/bench.mk
