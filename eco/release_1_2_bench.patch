@@ -13,7 +13,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 --- a/tb/sagaing_pre_tb.sv
 +++ b/tb/sagaing_pre_tb.sv
-@@ -1,3 +1,27 @@
+@@ -1,3 +1,28 @@
 +// SRAM PIN WATCH
 +// The simulation models of the SRAM macros report here the pins of the cycle
 +// now open, and every change of A_MEN, A_WEN or A_REN that comes later than
@@ -35,13 +35,14 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 +  logic        write [16];
 +  logic [8:0]  address [16];          // sampled at the falling edge of A_CLK
 +  string       faults [$];
++  logic        core_reset_n = 1'b1;  // rst_core_n as the bench drives it
 +
 +endpackage
 +
  module sagaing_pre_tb;
  
    // PORTS
-@@ -138,6 +162,7 @@
+@@ -138,6 +163,7 @@
    localparam int RELEASE_STAGES = 2;   // flops of the core reset synchronizer
    localparam int REFILL_CYCLES = 16;   // four preload swaps of four cycles
    localparam int TABLE_WAITS_MAX = 15; // wait states of a table word
@@ -49,10 +50,13 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
  
    localparam int OWNER_DEFAULT = 0;
    localparam int OWNER_DUT = 1;
-@@ -1011,10 +1036,17 @@
+@@ -1011,10 +1037,20 @@
        check_output_beat(m_axis_tdata, m_axis_tlast, m_axis_tuser[0]);
    endfunction
  
++  always @(rst_core_n)
++    sram_watch::core_reset_n = rst_core_n;
++
 +  // faults that the SRAM models queued since the last edge
 +  function automatic void report_pin_faults();
 +    while (sram_watch::faults.size() != 0 && !finished)
@@ -67,7 +71,7 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
        settle_overdue();
        core_checks();
        source_step();
-@@ -2604,6 +2636,192 @@
+@@ -2604,6 +2640,192 @@
        check_idle_registers();
      endtask
  
@@ -260,7 +264,7 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
      // TEST: REGISTER PORT RESET
  
      task automatic fabric_reset_case(int kind, int cycle, int fraction);
-@@ -2949,10 +3167,14 @@
+@@ -2949,10 +3171,14 @@
    initial begin
      real period_ns;
      string name;
@@ -275,7 +279,7 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2979,6 +3201,8 @@
+@@ -2979,6 +3205,8 @@
        "wide": watchdog_ps = 64'd12_000_000_000;
        default: watchdog_ps = 64'd1_500_000_000;
      endcase
@@ -284,7 +288,7 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
  
      fork
        run_core_clock();
-@@ -2990,26 +3214,34 @@
+@@ -2990,26 +3218,34 @@
        end
      join_none
  
@@ -341,7 +345,7 @@ diff -ruN a/tb/sagaing_pre_tb.sv b/tb/sagaing_pre_tb.sv
 diff -ruN a/tb/sram_macros.sv b/tb/sram_macros.sv
 --- a/tb/sram_macros.sv
 +++ b/tb/sram_macros.sv
-@@ -0,0 +1,144 @@
+@@ -0,0 +1,153 @@
 +// PIN WATCH
 +// A pin that moves before the first rising edge of A_CLK is left alone,
 +// since no access can be in progress at the macro then.
@@ -358,6 +362,7 @@ diff -ruN a/tb/sram_macros.sv b/tb/sram_macros.sv
 +  string      name = "";
 +  longint     edge_ps = -1;
 +  logic [2:0] pins = 3'b000;
++  int         reset_edges = 0;            // rising edges of A_CLK with rst_core_n low
 +
 +  initial begin
 +    name = $sformatf("%m");
@@ -389,6 +394,14 @@ diff -ruN a/tb/sram_macros.sv b/tb/sram_macros.sv
 +    edge_ps = longint'($realtime / 1ps);
 +    sram_watch::edges[index]++;
 +    sram_watch::calibration[index] = calibration;
++
++    // The pin registers follow inputs that the reset clears, the table's
++    // enable one edge behind its slot register, so from the third edge in
++    // reset the macro must see A_MEN low.
++    reset_edges = (sram_watch::core_reset_n === 1'b0) ? reset_edges + 1 : 0;
++    if (reset_edges >= 3 && enable !== 1'b0)
++      sram_watch::faults.push_back($sformatf("SRAM pins of %0s: A_MEN high at %0.3f ns, rising edge %0d of A_CLK in reset",
++                                             name, $realtime / 1ns, reset_edges));
 +  end
 +
 +  always @(negedge clock)
