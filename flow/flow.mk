@@ -360,10 +360,13 @@ final: eco $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(ROUTED_IMAGE)
 # the project's own checks, and the wide-line derivative, a macro of its
 # own, with its whole sign-off and own checks, its reason run, its
 # random-start sweep and its mutants, and release 2.1, its sizing fix, with
-# its sign-off, own checks and the size stage's failing run. Last come the
-# crosstalk, wire-current and worst-cycle drop analyses of releases 1.5, 2.0
-# and 2.1 and of the grade (scripts/analyses.mk). make signoff-every signs
-# off every configuration again, in about four and a half hours.
+# its sign-off, own checks and the size stage's failing run. Releases 1.6,
+# 2.2 and 1.2 follow, each with its sign-off, own checks, bench reason run
+# and the gate-level reset sweep, release 1.6 with the failing runs of its
+# edit commands and of the sweep. Last come the crosstalk, wire-current and
+# worst-cycle drop analyses of releases 1.5, 2.0, 2.1, 1.6, 2.2 and 1.2 and
+# of the grade (scripts/analyses.mk). make signoff-every signs off every
+# configuration again, in about four and a half hours.
 .PHONY: signoff signoff-every signoff-route layout-hashes
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release adds the
 # release bars.
@@ -372,6 +375,7 @@ LAYOUT_HASHES := runs/layouts.sha256
 
 signoff: final
 	$(MAKE) --no-print-directory eco-layout grade-layout spare-layout metal-layout wide-views sized-views
+	$(MAKE) --no-print-directory sync-views wide-sync-views grade-sync-views
 	sha256sum -c $(LAYOUT_HASHES)
 	$(MAKE) --no-print-directory spare-signoff
 	$(MAKE) --no-print-directory metal-signoff metal-reason
@@ -381,7 +385,11 @@ signoff: final
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
 	$(MAKE) --no-print-directory sized-signoff sized-fails
+	$(MAKE) --no-print-directory sync-signoff sync-reason sync-reset-edge sync-reset-edge-fails
+	$(MAKE) --no-print-directory wide-sync-signoff wide-sync-reason wide-sync-reset-edge
+	$(MAKE) --no-print-directory grade-sync-signoff grade-sync-reason grade-sync-reset-edge
 	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses sized-analyses
+	$(MAKE) --no-print-directory sync-analyses wide-sync-analyses grade-sync-analyses
 
 signoff-every: final views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) --out build/signoff_full
@@ -397,7 +405,11 @@ signoff-every: final views
 	$(MAKE) --no-print-directory wide-reason wide-reset-sweep wide-reset-sweep-fails
 	$(MAKE) --no-print-directory -j2 wide-mutants
 	$(MAKE) --no-print-directory sized-signoff sized-fails
+	$(MAKE) --no-print-directory sync-signoff sync-reason sync-reset-edge sync-reset-edge-fails
+	$(MAKE) --no-print-directory wide-sync-signoff wide-sync-reason wide-sync-reset-edge
+	$(MAKE) --no-print-directory grade-sync-signoff grade-sync-reason grade-sync-reset-edge
 	$(MAKE) --no-print-directory metal-analyses grade-analyses wide-analyses sized-analyses
+	$(MAKE) --no-print-directory sync-analyses wide-sync-analyses grade-sync-analyses
 	sha256sum -c $(LAYOUT_HASHES)
 
 # Writes the hash list from the layouts just built, after a run that signed
@@ -409,7 +421,8 @@ layout-hashes:
 	  build/release_1_4/final/$(DESIGN_NAME).def build/release_1_4/final/$(DESIGN_NAME).gds \
 	  build/release_1_5/final/$(DESIGN_NAME).def build/release_1_5/final/$(DESIGN_NAME).gds \
 	  $(WIDE_HANDOFF_DEF) $(WIDE_HANDOFF_GDS) $(addprefix $(WIDE_ROOT)/views/$(DESIGN_NAME),.v _slow.spef _fast.spef \
-	  _func.sdc _shift.sdc) $(SIZED_FINAL_DEF) $(SIZED_FINAL_GDS) > $(LAYOUT_HASHES)
+	  _func.sdc _shift.sdc) $(SIZED_FINAL_DEF) $(SIZED_FINAL_GDS) $(SYNC_FINAL_DEF) $(SYNC_FINAL_GDS) \
+	  $(WIDE_SYNC_FINAL_DEF) $(WIDE_SYNC_FINAL_GDS) $(GRADE_SYNC_FINAL_DEF) $(GRADE_SYNC_FINAL_GDS) > $(LAYOUT_HASHES)
 
 # Timing and the tree alone, between layouts
 signoff-route: final
