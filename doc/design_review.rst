@@ -8,8 +8,9 @@ reason for none, and the test or run that covers it. The second table holds the
 cases of a later review of the plan, taken in the same way, the third those of
 the review of the floorplan change that widened the line-buffer channels, the
 fourth those of the review of release 1.1, which grants a table slot only between
-positions, and the last those of the review of the wide-line derivative (release
-2.0), which takes lines of up to 1024 pixels.
+positions, and later tables those of the reviews of the wide-line derivative
+(release 2.0), its hand-off, the layout analyses and the fix that keeps the SRAM
+pins still through a core reset (releases 1.2, 1.6 and 2.2).
 
 First review
 ------------
@@ -915,3 +916,84 @@ resistance and ramp alignment of the noise check, and every crosstalk figure
 but A7, with the failing endpoint counts. It did not read the bench and power
 modules that the checks import, the drop's energy weighting, or the trial's
 estimates.
+
+SRAM pins in a core reset
+-------------------------
+
+A fresh review read the first version of the fix of releases 1.2, 1.6 and 2.2,
+in which only the 16 enable and write registers lost their clear, with its RTL
+patch, edit commands and routed layouts of releases 1.6 and 2.2. It traced
+every input of the registers through reset, ran the routed netlists with their
+extracted delays (SDF) at both corners while stepping the reset across a table
+write, ran the noise check on both layouts and screened the reset paths with
+the timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Release 2.2 at slow: a reset 0.10 to 0.18 ns before the edge that loads
+       the pin registers clears ``table_slot``, whose select turns two address
+       registers to the lane's word (0x05) while the enable and write registers
+       still load 1, so table word 0xB5's new value lands in word 0x05. Release
+       1.6 shows the same for 0.13 ns.
+     - serious
+     - ``table_slot`` loses its clear too, and samples the cleared request at
+       the grant edge. 2,000 trials with it found every word old or new.
+     - The gate-level reset sweep, and its failing run without the slot
+       register's line (R19).
+   * - P2
+     - Release 1.6: line buffer 4's enable and write registers took the tie-high
+       nets ``net1560`` and ``net1509``, whose coupled glitch passes the
+       ``RESET_B`` margin at slow (0.575 and 0.505 V against 0.455 V), so a
+       glitch could clear ``A_MEN`` in mid-cycle without any reset.
+     - moderate
+     - Tie-high nets over their margin on the parent layout, or over 150 um
+       long, take no new load.
+     - The noise check of releases 1.6 and 1.2: the same nets over their margin
+       as releases 1.5 and the grade, none of them a new one (R19).
+   * - P3
+     - The line buffers keep the race of P1, since ``staged_write`` selects
+       their pin address and keeps its clear: a pixel can land in another word
+       of the same buffer. Nothing shows at the ports, because the next frame
+       writes every word before it is read.
+     - minor
+     - The specification states it instead of claiming whole accesses there.
+     - Specification, Releases 1.2, 1.6 and 2.2.
+   * - P4
+     - The documents placed the outcome of a cut table write at the edge that
+       ends the lane slot, where a reset 1.5 to 1.8 ns before it still lets the
+       write take effect; they called the residual window metastability; they
+       dropped the releases that still clear the enables.
+     - moderate
+     - The interface gives the outcome as a band around the grant edge, and
+       the specification gives the mechanism and names the releases.
+     - Interface, Where requests meet; the gate-level sweep's transition.
+   * - P5
+     - The reset buffers left without loads kept their output nets, which the
+       noise check could not find in the SPEF, so it reached no verdict.
+     - minor
+     - Such a buffer gives up its output net, as a spare cell has none.
+     - The noise check of releases 1.6, 2.2 and 1.2, with every net solved.
+   * - P6
+     - ``ID`` does not change, so software cannot tell the fixed releases from
+       the ones they change.
+     - minor
+     - No change: ``ID`` marks changes of function at the registers. The
+       specification gives software the rule to write a word again after a
+       core reset that may have cut its write.
+     - Specification, Releases 1.2, 1.6 and 2.2.
+
+The review found these sound: every input of the enable and write registers is
+low in reset in both RTL versions; the unit clocks run in reset; an access whose
+pins loaded before the reset completes whole; a lane read never writes the
+array; the cache holds no wrong word after a reset; the read capture; the
+four-state reset check and the equivalence of the patched RTL with the routed
+netlist of release 1.6; and timing, which loses only the recovery and removal
+checks of the changed registers. It did not review release 1.2.

@@ -405,7 +405,15 @@ Where requests meet
        data held before the reset; otherwise it ends with ERROR. A write whose
        request reached the engine before the reset may or may not have taken
        effect; a table word afterwards holds its old or its new value, and every
-       register its reset value
+       register its reset value. The outcome is set at the ``clk_core`` edge that
+       grants the write its lane slot, two cycles before the SRAM write. The
+       word takes its new value if ``rst_core_n`` falls after that edge, and
+       keeps its old value if it falls more than 2 ns before it. In between
+       either can happen. A write that ended OKAY has taken effect, and a word
+       that no write addresses keeps its value. Releases 1.2, 1.6 and 2.2 hold
+       this. The releases before them can leave the word that the table's SRAM
+       is writing or reading undefined when ``rst_core_n`` falls within about
+       1 ns of a ``clk_core`` edge
    * - ``rst_fabric_n`` and a transfer in progress
      - The register port drops its request, which it raises at the third
        ``clk_fabric`` edge of a write's data phase (the second for a read). A

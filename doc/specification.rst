@@ -327,7 +327,12 @@ removal are timed from its input delay on ``clk_fabric``.
 
 A reset clears only control state. The held words of the crossing and the SRAM
 address, data and mask registers take no reset, while the request and acknowledge
-levels and the SRAM enables do (design review, R5).
+levels do (design review, R5). In releases 1.2, 1.6 and 2.2 the SRAM enable and
+write registers and the calibration table's slot register take no asynchronous
+clear either. Registers cleared by the reset feed them, and the unit clocks run
+in reset, so they fall within two clock edges after a reset asserts, and the SRAM
+pins change only just after an edge (Releases 1.2, 1.6 and 2.2). Earlier releases
+clear them asynchronously.
 
 The sequencer's load column takes a reset that nothing sees. A core reset starts
 the refill of the zero columns 0 to 3 of line 0, whose end sets the load column to 4
@@ -2630,3 +2635,74 @@ place. Nine resized cells move to the nearest free sites, by one row or
 along it, and only the 27 nets on the resized cells are routed again. Sign-off
 holds the result to release 2.0's layout with its frozen check, and release
 2.1 passes the noise check with every net inside its margin (R18).
+
+Releases 1.2, 1.6 and 2.2
+-------------------------
+
+Releases 1.2, 1.6 and 2.2 are the 160 MHz grade and releases 1.5 and 2.1 with
+the SRAM pins held still through a core reset. Their function, registers,
+``ID``, ports, pins, outlines and timing budgets are those of the releases they
+change. What changes at the ports is the outcome of a core reset during a table
+access, which the interface gives under *Where requests meet*.
+
+The reset synchronizer passes an assertion straight through, so a register with
+an asynchronous clear changes at any point of the cycle. A pin of an SRAM must
+not: the slow Liberty of the 256x32 macro gives a falling ``A_MEN`` a setup of
+0.46 to 0.97 ns and a hold of up to 0.38 ns, and a pin that moves inside that
+window leaves the addressed word undefined, a mix of old and new bits for a
+write. Every register whose output reaches the table's pins within one cycle
+therefore takes no asynchronous clear:
+
+* The 16 enable and write registers (``memory_enable`` and ``memory_write`` of
+  the calibration table, ``enable_register`` and ``memory_write`` of each line
+  buffer). Their inputs come from registers that the reset clears, and the unit
+  clock gates stay open in reset, so they fall within two edges of the reset.
+* The table's slot register ``table_slot``, which selects the pin address
+  between the register port's word and the lane's. Cleared between two edges,
+  it would switch the address registers to the lane's word while the enable and
+  write registers still load 1, and write the new data into another word. It
+  samples the cleared request at the grant edge, two cycles before the SRAM
+  write. A reset that falls within its capture window leaves it at 0 or 1, with
+  about 5 ns to settle before the pin registers sample it.
+* The address and data registers load through clock gates enabled by the same
+  signals that feed the enable and write registers. Where synthesis gave a
+  write register a copy of the signal one buffer or inverter away from its
+  data gate's enable (the table's and two line buffers'), the register takes
+  its D from the gate's enable net, so that each pair captures one net.
+
+The line buffers keep a narrower race. ``staged_write`` selects their pin
+address and keeps its clear, so a reset close to the edge that loads the pins
+can write a pixel into another word of the same line buffer. Nothing of it
+reaches the ports, because the first lines of the next frame write every word
+before it is read. The pins themselves change only just after an edge.
+
+The layout change is metal-only. Each register's ``RESET_B`` moves from its
+unit's reset tree to the nearest tie-high net of a register of the same SRAM that
+takes no reset. The edit commands check that each new net is driven from a
+tie-high cell, that each old one is not, and that a register's new D carries the
+same signal as its old one. They skip tie-high nets longer than 150 um and those
+whose coupled glitch passes the ``RESET_B`` margin in the noise check of the
+layout they change, since a glitch there would clear an enable register in
+mid-cycle. A reset buffer left without loads gives up its output net. The stage
+runs on the final databases of the grade (release 1.2), release 1.5 (release
+1.6) and release 2.1 (release 2.2), and synthesis of the changed RTL gives the
+same cells with ``RESET_B`` tied high.
+
+``ID`` is unchanged, so software cannot tell these releases from the ones they
+change. Software that must know a table word after a core reset that may have
+cut a table write should write the word again.
+
+Verification:
+
+* The bench's models of the SRAMs watch ``A_MEN``, ``A_WEN`` and ``A_REN`` in
+  every run. A run fails if one of them moves later than 500 ps after a rising
+  edge of ``A_CLK``, or if ``A_MEN`` is high at the third or a later edge of
+  ``A_CLK`` in a core reset. The run ``sram_reset`` cuts four table writes and
+  four lane reads that reach the SRAM with a core reset 300 to 600 ps before
+  the access edge while frames stream, then reads back every table word and
+  checks a fresh frame. The earlier releases fail it on the pin watch, and
+  releases 1.2, 1.6 and 2.2 pass.
+* A gate-level simulation of each layout with its extracted delays at both
+  corners steps the reset in 10 ps across the grant, slot and write cycles of a
+  table write and the SRAM cycle of a lane read, and compares the whole table
+  after each trial. It also fails on a timing violation at an SRAM pin.
