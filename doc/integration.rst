@@ -478,6 +478,64 @@ neighbouring nets aside, 11 of them clock nets: at slow by up to 14 ps on
 mode, and by up to 22 ps at the scan ports in shift. The crosstalk delay
 bound fails on release 2.1 as on release 2.0 (Crosstalk delay).
 
+Releases 1.2, 1.6 and 2.2
+-------------------------
+
+Releases 1.6, 2.2 and 1.2 replace release 1.5, release 2.1 and the 160 MHz
+grade in the chip without any change outside the macro. Each keeps the
+cells, clock tree, placement, outline, pins and LEF of the release it
+changes, and only metal changes: the registers that drive the SRAMs' enable
+and write pins and the calibration table's slot register lose their
+asynchronous clear, so that a core reset never moves an SRAM pin between two
+clock edges (specification, Releases 1.2, 1.6 and 2.2). For the chip this
+means:
+
+* A core reset may assert at any time, also while software writes the
+  calibration table. A cut table write leaves the word old or new (interface,
+  Where requests meet). With any earlier release, software must write the
+  table again after a core reset that may have cut a table write or a lane
+  read, since the word can be left undefined.
+* ``ID`` reads as that of the release each one changes, so software cannot
+  tell them apart.
+
+The flow builds them with ``make sync-layout``, ``wide-sync-layout`` and
+``grade-sync-layout`` (the metal stage, flow/metal_eco.tcl with
+eco/sram_pins.tcl and the release's edit commands), and the views with
+``make sync-views``, ``wide-sync-views`` and ``grade-sync-views`` into
+build/release_1_6/views, build/release_2_2/views and build/release_1_2/views.
+The LEF and the four models are committed in views/release_1_6,
+views/release_2_2 and views/release_1_2. Figures come from R19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.6
+     - Release 2.2
+     - Release 1.2
+   * - Setup slack at slow, hold slack at fast
+     - +0.880 ns, +0.056 ns
+     - +0.437 ns, +0.060 ns
+     - +0.449 ns, +0.056 ns
+   * - Port skew of ``clk_core``
+     - 0.084 ns
+     - 0.112 ns
+     - 0.081 ns
+   * - Power, sustained workload at typical
+     - 25.33 mW
+     - 25.80 mW
+     - 33.15 mW
+   * - Static drop
+     - 0.131%
+     - 0.182%
+     - 0.206%
+
+The functional models differ from those of the releases they change by at
+most 5 ps, because the router moved neighbouring nets around the 24 to 29
+nets that it routed again. In the shift models the setup of ``rst_core_n``
+to ``clk_core`` is 0.09 to 0.26 ns shorter, since the registers that lost
+their clear were its latest endpoints.
+
 Views
 -----
 
