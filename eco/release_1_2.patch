@@ -1,25 +1,29 @@
 diff -ru a/rtl/cal_table.sv b/rtl/cal_table.sv
 --- a/rtl/cal_table.sv
 +++ b/rtl/cal_table.sv
-@@ -54,22 +54,27 @@
-   always_ff @(posedge unit_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       served <= 1'b0;
+@@ -51,25 +51,25 @@
+   // side drops it after the done pulse.
+   assign table_slot_next = table_request & ~served & boundary_next;
+ 
+-  always_ff @(posedge unit_clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      served <= 1'b0;
 -      table_slot <= 1'b0;
-     end else begin
-       served <= table_request & (served | table_slot_next);
+-    end else begin
+-      served <= table_request & (served | table_slot_next);
 -      table_slot <= table_slot_next;
-     end
+-    end
++  // The slot and its served flag take no asynchronous clear. The slot
++  // selects the pin address, so cleared between two edges it would move the
++  // address of a write whose enable and write registers still load 1, and a
++  // served flag cleared ahead of the request would grant a slot in reset.
++  // Reset clears the request, so both fall at the first edge after it
++  // asserts.
++  always_ff @(posedge unit_clk) begin
++    served <= table_request & (served | table_slot_next);
++    table_slot <= table_slot_next;
    end
  
-+  // The slot takes no asynchronous clear, because it selects the pin
-+  // address: cleared between two edges, it would move the address of a write
-+  // whose enable and write registers still load. Reset clears the request,
-+  // so the slot falls at the first edge after it asserts.
-+  always_ff @(posedge unit_clk) begin
-+    table_slot <= table_slot_next;
-+  end
-+
    // PIN REGISTERS
 -  always_ff @(posedge unit_clk or negedge rst_n) begin
 -    if (!rst_n) begin

@@ -1,29 +1,31 @@
 diff -ru a/rtl/cal_table.sv b/rtl/cal_table.sv
 --- a/rtl/cal_table.sv
 +++ b/rtl/cal_table.sv
-@@ -85,13 +85,19 @@
-   always_ff @(posedge unit_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       served <= 1'b0;
+@@ -82,14 +82,15 @@
+   assign table_slot_next = table_request & ~served & boundary_next;
+   assign write_slot = table_slot & table_write;
+ 
+-  always_ff @(posedge unit_clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      served <= 1'b0;
 -      table_slot <= 1'b0;
-     end else begin
-       served <= table_request & (served | table_slot_next);
+-    end else begin
+-      served <= table_request & (served | table_slot_next);
 -      table_slot <= table_slot_next;
-     end
+-    end
++  // The slot and its served flag take no asynchronous clear. The slot
++  // selects the pin address, so cleared between two edges it would move the
++  // address of a write whose enable and write registers still load 1, and a
++  // served flag cleared ahead of the request would grant a slot in reset.
++  // Reset clears the request, so both fall at the first edge after it
++  // asserts.
++  always_ff @(posedge unit_clk) begin
++    served <= table_request & (served | table_slot_next);
++    table_slot <= table_slot_next;
    end
  
-+  // The slot takes no asynchronous clear, because it selects the pin
-+  // address: cleared between two edges, it would move the address of a write
-+  // whose enable and write registers still load. Reset clears the request,
-+  // so the slot falls at the first edge after it asserts.
-+  always_ff @(posedge unit_clk) begin
-+    table_slot <= table_slot_next;
-+  end
-+
    // CACHE LOOKUP
-   // A word whose fill lands before the hit register loads would change
-   // under the hit, so the lookup takes it as a miss. The pair counter never
-@@ -103,14 +109,13 @@
+@@ -103,14 +104,13 @@
    assign miss = issue_read & ~hit;
  
    // PIN REGISTERS

@@ -132,11 +132,14 @@ proc share_gate_net {cell gate} {
 
 proc release_sram_pins {write_gate} {
   # The calibration table's slot register selects the pin address, so it
-  # loses its clear too. Where the table loads its data through a gate of
-  # its own, the write register shares that gate's enable net.
+  # loses its clear too, as does its served flag, whose clear ahead of the
+  # request would grant a slot in reset. Where the table loads its data
+  # through a gate of its own, the write register shares that gate's enable
+  # net.
   set enable {u_cal_table.memory_enable$_DFF_PP0_}
   set write {u_cal_table.memory_write$_DFF_PP0_}
   release_clear {u_cal_table.table_slot$_DFF_PP0_} u_cal_table.
+  release_clear {u_cal_table.served$_DFF_PP0_} u_cal_table.
   release_clear $enable u_cal_table.
   release_clear $write u_cal_table.
   share_gate_net $enable u_cal_table.u_pin_gate.u_cell
