@@ -40,12 +40,19 @@ if {$::env(VIEW_BOUNDS)} {
 }
 
 # Worst setup and hold slack in ns of the paths from or to the ports, or
-# empty where there is none
+# empty where there is none. A path that ends on a cell output that drives
+# nothing, such as a reset buffer that a metal fix left without loads, is
+# no path of the block, and the model has none.
 proc worst_slacks {side ports} {
   set slacks {}
   foreach delay {max min} {
     set worst ""
-    foreach end [find_timing_paths -$side [get_ports $ports] -path_delay $delay -group_path_count 1] {
+    foreach end [find_timing_paths -$side [get_ports $ports] -path_delay $delay -group_path_count 20 \
+        -endpoint_path_count 1] {
+      set pin [$end pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        continue
+      }
       set slack [expr {[$end slack] * 1e9}]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
