@@ -997,3 +997,66 @@ array; the cache holds no wrong word after a reset; the read capture; the
 four-state reset check and the equivalence of the patched RTL with the routed
 netlist of release 1.6; and timing, which loses only the recovery and removal
 checks of the changed registers. It did not review release 1.2.
+
+A second fresh review read the fix with the slot register, on all three
+layouts, including release 1.2. It ran the routed netlists with their SDF in
+benches of its own: a write waiting inside a streaming position, an idle
+engine with the reset stepped over the cycles after the SRAM write, and the
+delays of the clear paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Release 2.2 at slow: the word still takes its new value when
+       ``rst_core_n`` falls 2.711 ns before the grant edge, where the interface
+       promised the old value beyond 2 ns. The reset reaches ``table_slot``'s
+       input 4.61 ns after the port against a clock latency of 2.13 ns, and no
+       timing check bounds that path, which runs through a clear arc.
+     - moderate
+     - The interface gives 3.5 ns, above the 3.05 ns that 5% OCV gives on
+       release 2.2.
+     - The gate-level sweep measures the band at both corners and fails
+       outside it (R19).
+   * - Q2
+     - Releases 1.6 and 2.2: ``served`` clears about 0.6 ns before
+       ``table_request``, so with the engine idle the slot's input pulses high
+       for 0.44 ns at slow. Caught at the first edge in reset, the slot loads
+       the pin registers, and the SRAM writes word 0xB5 again at the third edge
+       in reset (20 of 358 reset phases at slow on release 2.2).
+     - moderate
+     - ``served`` loses its clear too, by metal, and falls at the first edge
+       after the request.
+     - The gate-level sweep's rule of ``A_MEN`` low from the third edge in
+       reset, and its failing run without the served flag's line (R19).
+   * - Q3
+     - The sweep passed release 2.2 without checking the band, its write window
+       ended before the edges where Q2 writes, and it never streams a position
+       or ends a write OKAY.
+     - minor
+     - The band and the third-edge rule are checked, the window reaches past
+       the request's fall. The streaming and OKAY cases stay open.
+     - The gate-level sweep (R19).
+   * - Q4
+     - The documents gave release 1.2 19 moved registers and four opened
+       buffers, where it has 18 and five, and named the wrong line buffers for
+       release 2.2's moved inputs.
+     - minor
+     - Figures corrected per release.
+     - R19, README.
+
+The review found these sound: release 1.2's table write and lane read at every
+reset phase; the moved inputs on the gate enable nets in all three netlists;
+the new value after the grant edge at every corner; a write that ends OKAY has
+taken effect; the cache after a reset; the line buffers' pins; a slot left at 1
+for one edge in reset; the pin watch's rule against the earlier releases. It
+listed as weaknesses, not faults, a pulse of the slot's input from the position
+boundary against the falling request (never seen in 358 phases a corner), the
+untimed clear path, a possible extra SRAM read in reset, and the 4 ns that a
+metastable slot register has to settle at 160 MHz.

@@ -408,7 +408,7 @@ Where requests meet
        register its reset value. The outcome is set at the ``clk_core`` edge that
        grants the write its lane slot, two cycles before the SRAM write. The
        word takes its new value if ``rst_core_n`` falls after that edge, and
-       keeps its old value if it falls more than 2 ns before it. In between
+       keeps its old value if it falls more than 3.5 ns before it. In between
        either can happen. A write that ended OKAY has taken effect, and a word
        that no write addresses keeps its value. Releases 1.2, 1.6 and 2.2 hold
        this. The releases before them can leave the word that the table's SRAM

@@ -328,8 +328,8 @@ removal are timed from its input delay on ``clk_fabric``.
 A reset clears only control state. The held words of the crossing and the SRAM
 address, data and mask registers take no reset, while the request and acknowledge
 levels do (design review, R5). In releases 1.2, 1.6 and 2.2 the SRAM enable and
-write registers and the calibration table's slot register take no asynchronous
-clear either. Registers cleared by the reset feed them, and the unit clocks run
+write registers and the calibration table's slot register and served flag take
+no asynchronous clear either. Registers cleared by the reset feed them, and the unit clocks run
 in reset, so they fall within two clock edges after a reset asserts, and the SRAM
 pins change only just after an edge (Releases 1.2, 1.6 and 2.2). Earlier releases
 clear them asynchronously.
@@ -2663,12 +2663,17 @@ therefore takes no asynchronous clear:
   write registers still load 1, and write the new data into another word. It
   samples the cleared request at the grant edge, two cycles before the SRAM
   write. A reset that falls within its capture window leaves it at 0 or 1, with
-  about 5 ns to settle before the pin registers sample it.
+  about 5 ns to settle before the pin registers sample it (4 ns at 160 MHz).
+* The slot's ``served`` flag. Cleared ahead of the request, it would let the
+  slot's input pulse high in reset and grant a slot, whose SRAM write then
+  comes at the third edge in reset. It falls at the first edge, after the
+  request.
 * The address and data registers load through clock gates enabled by the same
   signals that feed the enable and write registers. Where synthesis gave a
   write register a copy of the signal one buffer or inverter away from its
-  data gate's enable (the table's and two line buffers'), the register takes
-  its D from the gate's enable net, so that each pair captures one net.
+  data gate's enable (the table's and two line buffers' in releases 1.6 and
+  2.2, one line buffer's in release 1.2), the register takes its D from the
+  gate's enable net, so that each pair captures one net.
 
 The line buffers keep a narrower race. ``staged_write`` selects their pin
 address and keeps its clear, so a reset close to the edge that loads the pins
