@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--report-columns", nargs=7, required=True,
                         metavar=("TIME", "INSTANCE", "CELL", "CHECK", "REFERENCE", "EVENT", "LIMIT"))
     parser.add_argument("--step-ps", type=int, required=True)
+    parser.add_argument("--band-ns", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=600)
     args = parser.parse_args()
@@ -96,6 +97,9 @@ def main():
             return 1
     if not 10 <= args.step_ps <= 20:
         print(f"FAIL {name}: a step of {args.step_ps} ps is outside 10 to 20 ps")
+        return 1
+    if args.band_ns <= 0:
+        print(f"FAIL {name}: a band of {args.band_ns} ns is not positive")
         return 1
 
     # SIMULATION
@@ -109,7 +113,7 @@ def main():
     with open(sources, "w") as source_file:
         source_file.write("\n".join(args.models + [args.netlist, args.bench]) + "\n")
         source_file.write(f"+core_period_ns={core_period}\n+fabric_period_ns={fabric_period}\n")
-        source_file.write(f"+step_ps={args.step_ps}\n")
+        source_file.write(f"+step_ps={args.step_ps}\n+band_ns={args.band_ns}\n")
     command = args.run
     for key, value in (("sources", sources), ("sdf", args.sdf), ("delays", args.delays), ("report", report)):
         command = command.replace("{" + key + "}", value)
@@ -121,13 +125,18 @@ def main():
     trials = collections.Counter()
     outcomes = collections.defaultdict(list)
     faults = []
+    late = []
     ends = []
     done = None
     start_ns = None
+    window = None
     for line in log:
         match = re.match(r"PLAN (write|read) (\d+) trials", line)
         if match:
             planned[match.group(1)] = int(match.group(2))
+        match = re.match(r"PLAN write \d+ trials from (\S+) to (\S+) ns, table_request falls at (\S+) ns", line)
+        if match:
+            window = tuple(float(value) for value in match.groups())
         match = re.match(r"PLAN period .* trials from (\S+) ns", line)
         if match:
             ends.append((float(match.group(1)), "the reference trials"))
@@ -141,8 +150,10 @@ def main():
             start_ns = float(line.split()[1])
         elif line.startswith("FAULT "):
             faults.append(line)
+        elif line.startswith("LATE "):
+            late.append(line)
         elif line.startswith("DONE "):
-            done = int(line.split()[1])
+            done = [int(count) for count in re.findall(r"\d+", line)]
         elif line.startswith(("CLEARED", "REFERENCE", "DELAYS", "PLAN")):
             print(line)
     if code != 0:
@@ -150,8 +161,9 @@ def main():
         failed.append(f"simulator exit {code}{': ' + errors[0] if errors else ''}, log in {out_dir}/sim.log")
     if done is None:
         failed.append("the simulation did not finish")
-    elif done != len(faults):
-        failed.append(f"the bench counts {done} faults and printed {len(faults)}")
+    elif done != [len(faults), len(late)]:
+        failed.append(f"the bench counts {' and '.join(map(str, done))} faults and late resets, "
+                      f"and printed {len(faults)} and {len(late)}")
     for kind in ("write", "read"):
         if kind not in planned:
             failed.append(f"no plan of {kind} trials")
@@ -166,6 +178,30 @@ def main():
                 runs.append([result, offset, offset])
             runs[-1][2] = offset
         print(f"{kind} trials: " + ", ".join(f"{result} {first:.3f} to {last:.3f} ns" for result, first, last in runs))
+
+    # BAND AROUND THE GRANT EDGE
+    # Write offsets count from the grant edge. A reset more than the band
+    # before it must leave the old word, and one after it the new word.
+    written = [(offset, result.split()[-1]) for offset, result in outcomes["write"]]
+    old = [offset for offset, word in written if word == "old"]
+    new = [offset for offset, word in written if word == "new"]
+    early_new = [offset for offset in new if offset < -args.band_ns]
+    late_old = [offset for offset in old if offset > 0]
+    band = (f"old up to {max(old):.3f} ns" if old else "never old") + ", " + \
+        (f"new from {min(new):.3f} ns" if new else "never new") + " relative to the grant edge"
+    if window is None:
+        failed.append("the bench gave no write window")
+    else:
+        first, last, request_fall = window
+        step = args.step_ps / 1000
+        if first > -args.band_ns - 1 + step / 2:
+            failed.append(f"the write window starts {-first:.3f} ns before the grant edge, "
+                          f"less than {args.band_ns + 1:.3f} ns")
+        if last < request_fall + 1 - step / 2:
+            failed.append(f"the write window ends at {last:.3f} ns, less than 1 ns after table_request "
+                          f"falls at {request_fall:.3f} ns")
+    if not old or not new:
+        failed.append(f"the write trials do not show both values: {band}")
 
     # TIMING CHECKS AT THE SRAM PINS
     # The report names the instance and the limit but not the pin, so each
@@ -216,9 +252,11 @@ def main():
     # VERDICT
     # The summary stands only for a run that reached its verdict.
     if not failed:
-        print(f"SUMMARY {name}: {sum(trials.values())} trials, {len(faults)} faults, "
-              f"{len(deciding)} timing violations at the SRAM pins")
+        print(f"SUMMARY {name}: {sum(trials.values())} trials, {len(faults)} faults, {len(late)} resets with "
+              f"A_MEN high from the third A_CLK edge, {len(deciding)} timing violations at the SRAM pins, {band}")
     for line in faults[:SHOWN]:
+        print(line)
+    for line in late[:SHOWN]:
         print(line)
     for instance, candidates, limit, distance, time_ns in (deciding + unmatched)[:SHOWN]:
         pins = " or ".join(candidates) if candidates else "no check of the SDF"
@@ -228,6 +266,14 @@ def main():
         print(f"other SRAM checks: {count} x {text}")
     if faults:
         failed.append(f"{len(faults)} faults of the table")
+    if late:
+        failed.append(f"{len(late)} resets with A_MEN high at the third or a later A_CLK edge")
+    if early_new:
+        failed.append(f"{len(early_new)} write trials more than {args.band_ns:.3f} ns before the grant edge "
+                      f"took the new value, the first at {min(early_new):.3f} ns")
+    if late_old:
+        failed.append(f"{len(late_old)} write trials after the grant edge kept the old value, "
+                      f"the last at {max(late_old):.3f} ns")
     if deciding:
         failed.append(f"{len(deciding)} timing violations at the SRAM pins")
     if unmatched:

@@ -13,6 +13,7 @@ module tb;
   localparam realtime     SAMPLE_DELAY = 1.0ns;      // after the mean clock arrival
   localparam realtime     REGISTER_DELAY = 5.0ns;    // after the clk_fabric edge
   localparam realtime     MARGIN = 1.0ns;            // beyond the cycles of the plan
+  localparam int          SRAMS = 8;
   localparam int          WAIT_LIMIT = 400;          // cycles of any one wait
 
   // SRAM AND FLOPS
@@ -25,6 +26,13 @@ module tb;
   `define SLOT dut.\u_cal_table.table_slot$_DFF_PP0_
   `define ENABLE dut.\u_cal_table.memory_enable$_DFF_PP0_
   `define WRITE dut.\u_cal_table.memory_write$_DFF_PP0_
+  `define BUFFER_0 dut.\u_line_buffer.g_buffer[0].u_memory.u_macro
+  `define BUFFER_1 dut.\u_line_buffer.g_buffer[1].u_memory.u_macro
+  `define BUFFER_2 dut.\u_line_buffer.g_buffer[2].u_memory.u_macro
+  `define BUFFER_3 dut.\u_line_buffer.g_buffer[3].u_memory.u_macro
+  `define BUFFER_4 dut.\u_line_buffer.g_buffer[4].u_memory.u_macro
+  `define BUFFER_5 dut.\u_line_buffer.g_buffer[5].u_memory.u_macro
+  `define BUFFER_6 dut.\u_line_buffer.g_buffer[6].u_memory.u_macro
 
   // PORTS
   logic         clk_core = 1'b0;
@@ -125,6 +133,7 @@ module tb;
   // clock latency is below one period, which the log shows.
   longint  first_stage_edge;
   longint  request_edge;
+  longint  request_fall_edge;
   longint  slot_edge;
   longint  pin_edge;
   longint  read_pin_edge;
@@ -140,17 +149,16 @@ module tb;
   always @(posedge `FIRST_STAGE .CLK)
     first_stage_clock = core_edges;
 
-  always @(posedge `REQUEST .CLK)
+  always @(posedge `REQUEST .CLK) begin
     request_clock = core_edges;
+    core_latency = $realtime - core_edge_time(core_edges);
+  end
 
   always @(posedge `SLOT .CLK)
     slot_clock = core_edges;
 
   always @(posedge `ENABLE .CLK)
     enable_clock = core_edges;
-
-  always @(posedge `SERVED .CLK)
-    core_latency = $realtime - core_edge_time(core_edges);
 
   always @(posedge `FIRST_STAGE .Q)
     if (first_stage_edge < 0)
@@ -159,6 +167,10 @@ module tb;
   always @(posedge `REQUEST .Q)
     if (watch && request_edge < 0)
       request_edge = request_clock;
+
+  always @(negedge `REQUEST .Q)
+    if (watch && request_edge >= 0 && request_fall_edge < 0)
+      request_fall_edge = request_clock;
 
   always @(posedge `SLOT .Q)
     if (watch && slot_edge < 0)
@@ -182,6 +194,7 @@ module tb;
   task automatic clear_events();
     first_stage_edge = -1;
     request_edge = -1;
+    request_fall_edge = -1;
     slot_edge = -1;
     pin_edge = -1;
     read_pin_edge = -1;
@@ -191,18 +204,83 @@ module tb;
 
   // CORE RESET
   realtime reset_length;
-  realtime served_reset_delay;
+  realtime request_reset_delay;
   realtime reset_fall;
+  string   reset_name = "a reference reset";
+  int      reset_edges [SRAMS];                // A_CLK edges since the fall, by SRAM
+  bit      late_enable;                         // shown once a reset
 
-  always @(negedge `SERVED .RESET_B)
-    served_reset_delay = $realtime - reset_fall;
+  always @(negedge `REQUEST .RESET_B)
+    request_reset_delay = $realtime - reset_fall;
 
   task automatic pulse_core_reset();
+    reset_edges = '{default: 0};
+    late_enable = 1'b0;
     reset_fall = $realtime;
     rst_core_n = 1'b0;
     #(reset_length);
     rst_core_n = 1'b1;
   endtask
+
+  // SRAM ENABLES IN RESET
+  // Rising edges of A_CLK count at each macro's own pin from the fall of
+  // rst_core_n at the port, and from the third one A_MEN must be low. The
+  // trial's own table write, two port edges after the grant edge, is let
+  // through at the third edge: a reset inside the band can leave the grant
+  // standing, and the macro's clock latency puts that write at the third
+  // edge. The band check judges it instead.
+  string   sram_names [SRAMS] = '{"u_cal_table.u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[0].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[1].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[2].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[3].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[4].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[5].u_memory.u_macro",
+                                  "u_line_buffer.g_buffer[6].u_memory.u_macro"};
+  bit      watch_resets = 1'b0;
+  int      late_resets = 0;
+  longint  trial_write_edge = -1;                 // port edge of the trial's own table write
+  realtime sram_latency;
+
+  function automatic void sram_edge_in_reset(int sram, logic enable, logic write);
+    if (sram == 0)
+      sram_latency = $realtime - core_edge_time(core_edges);
+    if (!watch_resets || rst_core_n !== 1'b0 || $realtime <= reset_fall)
+      return;
+    reset_edges[sram]++;
+    if (reset_edges[sram] < 3 || enable === 1'b0 || late_enable)
+      return;
+    if (sram == 0 && reset_edges[sram] == 3 && write === 1'b1 && core_edges == trial_write_edge)
+      return;
+    late_enable = 1'b1;
+    late_resets++;
+    $display("LATE %s: %s A_MEN %b at A_CLK edge %0d in reset, %0.3f ns", reset_name, sram_names[sram], enable,
+             reset_edges[sram], $realtime);
+  endfunction
+
+  always @(posedge `MACRO .A_CLK)
+    sram_edge_in_reset(0, `MACRO .A_MEN, `MACRO .A_WEN);
+
+  always @(posedge `BUFFER_0 .A_CLK)
+    sram_edge_in_reset(1, `BUFFER_0 .A_MEN, `BUFFER_0 .A_WEN);
+
+  always @(posedge `BUFFER_1 .A_CLK)
+    sram_edge_in_reset(2, `BUFFER_1 .A_MEN, `BUFFER_1 .A_WEN);
+
+  always @(posedge `BUFFER_2 .A_CLK)
+    sram_edge_in_reset(3, `BUFFER_2 .A_MEN, `BUFFER_2 .A_WEN);
+
+  always @(posedge `BUFFER_3 .A_CLK)
+    sram_edge_in_reset(4, `BUFFER_3 .A_MEN, `BUFFER_3 .A_WEN);
+
+  always @(posedge `BUFFER_4 .A_CLK)
+    sram_edge_in_reset(5, `BUFFER_4 .A_MEN, `BUFFER_4 .A_WEN);
+
+  always @(posedge `BUFFER_5 .A_CLK)
+    sram_edge_in_reset(6, `BUFFER_5 .A_MEN, `BUFFER_5 .A_WEN);
+
+  always @(posedge `BUFFER_6 .A_CLK)
+    sram_edge_in_reset(7, `BUFFER_6 .A_MEN, `BUFFER_6 .A_WEN);
 
   task automatic settle();
     int cycles = 0;
@@ -311,9 +389,9 @@ module tb;
   endfunction
 
   // TRIALS
-  // Offsets count from the port edge of clk_core that starts the grant cycle
-  // (write) or that loads the read's SRAM pins (read).
-  int request_cycles;
+  // Offsets count from the port edge of clk_core that grants the write its
+  // lane slot (write) or that loads the read's SRAM pins (read).
+  int grant_cycles;
   int read_cycles;
 
   task automatic wait_request_seen();
@@ -332,13 +410,15 @@ module tb;
     bit okay;
     int outcome;
     realtime reset_time;
+    reset_name = $sformatf("write %0d offset %0.3f ns", trial, offset);
     take_snapshot();
     clear_events();
     fork
       table_write(WRITTEN_WORD, value, okay);
       begin
         wait_request_seen();
-        reset_time = core_edge_time(first_stage_edge + request_cycles) + offset;
+        reset_time = core_edge_time(first_stage_edge + grant_cycles) + offset;
+        trial_write_edge = first_stage_edge + grant_cycles + 2;
         if (reset_time < $realtime)
           $fatal(1, "write trial %0d: offset %0.3f ns lies before the request was seen", trial, offset);
         #(reset_time - $realtime);
@@ -346,6 +426,7 @@ module tb;
       end
     join
     settle();
+    trial_write_edge = -1;
     outcome = compare_table("write", trial, offset, WRITTEN_WORD, value);
     if (okay && outcome != 1)
       report_fault("write", trial, offset, "the write ended OKAY and did not take effect");
@@ -357,6 +438,7 @@ module tb;
     longint accept_edge;
     realtime reset_time;
     int earlier_faults = faults;
+    reset_name = $sformatf("read %0d offset %0.3f ns", trial, offset);
     take_snapshot();
     offer_beat(accept_edge);
     reset_time = core_edge_time(accept_edge + read_cycles) + offset;
@@ -373,6 +455,7 @@ module tb;
   // SEQUENCE
   initial begin
     int step_ps;
+    real band_ns;
     int write_trials;
     int read_trials;
     realtime skew;
@@ -380,11 +463,14 @@ module tb;
     realtime write_last;
     realtime read_first;
     realtime read_last;
+    realtime request_fall;
     longint accept_edge;
     bit okay;
 
     if (!$value$plusargs("step_ps=%d", step_ps))
       $fatal(1, "no step_ps given");
+    if (!$value$plusargs("band_ns=%f", band_ns))
+      $fatal(1, "no band_ns given");
     #0;
     reset_length = RESET_FABRIC_CYCLES * fabric_period;
     if (RESET_CORE_CYCLES * core_period > reset_length)
@@ -399,6 +485,7 @@ module tb;
     for (int word = 0; word < WORDS; word++)
       `MEMORY[word] = start_value(word);
     $display("START %0.3f ns", $realtime);
+    watch_resets = 1'b1;
 
     // Reset delay to the calibration table, and which pin registers it clears
     @(posedge clk_core);
@@ -407,9 +494,9 @@ module tb;
       pulse_core_reset();
       begin
         #(reset_length / 2);
-        $display("CLEARED by rst_core_n: table_slot %s, memory_enable %s, memory_write %s",
-                 `SLOT .RESET_B === 1'b0 ? "yes" : "no", `ENABLE .RESET_B === 1'b0 ? "yes" : "no",
-                 `WRITE .RESET_B === 1'b0 ? "yes" : "no");
+        $display("CLEARED by rst_core_n: table_slot %s, served %s, memory_enable %s, memory_write %s",
+                 `SLOT .RESET_B === 1'b0 ? "yes" : "no", `SERVED .RESET_B === 1'b0 ? "yes" : "no",
+                 `ENABLE .RESET_B === 1'b0 ? "yes" : "no", `WRITE .RESET_B === 1'b0 ? "yes" : "no");
       end
     join
     settle();
@@ -421,13 +508,17 @@ module tb;
     table_write(WRITTEN_WORD, 32'h30D0_0000, okay);
     repeat (SETTLE_CYCLES) @(posedge clk_core);
     watch = 1'b0;
-    request_cycles = request_edge - first_stage_edge;
+    grant_cycles = slot_edge - first_stage_edge;
     if (!okay || compare_table("reference", -1, 0, WRITTEN_WORD, 32'h30D0_0000) != 1)
       $fatal(1, "the reference write failed");
-    $display("REFERENCE write: request +%0d, slot +%0d, pins +%0d, SRAM edge +%0d clk_core cycles after the first synchronizer stage",
-             request_cycles, slot_edge - first_stage_edge, pin_edge - first_stage_edge, sram_edge - first_stage_edge);
+    $display("REFERENCE write: request +%0d, slot +%0d, pins +%0d, SRAM edge +%0d, request falls +%0d clk_core cycles after the first synchronizer stage",
+             request_edge - first_stage_edge, grant_cycles, pin_edge - first_stage_edge, sram_edge - first_stage_edge,
+             request_fall_edge - first_stage_edge);
     if (request_edge < 0 || slot_edge != request_edge + 1 || pin_edge != slot_edge + 1 || sram_edge != pin_edge + 1)
       $fatal(1, "the reference write does not run grant, slot and SRAM cycle back to back");
+    if (request_fall_edge <= slot_edge)
+      $fatal(1, "table_request does not fall after the grant in the reference write");
+    request_fall = (request_fall_edge - slot_edge) * core_period;
 
     // Reference lane read, no reset
     @(posedge clk_core);
@@ -455,22 +546,31 @@ module tb;
 
     // PLAN
     // The reset reaches the flops later than the clock by the skew, measured
-    // at the slot grant register, so the windows move back by that much.
-    skew = served_reset_delay - core_latency;
-    $display("DELAYS at u_cal_table.served: clk_core latency %0.3f ns, rst_core_n delay %0.3f ns", core_latency,
-             served_reset_delay);
+    // at table_request, so the windows start earlier by that much. The write
+    // window starts at least 1 ns before the band and runs 1 ns past the edge
+    // at which table_request falls, since a reset up to that edge can still
+    // grant the slot again.
+    skew = request_reset_delay - core_latency;
+    $display("DELAYS at u_core_registers.table_request: clk_core latency %0.3f ns, rst_core_n delay %0.3f ns; A_CLK latency %0.3f ns at the table's SRAM",
+             core_latency, request_reset_delay, sram_latency);
     if (core_latency <= 0 || core_latency >= core_period)
       $fatal(1, "a clock latency of %0.3f ns breaks the edge counts", core_latency);
-    write_first = -skew - MARGIN;
-    write_last = 3 * core_period - skew + MARGIN;
+    if (sram_latency <= 0 || sram_latency >= core_period)
+      $fatal(1, "an A_CLK latency of %0.3f ns breaks the edge counts", sram_latency);
+    write_first = -core_period - skew - MARGIN;
+    if (write_first > -band_ns - MARGIN)
+      write_first = -band_ns - MARGIN;
+    write_last = request_fall + MARGIN;
+    if (skew < 0)
+      write_last -= skew;
     read_first = -skew - MARGIN;
     read_last = core_period - skew + MARGIN;
-    write_trials = $rtoi((write_last - write_first) * 1000.0 / step_ps) + 1;
+    write_trials = $rtoi($ceil((write_last - write_first) * 1000.0 / step_ps)) + 1;
     read_trials = $rtoi((read_last - read_first) * 1000.0 / step_ps) + 1;
     $display("PLAN period %0.4f ns, reset %0.1f ns, step %0d ps, trials from %0.3f ns", core_period, reset_length,
              step_ps, $realtime);
-    $display("PLAN write %0d trials from %0.3f to %0.3f ns", write_trials, write_first,
-             write_first + (write_trials - 1) * step_ps / 1000.0);
+    $display("PLAN write %0d trials from %0.3f to %0.3f ns, table_request falls at %0.3f ns", write_trials,
+             write_first, write_first + (write_trials - 1) * step_ps / 1000.0, request_fall);
     $display("PLAN read %0d trials from %0.3f to %0.3f ns", read_trials, read_first,
              read_first + (read_trials - 1) * step_ps / 1000.0);
 
@@ -479,7 +579,7 @@ module tb;
     for (int trial = 0; trial < read_trials; trial++)
       read_trial(trial, read_first + trial * step_ps / 1000.0);
 
-    $display("DONE %0d faults", faults);
+    $display("DONE %0d faults, %0d late resets", faults, late_resets);
     $finish;
   end
 
