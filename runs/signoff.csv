@@ -37,6 +37,25 @@ sagaing_pre_160,setup_slack_ns,0.45027
 sagaing_pre_160,synth_cells,29194
 sagaing_pre_160,timed_endpoints,26311
 sagaing_pre_160,wire_length_um,3.16233e+06
+sagaing_pre_160_sync,bench_busy_from_ns,44787
+sagaing_pre_160_sync,bench_busy_to_ns,455762
+sagaing_pre_160_sync,bench_cycles_per_position,16
+sagaing_pre_160_sync,bench_frame_gap_cycles,147
+sagaing_pre_160_sync,bench_idle_from_ns,456870
+sagaing_pre_160_sync,bench_idle_to_ns,477870
+sagaing_pre_160_sync,cell_area_um2,674842
+sagaing_pre_160_sync,core_area_um2,2.3901e+06
+sagaing_pre_160_sync,die_area_um2,2.45895e+06
+sagaing_pre_160_sync,excepted_endpoints,1088
+sagaing_pre_160_sync,exceptions,20
+sagaing_pre_160_sync,hold_slack_ns,0.055581
+sagaing_pre_160_sync,max_delays_ns,6.1
+sagaing_pre_160_sync,period_ns,6.25
+sagaing_pre_160_sync,power_mw,33.148
+sagaing_pre_160_sync,setup_slack_ns,0.449215
+sagaing_pre_160_sync,synth_cells,38531
+sagaing_pre_160_sync,timed_endpoints,26280
+sagaing_pre_160_sync,wire_length_um,3.16131e+06
 sagaing_pre_eco,bench_busy_from_ns,51604
 sagaing_pre_eco,bench_busy_to_ns,520352
 sagaing_pre_eco,bench_cycles_per_position,16
@@ -132,6 +151,25 @@ sagaing_pre_spare,setup_slack_ns,0.879718
 sagaing_pre_spare,synth_cells,29955
 sagaing_pre_spare,timed_endpoints,28743
 sagaing_pre_spare,wire_length_um,3.17022e+06
+sagaing_pre_sync,bench_busy_from_ns,51604
+sagaing_pre_sync,bench_busy_to_ns,520352
+sagaing_pre_sync,bench_cycles_per_position,16
+sagaing_pre_sync,bench_frame_gap_cycles,147
+sagaing_pre_sync,bench_idle_from_ns,521616
+sagaing_pre_sync,bench_idle_to_ns,542616
+sagaing_pre_sync,cell_area_um2,731091
+sagaing_pre_sync,core_area_um2,2.3901e+06
+sagaing_pre_sync,die_area_um2,2.45895e+06
+sagaing_pre_sync,excepted_endpoints,1136
+sagaing_pre_sync,exceptions,20
+sagaing_pre_sync,hold_slack_ns,0.056352
+sagaing_pre_sync,max_delays_ns,7
+sagaing_pre_sync,period_ns,7.1428
+sagaing_pre_sync,power_mw,25.3291
+sagaing_pre_sync,setup_slack_ns,0.879717
+sagaing_pre_sync,synth_cells,41859
+sagaing_pre_sync,timed_endpoints,28723
+sagaing_pre_sync,wire_length_um,3.17364e+06
 sagaing_pre_wide,bench_busy_from_ns,51604
 sagaing_pre_wide,bench_busy_to_ns,520352
 sagaing_pre_wide,bench_cycles_per_position,16
@@ -151,3 +189,22 @@ sagaing_pre_wide,setup_slack_ns,0.420235
 sagaing_pre_wide,synth_cells,30144
 sagaing_pre_wide,timed_endpoints,28889
 sagaing_pre_wide,wire_length_um,3.33481e+06
+sagaing_pre_wide_sync,bench_busy_from_ns,51604
+sagaing_pre_wide_sync,bench_busy_to_ns,520352
+sagaing_pre_wide_sync,bench_cycles_per_position,16
+sagaing_pre_wide_sync,bench_frame_gap_cycles,147
+sagaing_pre_wide_sync,bench_idle_from_ns,521616
+sagaing_pre_wide_sync,bench_idle_to_ns,542616
+sagaing_pre_wide_sync,cell_area_um2,726502
+sagaing_pre_wide_sync,core_area_um2,3.24598e+06
+sagaing_pre_wide_sync,die_area_um2,3.32615e+06
+sagaing_pre_wide_sync,excepted_endpoints,1148
+sagaing_pre_wide_sync,exceptions,20
+sagaing_pre_wide_sync,hold_slack_ns,0.060119
+sagaing_pre_wide_sync,max_delays_ns,7
+sagaing_pre_wide_sync,period_ns,7.1428
+sagaing_pre_wide_sync,power_mw,25.8032
+sagaing_pre_wide_sync,setup_slack_ns,0.437437
+sagaing_pre_wide_sync,synth_cells,40794
+sagaing_pre_wide_sync,timed_endpoints,28857
+sagaing_pre_wide_sync,wire_length_um,3.33463e+06
