@@ -330,9 +330,9 @@ address, data and mask registers take no reset, while the request and acknowledg
 levels do (design review, R5). In releases 1.2, 1.6 and 2.2 the SRAM enable and
 write registers and the calibration table's slot register and served flag take
 no asynchronous clear either. Registers cleared by the reset feed them, and the unit clocks run
-in reset, so they fall within two clock edges after a reset asserts, and the SRAM
-pins change only just after an edge (Releases 1.2, 1.6 and 2.2). Earlier releases
-clear them asynchronously.
+in reset, so they fall within two clock edges after the reset reaches the unit,
+and the SRAM pins change only just after an edge (Releases 1.2, 1.6 and 2.2).
+Earlier releases clear them asynchronously.
 
 The sequencer's load column takes a reset that nothing sees. A core reset starts
 the refill of the zero columns 0 to 3 of line 0, whose end sets the load column to 4
@@ -2656,7 +2656,8 @@ therefore takes no asynchronous clear:
 * The 16 enable and write registers (``memory_enable`` and ``memory_write`` of
   the calibration table, ``enable_register`` and ``memory_write`` of each line
   buffer). Their inputs come from registers that the reset clears, and the unit
-  clock gates stay open in reset, so they fall within two edges of the reset.
+  clock gates stay open in reset, so they fall within two edges after the reset
+  reaches the unit.
 * The table's slot register ``table_slot``, which selects the pin address
   between the register port's word and the lane's. Cleared between two edges,
   it would switch the address registers to the lane's word while the enable and
@@ -2708,6 +2709,11 @@ Verification:
   checks a fresh frame. The earlier releases fail it on the pin watch, and
   releases 1.2, 1.6 and 2.2 pass.
 * A gate-level simulation of each layout with its extracted delays at both
-  corners steps the reset in 10 ps across the grant, slot and write cycles of a
-  table write and the SRAM cycle of a lane read, and compares the whole table
-  after each trial. It also fails on a timing violation at an SRAM pin.
+  corners steps the reset in 10 ps from 8 ns before the grant edge of a table
+  write to 1 ns past the edge at which the reset clears the request, and over
+  the SRAM cycle of a lane read, and compares the whole table after each
+  trial. It fails on a word that is neither old nor new, on a new value more
+  than 3.5 ns before the grant edge or an old one after it, on ``A_MEN`` high
+  at any SRAM from the third edge of its clock after the reset falls at the
+  port, but for the cut write's own SRAM edge, and on a timing violation at an
+  SRAM pin.

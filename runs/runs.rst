@@ -199,3 +199,13 @@ unless the column says otherwise.
      - 0
      - 726,502
      - `R18 <r18_release_2_1.rst>`_
+   * - R19
+     - 6de179b to 47f38c5
+     - releases 1.6, 2.2 and 1.2: metal-only change on releases 1.5, 2.1 and the grade that takes the asynchronous clear off the SRAM enable and write registers and the table's slot register and served flag (18 registers each, 0 cells changed), after two reviews; bench pin watch and reset run, gate-level reset sweep; SIGNOFF PASS with --release (32 checks each)
+     - +0.880 (1.6), +0.437 (2.2), +0.449 (1.2, at 6.25 ns)
+     - 0
+     - +0.056 (1.6), +0.060 (2.2), +0.056 (1.2)
+     - not run (metal change only)
+     - 0
+     - 731,090 (1.6), 726,500 (2.2), 674,840 (1.2)
+     - `R19 <r19_sram_pins.rst>`_
