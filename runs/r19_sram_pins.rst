@@ -258,6 +258,41 @@ Open and unchecked
 * In every table write that the sweep and the bench cut, the transfer ended
   ERROR, so "a write that ended OKAY has taken effect" was not exercised.
 
+Layout analyses
+---------------
+
+``make sync-analyses``, ``grade-sync-analyses`` and ``wide-sync-analyses`` on
+the final layouts, each check with its failing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.6
+     - Release 1.2
+     - Release 2.2
+   * - Crosstalk delay: func setup, func hold, shift hold
+     - -3.956, -0.233, -0.232 ns; open
+     - -2.854, -0.217, -0.216 ns; open
+     - -5.199, -0.151, -0.176 ns, shift recovery +0.008 ns; open
+   * - Nets over their glitch margin
+     - 47 of 5,263, release 1.5's; open
+     - 46 of 4,265, the grade's; open
+     - 0 of 5,125
+   * - Wire current, worst rectified ratio
+     - 0.305
+     - 0.392
+     - 0.276
+   * - Worst-cycle drop, VDD and VSS
+     - 0.232%, 0.257%
+     - 0.283%, 0.232%
+     - 0.325%, 0.260%
+
+R18 gave release 1.5 -3.919, -0.237 and -0.236 ns, the grade -2.854, -0.218
+and -0.254 ns and release 2.1 -5.199, -0.153 and -0.207 ns with shift recovery
+-0.066 ns. The fix reroutes a few dozen nets, which moves the crosstalk figures
+by up to 0.04 ns, and removes release 2.1's failing recovery endpoints.
+
 Runs and times
 --------------
 
@@ -270,6 +305,8 @@ failing runs. A clean clone of commit be3d002 with an empty build folder built
 every layout from release 1.0 to releases 1.6, 2.2 and 1.2 in 26 minutes
 (``make sync-layout wide-sync-layout grade-sync-layout``), and the DEF and GDS
 of the three new layouts equal those of the working build
-(runs/layouts.sha256). A whole ``make signoff`` was not run from a clean clone
+(runs/layouts.sha256). CI from a clean clone of commit 47f38c5 with an empty
+HOME (``.ci/run``) took 16 minutes 34 seconds and ended with exit 0, the three
+reason runs included. A whole ``make signoff`` was not run from a clean clone
 in this record.
 
