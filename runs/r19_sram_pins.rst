@@ -307,6 +307,12 @@ every layout from release 1.0 to releases 1.6, 2.2 and 1.2 in 26 minutes
 of the three new layouts equal those of the working build
 (runs/layouts.sha256). CI from a clean clone of commit 47f38c5 with an empty
 HOME (``.ci/run``) took 16 minutes 34 seconds and ended with exit 0, the three
-reason runs included. A whole ``make signoff`` was not run from a clean clone
-in this record.
+reason runs included. In the same clone, at commit 07e3886, ``make
+sync-signoff sync-reason sync-reset-edge`` (views, sign-off, own checks with
+the edit commands' failing runs, the reason run and the sweep of release 1.6)
+ended with exit 0 in 32 minutes and ``SIGNOFF PASS sagaing_pre_sync: 31
+passed`` (lock is not applicable outside the working tree), and ``make
+wide-sync-reset-edge grade-sync-reset-edge`` with exit 0 and the figures
+above. A whole ``make signoff`` was not run from a clean clone in this record,
+nor the sign-off of releases 2.2 and 1.2 there.
 
