@@ -10,5 +10,8 @@ set ::noisy_ties {
   net8830
 }
 
+# CLOCK-SIDE TIE NETS
+set ::clock_ties {}
+
 # PIN REGISTERS
 release_sram_pins u_cal_table.u_write_gate.u_cell
