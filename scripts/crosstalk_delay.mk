@@ -94,3 +94,31 @@ crosstalk-delay-fails: $(CROSSTALK_SCRIPTS)
 	@$(crosstalk_raised) || { echo "FAIL crosstalk-delay-fails: the raised coupling passes"; exit 1; }
 	@$(crosstalk_four_times) || { echo "FAIL crosstalk-delay-fails: coupling four times passes setup"; exit 1; }
 	@$(crosstalk_windows_meet) || { echo "FAIL crosstalk-delay-fails: the window round clears meeting windows"; exit 1; }
+
+# PARENT LAYOUT
+# A metal release must not be slower than the layout it changes, so no
+# figure of its crosstalk check (the slack of each class, the failing
+# endpoints and the TNS, in each mode and corner) may be worse than the
+# parent's. The parent's check runs first, in make signoff.
+CROSSTALK_PARENT ?=
+ifneq ($(CROSSTALK_PARENT),)
+ANALYSIS_CHECKS += crosstalk-delay-parent crosstalk-delay-parent-fails
+endif
+
+.PHONY: crosstalk-delay-parent crosstalk-delay-parent-fails
+
+crosstalk_parent = $(PYTHON) scripts/crosstalk_parent.py --name '$(CROSSTALK_NAME)' \
+  --parent '$(CROSSTALK_PARENT)' --parent-name '$(CROSSTALK_PARENT_NAME)'
+
+crosstalk-delay-parent: scripts/crosstalk_parent.py
+	@$(crosstalk_parent) --report $(CROSSTALK_DIR)/report.txt
+
+# The parent's own report with its worst setup slack 1 ps lower must fail.
+crosstalk-delay-parent-fails: scripts/crosstalk_parent.py
+	@mkdir -p $(CROSSTALK_FAULT_DIR)
+	@awk '/^(FAIL|PASS) crosstalk setup func slow all: / { $$7 = sprintf("%+.3f", $$7 - 0.001) } { print }' \
+	  $(CROSSTALK_PARENT) > $(CROSSTALK_FAULT_DIR)/parent_slower.txt
+	@! $(crosstalk_parent) --report $(CROSSTALK_FAULT_DIR)/parent_slower.txt > $(CROSSTALK_FAULT_DIR)/parent_slower.log \
+	  || { echo "FAIL crosstalk-delay-parent-fails: a slower setup slack passes"; exit 1; }
+	@grep -E '^FAIL slack setup func slow all: ' $(CROSSTALK_FAULT_DIR)/parent_slower.log \
+	  || { echo "FAIL crosstalk-delay-parent-fails: the slower setup slack is not the figure named"; exit 1; }
