@@ -14,8 +14,7 @@
 # WIRE TRIMMING
 # A pin that leaves a routed net takes with it only the wire that led to it
 # alone. The rest of the net keeps the route it had, because a net routed
-# again can take a new way along a clock net and couple to it, and a wire
-# taken away changes what its neighbours couple to.
+# again can take a new way along a clock net and couple to it.
 proc wire_paths {net} {
   # The wire as the router writes it, one segment, via or patch a path
   set decoder [odb::dbWireDecoder]
@@ -79,8 +78,8 @@ proc path_layers {path} {
 }
 
 proc trim_wire {net iterms} {
-  # Cuts the wire back from the given pins to the first branching point or
-  # other pin, and returns the length cut in um
+  # Cuts the wire back from the given pins to the first point that still
+  # leads to another pin, and returns the length cut in um
   if {[$net getWire] eq "NULL"} {
     return 0.0
   }
@@ -171,24 +170,6 @@ proc trim_wire {net iterms} {
   }
   if {[llength [$net getBTerms]] > 0} {
     error "metal fix: [$net getName] reaches a port, which trimming does not handle"
-  }
-
-  # The cut stops at a branching point of the route as it was before the
-  # first cut, so that the trunk stays where it couples as before, even on a
-  # net left without loads.
-  if {![dict exists $::branch_nodes [$net getName]]} {
-    set branches {}
-    dict for {node ids} $node_edges {
-      if {[llength $ids] > 2} {
-        lappend branches $node
-      }
-    }
-    dict set ::branch_nodes [$net getName] $branches
-  }
-  foreach node [dict get $::branch_nodes [$net getName]] {
-    if {[lsearch -exact $cut_nodes $node] < 0} {
-      dict set kept_nodes $node 1
-    }
   }
 
   # A node that no other pin holds and that has one live edge at most goes,
@@ -425,9 +406,9 @@ proc release_clear {cell prefix} {
   }
   move_trimmed $cell RESET_B [nearest_tie_high $cell $prefix]
 
-  # A reset buffer left without loads or wire gives up its output net, as a
-  # spare cell has none. One that keeps a wire keeps driving it.
-  if {[loads $old] == 0 && ([$old getWire] eq "NULL" || [wire_paths $old] eq {})} {
+  # A reset buffer left without loads, and so without wire, gives up its
+  # output net, as a spare cell has none.
+  if {[loads $old] == 0} {
     set driver [$old getFirstOutput]
     lappend ::moves "[[$driver getInst] getName]/[[$driver getMTerm] getName] [$old getName] -> (open)"
     $driver disconnect
@@ -480,8 +461,12 @@ proc release_sram_pins {write_gate} {
   # request would grant a slot in reset. Where the table loads its data
   # through a gate of its own, the write register shares that gate's enable
   # net.
+
+  # The edits stay outside the stage's incremental global route, which would
+  # take wire off every net they touch and lay it again. The detailed router
+  # then only adds the branches to the moved pins.
+  global_route -end_incremental
   set ::wire_edits {}
-  set ::branch_nodes [dict create]
   set enable {u_cal_table.memory_enable$_DFF_PP0_}
   set write {u_cal_table.memory_write$_DFF_PP0_}
   release_clear {u_cal_table.table_slot$_DFF_PP0_} u_cal_table.
@@ -499,6 +484,8 @@ proc release_sram_pins {write_gate} {
     release_clear "$unit.memory_write\$_DFF_PP0_" "$unit."
     share_gate_net "$unit.enable_register\$_DFF_PP0_" "$unit.u_address_gate.u_cell"
   }
+
+  global_route -start_incremental
 
   set report [open $::env(METAL_DIR)/wire_edits.txt w]
   puts $report [join $::wire_edits \n]
