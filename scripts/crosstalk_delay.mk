@@ -21,7 +21,14 @@ CROSSTALK_SETUP_CRPR ?= 0
 
 # The four sessions of a round run side by side on one thread each.
 CROSSTALK_TIMER = $(STA) -no_splash -threads 1 -exit scripts/crosstalk_timing.tcl
-crosstalk_bound = CROSSTALK_SETUP_CRPR=$(CROSSTALK_SETUP_CRPR) $(PYTHON) scripts/crosstalk_spef.py bound \
+
+# A metal release counts its port budgets from the registers that its
+# parent's run chose (scripts/crosstalk_timing.tcl, PORT REFERENCE).
+CROSSTALK_PARENT ?=
+CROSSTALK_REFERENCE_DIR = $(if $(CROSSTALK_PARENT),$(patsubst %/,%,$(dir $(CROSSTALK_PARENT))))
+
+crosstalk_bound = CROSSTALK_SETUP_CRPR=$(CROSSTALK_SETUP_CRPR) CROSSTALK_REFERENCE_DIR=$(CROSSTALK_REFERENCE_DIR) \
+  $(PYTHON) scripts/crosstalk_spef.py bound \
   --design $(DESIGN_NAME) --netlist $(VIEW_NETLIST) --timer '$(CROSSTALK_TIMER)' --rounds $(CROSSTALK_ROUNDS) \
   --libs slow $(SLOW_LIB_FILES) --libs fast $(FAST_LIB_FILES)
 
@@ -100,7 +107,6 @@ crosstalk-delay-fails: $(CROSSTALK_SCRIPTS)
 # figure of its crosstalk check (the slack of each class, the failing
 # endpoints and the TNS, in each mode and corner) may be worse than the
 # parent's. The parent's check runs first, in make signoff.
-CROSSTALK_PARENT ?=
 ifneq ($(CROSSTALK_PARENT),)
 ANALYSIS_CHECKS += crosstalk-delay-parent crosstalk-delay-parent-fails
 endif

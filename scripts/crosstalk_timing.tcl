@@ -33,9 +33,68 @@ link_design $::env(DESIGN_NAME)
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(CROSSTALK_SPEF)
 set ::clock_tree_built 1
-foreach sdc_file $::env(CROSSTALK_SDC) {
+
+# PORT REFERENCE
+# The port budgets count from the register that at_mean_arrival finds
+# nearest the mean clock arrival. A metal release keeps its parent's clock
+# tree, where a shift of a few femtoseconds in the mean can pick another
+# register, which the bound then moves by tens of picoseconds. Given the
+# parent's run folder, the SDC counts from the registers the parent chose.
+set sdc_files $::env(CROSSTALK_SDC)
+set pinned [dict create]
+if {[info exists ::env(CROSSTALK_REFERENCE_DIR)] && $::env(CROSSTALK_REFERENCE_DIR) ne ""} {
+  set path $::env(CROSSTALK_REFERENCE_DIR)/baseline_${mode}_${corner}.references
+  if {![file readable $path]} {
+    puts "FAIL $label: missing $path"
+    exit 1
+  }
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] clock pin
+    dict set pinned $clock $pin
+  }
+  close $file
+  set copies {}
+  set found [dict create]
+  foreach sdc_file $sdc_files {
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    dict for {clock pin} $pinned {
+      set call "\[at_mean_arrival $clock\]"
+      if {[string first $call $text] >= 0} {
+        dict set found $clock 1
+      }
+      set pattern [string map {[ \\[ ] \\]} $pin]
+      set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+    }
+    set copy $out.[file tail $sdc_file]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    lappend copies $copy
+  }
+  foreach clock [dict keys $pinned] {
+    if {![dict exists $found $clock]} {
+      puts "FAIL $label: no SDC counts $clock from at_mean_arrival"
+      exit 1
+    }
+  }
+  set sdc_files $copies
+}
+foreach sdc_file $sdc_files {
   read_sdc $sdc_file
 }
+set references [dict create]
+foreach key [array names ::clock_arrival::chosen] {
+  dict set references [lindex [split $key ,] 0] [get_full_name $::clock_arrival::chosen($key)]
+}
+set references [dict merge $references $pinned]
+set file [open $out.references w]
+dict for {clock pin} $references {
+  puts $file [join [list $clock $pin] \t]
+}
+close $file
 if {$bound} {
   read_spef -max $::env(CROSSTALK_LATE_SPEF)
   read_spef -min $::env(CROSSTALK_EARLY_SPEF)
@@ -335,6 +394,9 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 if {!$bound} {
   puts [format "BASELINE %s endpoints: %d failing, TNS %.3f ns" $label $failing $total]
+  dict for {clock pin} $references {
+    puts "BASELINE $label port reference $clock: $pin[expr {[dict exists $pinned $clock] ? " (the parent's)" : ""}]"
+  }
   set table [open $out.txt a]
   puts $table [join [list endpoints $failing [format %.3f $total]] \t]
   close $table
