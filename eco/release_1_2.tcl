@@ -9,9 +9,6 @@ set ::noisy_ties {
   net7934 net7936 net7939 net7940 net7941 net7942 net7967
 }
 
-# CLOCK-SIDE TIE NETS
-set ::clock_ties {}
-
 # PIN REGISTERS
 # The table loads its data with the address, through the pin gate, so its
 # write register has no gate of its own to share.

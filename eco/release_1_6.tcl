@@ -10,8 +10,5 @@ set ::noisy_ties {
   net8830
 }
 
-# CLOCK-SIDE TIE NETS
-set ::clock_ties {}
-
 # PIN REGISTERS
 release_sram_pins u_cal_table.u_write_gate.u_cell

@@ -4,8 +4,5 @@ source eco/sram_pins.tcl
 # Release 2.1 has no tie-high net over its noise margin (run record R18).
 set ::noisy_ties {}
 
-# CLOCK-SIDE TIE NETS
-set ::clock_ties {}
-
 # PIN REGISTERS
 release_sram_pins u_cal_table.u_write_gate.u_cell

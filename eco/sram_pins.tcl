@@ -376,7 +376,7 @@ proc nearest_tie_high {cell prefix} {
     if {[loads $net] >= $::env(METAL_MAX_FANOUT) || [catch {constant_level $net} level] || $level != 1} {
       continue
     }
-    if {[lsearch -exact $::noisy_ties [$net getName]] >= 0 || [lsearch -exact $::clock_ties [$net getName]] >= 0} {
+    if {[lsearch -exact $::noisy_ties [$net getName]] >= 0} {
       continue
     }
 
