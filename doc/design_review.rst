@@ -1060,3 +1060,48 @@ listed as weaknesses, not faults, a pulse of the slot's input from the position
 boundary against the falling request (never seen in 358 phases a corner), the
 untimed clear path, a possible extra SRAM read in reset, and the 4 ns that a
 metastable slot register has to settle at 160 MHz.
+
+A later review compared the crosstalk delay figures of release 1.6 with those
+of release 1.5, from a clean build of both layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Release 1.6: the write registers of line buffers 1 and 3 took their D
+       from their data gates' enable nets, which the router laid again at 707
+       and 798 um. ``net2066`` then ran along the line buffers' unit clock tree
+       (16.4 and 18.8 fF to two of its nets), and functional setup under the
+       bound read -3.956 ns on 2,952 endpoints (TNS -2,252 ns) against
+       release 1.5's -3.919 ns on 2,944 (-2,227 ns).
+     - moderate
+     - The line buffers' write registers keep their D on all three releases;
+       only the table's write register moves.
+     - The layout analyses' comparison with the parent's crosstalk figures
+       (R20).
+   * - X2
+     - Release 1.6 without those moves: the reset net that line buffer 1's
+       registers left was routed again and coupled 10.4 fF to
+       ``clknet_0__00535_`` (3.2 fF before), and the TNS stayed 16 ns worse
+       than release 1.5's.
+     - moderate
+     - No net is routed again. The old net is cut back from the moved pin, the
+       edits stay outside the stage's incremental global route, and the router
+       adds a branch to the new net.
+     - The same comparison; no figure of releases 1.6, 2.2 and 1.2 is worse
+       than their parents' (R20).
+   * - X3
+     - No check held a metal release's crosstalk figures to those of the
+       layout it changes, and the README gave release 1.6's figure as release
+       1.5's.
+     - minor
+     - The layout analyses of releases 1.6, 2.2 and 1.2 fail on any of their
+       64 crosstalk figures worse than the parent's.
+     - Its failing run, and its run on the layouts of R19 (16, 11 and 7
+       figures worse, R20).

@@ -504,7 +504,7 @@ eco/sram_pins.tcl and the release's edit commands), and the views with
 ``make sync-views``, ``wide-sync-views`` and ``grade-sync-views`` into
 build/release_1_6/views, build/release_2_2/views and build/release_1_2/views.
 The LEF and the four models are committed in views/release_1_6,
-views/release_2_2 and views/release_1_2. Figures come from R19.
+views/release_2_2 and views/release_1_2. Figures come from R20.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +516,7 @@ views/release_2_2 and views/release_1_2. Figures come from R19.
    * - Setup slack at slow, hold slack at fast
      - +0.880 ns, +0.056 ns
      - +0.437 ns, +0.060 ns
-     - +0.449 ns, +0.056 ns
+     - +0.451 ns, +0.056 ns
    * - Port skew of ``clk_core``
      - 0.084 ns
      - 0.112 ns
@@ -528,13 +528,14 @@ views/release_2_2 and views/release_1_2. Figures come from R19.
    * - Static drop
      - 0.131%
      - 0.182%
-     - 0.206%
+     - 0.205%
 
 The functional models differ from those of the releases they change by at
-most 5 ps, because the router moved neighbouring nets around the 24 to 29
-nets that it routed again. In the shift models the setup of ``rst_core_n``
-to ``clk_core`` is 0.09 to 0.26 ns shorter, since the registers that lost
-their clear were its latest endpoints.
+most 2 ps, since the fix routes no net again and only adds a branch to each
+moved pin. In the shift models the setup of ``rst_core_n`` to ``clk_core`` is
+up to 0.26 ns shorter, since the registers that lost their clear were its
+latest endpoints. Under the crosstalk delay bound no figure of the three is
+worse than that of the layout it changes (Crosstalk delay).
 
 Views
 -----
@@ -1000,6 +1001,15 @@ budgets (``u_window_sequencer.tag_output[0]`` in place of
 takes too. R17's figures differ in shift hold (-0.309, -0.328
 and -0.220 ns) because its runs let the port reference register move with
 the bound.
+
+Releases 1.6, 2.2 and 1.2 are held to the layouts they change. Their
+analyses fail when any figure of this check, the slack of a path class or the
+failing endpoints or TNS in a mode and corner, is worse than the parent's. They
+count their port budgets from the reference registers of the parent's run,
+because on release 2.2 a shift of 0.015 ps in the mean clock arrival chose
+another register, whose clock the bound moves by 79 ps. None of their 64
+figures is worse (R20). They read -3.919, -5.199 and -2.854 ns of functional
+setup and -0.233, -0.153 and -0.217 ns of functional hold.
 
 Every layout fails. On release 1.5 the window-bank entries, the output
 FIFO words and the port operands lead the setup misses, and the line

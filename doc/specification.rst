@@ -2670,17 +2670,22 @@ therefore takes no asynchronous clear:
   comes at the third edge in reset. It falls at the first edge, after the
   request.
 * The address and data registers load through clock gates enabled by the same
-  signals that feed the enable and write registers. Where synthesis gave a
-  write register a copy of the signal one buffer or inverter away from its
-  data gate's enable (the table's and two line buffers' in releases 1.6 and
-  2.2, one line buffer's in release 1.2), the register takes its D from the
-  gate's enable net, so that each pair captures one net.
+  signals that feed the enable and write registers. Where synthesis gave the
+  table's write register a copy of the signal one buffer away from its data
+  gate's enable (releases 1.6 and 2.2), the register takes its D from the
+  gate's enable net, so that the pair captures one net.
 
 The line buffers keep a narrower race. ``staged_write`` selects their pin
 address and keeps its clear, so a reset close to the edge that loads the pins
-can write a pixel into another word of the same line buffer. Nothing of it
-reaches the ports, because the first lines of the next frame write every word
-before it is read. The pins themselves change only just after an edge.
+can write a pixel into another word of the same line buffer. The write
+registers of line buffers 1 and 3 in release 1.6, 3 and 4 in release 2.2 and
+3 in release 1.2 keep a copy of their data gate's enable one buffer or
+inverter away, because a branch to the gate's enable net would run along the
+unit's clock tree. A reset inside that delay can load a write without its
+data, which writes the data register's old pixel into the addressed word.
+Nothing of either reaches the ports, because the first lines of the next frame
+write every word before it is read. The pins themselves change only just after
+an edge.
 
 The layout change is metal-only. Each register's ``RESET_B`` moves from its
 unit's reset tree to the nearest tie-high net of a register of the same SRAM that
@@ -2689,10 +2694,14 @@ tie-high cell, that each old one is not, and that a register's new D carries the
 same signal as its old one. They skip tie-high nets longer than 150 um and those
 whose coupled glitch passes the ``RESET_B`` margin in the noise check of the
 layout they change, since a glitch there would clear an enable register in
-mid-cycle. A reset buffer left without loads gives up its output net. The stage
-runs on the final databases of the grade (release 1.2), release 1.5 (release
-1.6) and release 2.1 (release 2.2), and synthesis of the changed RTL gives the
-same cells with ``RESET_B`` tied high.
+mid-cycle. No net is routed again: the old net of each moved pin is cut back
+from the pin to the last point that leads to another pin, and the router adds
+one branch to the new net and leaves the rest of its wire but for patches
+where the branch joins. A reset buffer left without loads gives up its output
+net. The stage runs on the final databases of the grade (release 1.2), release
+1.5 (release 1.6) and release 2.1 (release 2.2), and synthesis of the changed RTL gives the same cells with ``RESET_B``
+tied high. No figure of a release's crosstalk delay check may be worse than
+that of the layout it changes.
 
 ``ID`` is unchanged, so software cannot tell these releases from the ones they
 change. Software that must know a table word after a core reset that may have

@@ -51,11 +51,11 @@ sagaing_pre_160_sync,exceptions,20
 sagaing_pre_160_sync,hold_slack_ns,0.055581
 sagaing_pre_160_sync,max_delays_ns,6.1
 sagaing_pre_160_sync,period_ns,6.25
-sagaing_pre_160_sync,power_mw,33.148
-sagaing_pre_160_sync,setup_slack_ns,0.449215
+sagaing_pre_160_sync,power_mw,33.1473
+sagaing_pre_160_sync,setup_slack_ns,0.450532
 sagaing_pre_160_sync,synth_cells,38531
 sagaing_pre_160_sync,timed_endpoints,26280
-sagaing_pre_160_sync,wire_length_um,3.16131e+06
+sagaing_pre_160_sync,wire_length_um,3.16152e+06
 sagaing_pre_eco,bench_busy_from_ns,51604
 sagaing_pre_eco,bench_busy_to_ns,520352
 sagaing_pre_eco,bench_cycles_per_position,16
@@ -165,11 +165,11 @@ sagaing_pre_sync,exceptions,20
 sagaing_pre_sync,hold_slack_ns,0.056352
 sagaing_pre_sync,max_delays_ns,7
 sagaing_pre_sync,period_ns,7.1428
-sagaing_pre_sync,power_mw,25.3291
+sagaing_pre_sync,power_mw,25.3276
 sagaing_pre_sync,setup_slack_ns,0.879717
 sagaing_pre_sync,synth_cells,41859
 sagaing_pre_sync,timed_endpoints,28723
-sagaing_pre_sync,wire_length_um,3.17364e+06
+sagaing_pre_sync,wire_length_um,3.17422e+06
 sagaing_pre_wide,bench_busy_from_ns,51604
 sagaing_pre_wide,bench_busy_to_ns,520352
 sagaing_pre_wide,bench_cycles_per_position,16
@@ -200,11 +200,11 @@ sagaing_pre_wide_sync,core_area_um2,3.24598e+06
 sagaing_pre_wide_sync,die_area_um2,3.32615e+06
 sagaing_pre_wide_sync,excepted_endpoints,1148
 sagaing_pre_wide_sync,exceptions,20
-sagaing_pre_wide_sync,hold_slack_ns,0.060119
+sagaing_pre_wide_sync,hold_slack_ns,0.060085
 sagaing_pre_wide_sync,max_delays_ns,7
 sagaing_pre_wide_sync,period_ns,7.1428
-sagaing_pre_wide_sync,power_mw,25.8032
-sagaing_pre_wide_sync,setup_slack_ns,0.437437
+sagaing_pre_wide_sync,power_mw,25.8021
+sagaing_pre_wide_sync,setup_slack_ns,0.437429
 sagaing_pre_wide_sync,synth_cells,40794
 sagaing_pre_wide_sync,timed_endpoints,28857
 sagaing_pre_wide_sync,wire_length_um,3.33463e+06
