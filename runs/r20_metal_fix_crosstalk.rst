@@ -251,10 +251,13 @@ sign-off runs took 11 to 13 minutes each, the own checks about 15 minutes per
 release and the layout analyses about 40. The layouts were rebuilt once more
 after the unused list of barred tie-high nets was removed from the edit
 commands, and their DEF and GDS came out byte for byte as before
-(runs/layouts.sha256). CI from a clean clone of commit 5bf4b71 with an empty
-HOME (``.ci/run``) took 17 minutes 50 seconds and ended with exit 0, with the
-three reason runs. A whole ``make signoff`` was not run from a clean clone in
-this record, nor the sign-off of the three releases there.
+(runs/layouts.sha256). A clean clone of commit 5bf4b71 with an empty build
+folder built every layout up to releases 1.6, 2.2 and 1.2 in 7 minutes (``make
+sync-layout wide-sync-layout grade-sync-layout``), and the DEF and GDS of
+releases 1.5, 1.6, 2.1, 2.2 and 1.2 equal runs/layouts.sha256. CI from a clean
+clone of the same commit with an empty HOME (``.ci/run``) took 17 minutes 50
+seconds and ended with exit 0, with the three reason runs. A whole ``make
+signoff`` was not run from a clean clone in this record.
 
 Open and unchecked
 ------------------
