@@ -139,11 +139,11 @@ wide-sync-views-update: wide-sync-layout
 # standard own checks with release 2.2's RTL and bench.
 WIDE_SYNC_SIGNOFF_DIR ?= build/signoff_wide_sync
 
-wide-sync-signoff: wide-sync-views
+wide-sync-signoff: wide-sync-views $(WIDE_SYNC_STAMP)
 	$(SIGNOFF) run $(WIDE_SYNC_CONFIG) $(SIGNOFF_ARGS) --out $(WIDE_SYNC_SIGNOFF_DIR)
 	$(MAKE) --no-print-directory wide-sync-signoff-own
 
-wide-sync-signoff-own: wide-sync-views
+wide-sync-signoff-own: wide-sync-views $(WIDE_SYNC_STAMP)
 	$(WIDE_MAKE) -k -j1 $(WIDE_SYNC_VIEW_VARIABLES) OWN_BENCH=$(WIDE_SYNC_SRC)/tb/$(DESIGN_NAME)_tb.sv \
 	  RESET_X_RTL="$(WIDE_SYNC_RTL_FILES)" START_RESERVED_AREA=$(WIDE_SPARE_AREA) signoff-own
 	$(MAKE) --no-print-directory wide-sync-equiv wide-sync-equiv-fails
