@@ -256,8 +256,15 @@ folder built every layout up to releases 1.6, 2.2 and 1.2 in 7 minutes (``make
 sync-layout wide-sync-layout grade-sync-layout``), and the DEF and GDS of
 releases 1.5, 1.6, 2.1, 2.2 and 1.2 equal runs/layouts.sha256. CI from a clean
 clone of the same commit with an empty HOME (``.ci/run``) took 17 minutes 50
-seconds and ended with exit 0, with the three reason runs. A whole ``make
-signoff`` was not run from a clean clone in this record.
+seconds and ended with exit 0, with the three reason runs. In that clone
+``make sync-signoff``, ``wide-sync-signoff`` and ``grade-sync-signoff``
+(views, sign-off and the own checks with their failing runs, side by side)
+ended with exit 0 in 32, 34 and 30 minutes and ``SIGNOFF PASS`` with 31 checks
+each (lock is not applicable outside the working tree). The first try of
+``wide-sync-signoff`` there stopped at once on the missing design file of
+release 2.2's patched sources, which the working build already held; its
+targets now build those sources first (commit cc30d5a), as release 1.2's did.
+A whole ``make signoff`` was not run from a clean clone in this record.
 
 Open and unchecked
 ------------------
