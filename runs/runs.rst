@@ -210,7 +210,7 @@ unless the column says otherwise.
      - 731,090 (1.6), 726,500 (2.2), 674,840 (1.2)
      - `R19 <r19_sram_pins.rst>`_
    * - R20
-     - 01330c1 to db1df98
+     - 01330c1 to cc30d5a
      - releases 1.6, 2.2 and 1.2 again: the metal fix routes no net again (old nets cut back, edits outside the incremental global route), the line buffers' write registers keep their D; crosstalk check against the parent layout, with the parent's port reference registers; SIGNOFF PASS with --release
      - +0.880 (1.6), +0.437 (2.2), +0.451 (1.2, at 6.25 ns); crosstalk bound -3.919, -5.199, -2.854, no figure worse than the parent's
      - 0; -2,227 (1.6), -5,341 (2.2), -2,724 (1.2) under the bound
